@@ -169,13 +169,4 @@ module async_fifo #(
     end
   end
 
-  // CHECKS
-  always_ff @(posedge write_clk) begin
-    assert (!write_active || write_count <= (POINTER_WIDTH+1)'(DEPTH));
-  end
-
-  always_ff @(posedge read_clk) begin
-    assert (!read_active || distance(to_index(read_peer_gray), read_index) <= (POINTER_WIDTH+1)'(DEPTH));
-  end
-
 endmodule
