@@ -13,34 +13,34 @@ Ports
 
 Every port is sampled or driven on the rising edge of its clock.
 
-========================  ====  =====  ==========  ===============================================
-port                      dir   width  clock       function
-========================  ====  =====  ==========  ===============================================
-``core_clk``              in    1      \-          core clock, 1.0 GHz
-``core_rst_n``            in    1      async       core domain reset, active low
-``fabric_clk``            in    1      \-          AXI clock, 800 MHz, asynchronous to ``core_clk``
-``fabric_rst_n``          in    1      async       fabric domain reset, active low
-``rast_valid``            in    1      core_clk    a packet is offered on ``rast_data``
-``rast_data``             in    440    core_clk    quad or configuration packet
-``rast_ready``            out   1      core_clk    the packet is taken when valid and ready are high
-``blend_valid``           out   1      core_clk    a result is offered on ``blend_data``
-``blend_data``            out   32     core_clk    result word
-``blend_ready``           in    1      core_clk    blending takes the result
-``axi_aw*``               out   71     fabric_clk  write address channel (id 4, addr 40, len 8, size 3, burst 2, lock 1, cache 4, prot 3, qos 4, valid)
-``axi_awready``           in    1      fabric_clk
-``axi_w*``                out   290    fabric_clk  write data channel (data 256, strb 32, last, valid)
-``axi_wready``            in    1      fabric_clk
-``axi_bid``, ``axi_bresp``  in  6      fabric_clk  write response
-``axi_bvalid``            in    1      fabric_clk
-``axi_bready``            out   1      fabric_clk
-``axi_ar*``               out   71     fabric_clk  read address channel, fields as on AW
-``axi_arready``           in    1      fabric_clk
-``axi_r*``                in    264    fabric_clk  read data channel (id 4, data 256, resp 2, last, valid)
-``axi_rready``            out   1      fabric_clk
-``scan_en``               in    1      \-          scan shift enable, 0 in functional mode
-``scan_in``               in    16     \-          scan chain inputs
-``scan_out``              out   16     \-          scan chain outputs
-========================  ====  =====  ==========  ===============================================
+==========================  ===  =====  ==========  ===============================================
+port                        dir  width  clock       function
+==========================  ===  =====  ==========  ===============================================
+``core_clk``                in   1      \-          core clock, 1.0 GHz
+``core_rst_n``              in   1      async       core domain reset, active low
+``fabric_clk``              in   1      \-          AXI clock, 800 MHz, asynchronous to ``core_clk``
+``fabric_rst_n``            in   1      async       fabric domain reset, active low
+``rast_valid``              in   1      core_clk    a packet is offered on ``rast_data``
+``rast_data``               in   440    core_clk    quad or configuration packet
+``rast_ready``              out  1      core_clk    the packet is taken when valid and ready are high
+``blend_valid``             out  1      core_clk    a result is offered on ``blend_data``
+``blend_data``              out  32     core_clk    result word
+``blend_ready``             in   1      core_clk    blending takes the result
+``axi_aw*``                 out  70     fabric_clk  write address channel (id 4, addr 40, len 8, size 3, burst 2, lock 1, cache 4, prot 3, qos 4, valid)
+``axi_awready``             in   1      fabric_clk
+``axi_w*``                  out  290    fabric_clk  write data channel (data 256, strb 32, last, valid)
+``axi_wready``              in   1      fabric_clk
+``axi_bid``, ``axi_bresp``  in   6      fabric_clk  write response
+``axi_bvalid``              in   1      fabric_clk
+``axi_bready``              out  1      fabric_clk
+``axi_ar*``                 out  70     fabric_clk  read address channel, fields as on AW
+``axi_arready``             in   1      fabric_clk
+``axi_r*``                  in   264    fabric_clk  read data channel (id 4, data 256, resp 2, last, valid)
+``axi_rready``              out  1      fabric_clk
+``scan_en``                 in   1      \-          scan shift enable, 0 in functional mode
+``scan_in``                 in   16     \-          scan chain inputs
+``scan_out``                out  16     \-          scan chain outputs
+==========================  ===  =====  ==========  ===============================================
 
 Both links follow the usual valid/ready rule. A valid output does not wait for
 ready, and its data is held while valid is high and ready is low. The block
@@ -76,27 +76,39 @@ Configuration packet
 ``rast_data[4:1]`` selects the register or command. Payload bits not listed are
 ignored. A packet with another selector is taken and has no effect.
 
-========  ================  ==========  ============================================
-select    name              bits        field
-========  ================  ==========  ============================================
-0         ``DEPTH_STATE``   [7:5]       depth function
-\                           [8]         depth write enable
-1         ``STENCIL_STATE`` [7:5]       stencil function
-\                           [15:8]      read mask
-\                           [23:16]     write mask
-\                           [26:24]     stencil-fail operation
-\                           [29:27]     depth-fail operation
-\                           [32:30]     depth-pass operation
-2         ``CLEAR_VALUE``   [28:5]      clear depth
-\                           [36:29]     clear stencil
-3         ``SURFACE_BASE``  [34:5]      surface base address bits [39:10]
-4         ``CLEAR``         [28:5]      tile address to clear
-5         ``FLUSH``         \-          write back and invalidate every tile
-========  ================  ==========  ============================================
+========  =================  ==========  ============================================
+select    name               bits        field
+========  =================  ==========  ============================================
+0         ``DEPTH_STATE``    [7:5]       depth function
+\                            [8]         depth write enable
+1         ``STENCIL_STATE``  [7:5]       stencil function
+\                            [15:8]      read mask
+\                            [23:16]     write mask
+\                            [26:24]     stencil-fail operation
+\                            [29:27]     depth-fail operation
+\                            [32:30]     depth-pass operation
+2         ``CLEAR_VALUE``    [28:5]      clear depth
+\                            [36:29]     clear stencil
+3         ``SURFACE_BASE``   [34:5]      surface base address bits [39:10]
+4         ``CLEAR``          [28:5]      tile address to clear
+5         ``FLUSH``          \-          write back and invalidate every tile
+========  =================  ==========  ============================================
 
-Values after a core reset: depth function ALWAYS, depth write enable 1,
-stencil function ALWAYS, both masks 0xFF, all three operations KEEP, clear
-depth 0xFFFFFF, clear stencil 0, surface base 0.
+The four settings are held in registers that a core reset sets as follows
+and a fabric reset leaves alone.
+
+=================  ==============================  =============
+register           field                           core reset
+=================  ==============================  =============
+``DEPTH_STATE``    depth function                  ALWAYS
+\                  depth write enable              1
+``STENCIL_STATE``  stencil function                ALWAYS
+\                  read mask, write mask           0xFF
+\                  three stencil operations        KEEP
+``CLEAR_VALUE``    clear depth                     0xFFFFFF
+\                  clear stencil                   0
+``SURFACE_BASE``   surface base bits [39:10]       0
+=================  ==============================  =============
 
 ============  ==========  ===========================
 code          function    passes when
@@ -230,3 +242,123 @@ bits       field            meaning
 
 Results leave in the order of the packets that cause them: one for each quad
 and one for each ``FLUSH``. Other configuration packets give no result.
+
+Timing at the ports
+-------------------
+
+No input reaches an output through logic alone, except that every ready and
+valid output also falls with its own domain's reset port (see Resets).
+
+==========================  =========================================================================
+item                        rule
+==========================  =========================================================================
+hit latency                 A quad taken at edge E0 that hits, with nothing ahead of it and
+                            ``blend_ready`` high, has its result offered from edge E5, 5 cycles
+                            later. The limit is 8.
+hit throughput              One quad per ``core_clk`` cycle, 1,000 quads in 1,000 cycles of all-hit
+                            traffic with ``blend_ready`` high, for every ``BUFFER_BEATS``.
+``rast_ready``              Comes from a flop. It falls only when the block cannot take the next
+                            packet, which any stall can cause (a miss, a block wait, a full result
+                            FIFO, a clear, flush or surface change, fill or write-back bubbles).
+configuration packets       Taken one per cycle like quads. Only ``FLUSH`` gives a result.
+``blend_valid``             Comes from a flop. A result stays on ``blend_data`` until it is taken. A
+                            pause of ``blend_ready`` of any length loses nothing, and full rate
+                            returns as soon as it rises.
+AXI valid outputs           Come from flops and are held with their payload until taken.
+``axi_rready``              Low only while the fill buffer is full, or in fabric reset.
+``axi_bready``              High outside fabric reset.
+bursts in flight            At most one read burst per ARID and one write burst per AWID, and up to
+                            ``max(1, BUFFER_BEATS/2)`` fills and as many write-backs at once.
+write data                  The W beats of each burst are sent in AW order and never interleaved.
+==========================  =========================================================================
+
+Where requests meet
+-------------------
+
+Packets take effect in the order in which the link delivers them. The table
+gives the outcome wherever two requests meet on one pixel, tile, slot or
+block. Where it says the order is free, the testbench must accept every
+order.
+
+========================================  ====================================================================
+case                                      outcome
+========================================  ====================================================================
+same pixel, quads 1 to 4 apart            Each quad is tested against the record left by the quad before it
+                                          in the stream, with no stall and no change in latency.
+fill and write-back of one tile           A tile is never read from L2 while a write-back of it has not had
+                                          its B response, and the fill returns what that write-back wrote.
+fill behind a pending write-back          The AR of the fill is sent only after the B response of the
+                                          write-back has been taken.
+write-back of a tile                      Sent only for a tile written since its fill, by a quad with a
+                                          covered sample or by ``CLEAR``. A clean tile is dropped without
+                                          one. It has 32 beats when the tile holds an overflow block, which
+                                          it does while it has an expanded pixel and may still do for a short
+                                          time after. Overflow words of compressed pixels are undefined in L2.
+order of write-backs and fills            Free across tiles and IDs. A write-back may start at any time,
+                                          without a miss or flush, to free a slot or a block.
+``CLEAR`` with quads of its tile          Quads before it see the old records and quads after it the cleared
+                                          ones. L2 is not read for the cleared tile, which reaches L2 at its
+                                          next write-back.
+``FLUSH``                                 Its marker result follows every earlier result. When the marker is
+                                          offered, every tile written by earlier packets is in L2 and its B
+                                          response has arrived. No AXI request for a later packet comes
+                                          before the marker.
+``SURFACE_BASE``                          Every tile of the old surface is written back first, without a
+                                          marker. Misses of later quads use the new base.
+configuration between quads               Quads before the packet use the old values and quads after it the
+                                          new ones.
+block exhaustion                          Quads wait, and results and L2 content are unchanged. The least
+                                          recently used block owner is written back, or dropped when clean.
+results                                   In packet order, one per quad and one per ``FLUSH``.
+========================================  ====================================================================
+
+Resets
+------
+
+Each reset port is asserted and released asynchronously, and the block
+synchronizes it into both domains. Both clocks must run while either reset
+is asserted, and a reset must be held for at least four cycles of each clock
+(5 ns). While a domain is in reset its ports take no transfer.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+=====================  ==================================================================================
+where                  outcome
+=====================  ==================================================================================
+ready and valid        ``rast_ready`` and ``blend_valid`` fall as soon as ``core_rst_n`` falls.
+                       ``rast_ready`` rises again within four ``core_clk`` edges after ``core_rst_n``
+                       rises, and a packet offered from the first cycle after release is taken once it
+                       does.
+packets and results    Every packet taken and every result not yet taken is lost.
+registers              Back to their reset values.
+cache                  Every slot is INVALID and every block free. Dirty tiles are not written back, so
+                       L2 keeps the tile it held before.
+AXI                    No new AR or AW until the core is out of reset and every transaction begun before
+                       the reset is complete. A write burst in flight is finished with ``axi_wstrb`` at
+                       zero for the beats sent after the reset. R beats and B responses of earlier
+                       transactions are taken and dropped.
+L2                     A tile whose write-back was in flight is undefined (the beats that reached L2
+                       before the reset, and the old content elsewhere). Every other tile is as last
+                       written back.
+=====================  ==================================================================================
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+=====================  ==================================================================================
+where                  outcome
+=====================  ==================================================================================
+AXI outputs            Every valid and ready output falls as soon as ``fabric_rst_n`` falls.
+                       Transactions in flight are abandoned, and L2 must be reset with ``fabric_rst_n``
+                       to drop them too.
+core side              Tag state and slots are kept. Hits go on and give results, while quads that
+                       miss, clears that need a slot, flushes and surface changes wait.
+replay                 Once both domains are out of reset, every fill is sent again from its first beat
+                       with its own ARID and address, and every write-back without a B response is sent
+                       again in full, re-read from the macros. A tile can so be written twice with the
+                       same data.
+L2                     After the replay, every tile holds what the block last wrote to it.
+=====================  ==================================================================================
+
+Both resets together start the block from empty, as at power-up.

@@ -1,0 +1,182 @@
+Corinna-ZC design review
+========================
+
+These are the faults found in the plan before design work, each with the
+case that shows it. Every fix is carried by ``specification.rst``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 10 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Tiles A to D each expand one pixel and keep their blocks until
+       eviction. A hit to compressed tile E finds no block and waits in S1
+       for a 32-beat write-back, over 40 cycles.
+     - serious
+     - Expanded pixels are counted per tile and the block returns when the
+       count reaches zero. Blocks are promised instead of held as credits,
+       and the least recently used owner is written back when the list runs
+       empty.
+     - ``test=expand`` (five tiles with expanded pixels, hits to a sixth),
+       pipeline model
+   * - R2
+     - With per-sample depths a sloped primitive gives each pixel four
+       depths, the first covered quad expands its tile, and four blocks serve
+       four tiles. Throughput falls, but the function is right.
+     - serious for throughput
+     - None to the function. The specification states that the compressed
+       form assumes per-pixel depth and estimates the per-sample rate.
+     - ``test=workload`` (per-pixel depth), ``test=persample`` (throughput
+       reported)
+   * - R3
+     - With depth-fail INCR, stencil ALWAYS and a quad covering only
+       pixel 0, pixels 1 to 3 were incremented.
+     - serious
+     - A pixel with no covered sample keeps its record.
+     - ``test=stencil`` (partly covered quads under every operation)
+   * - R4
+     - Dirty V is evicted for X, ``axi_wready`` stays low for 60 cycles
+       while X's R beats arrive in 30, and X's quads overwrite V's records
+       before they are read out. L2 gets X's records at V's address. Clears
+       and flushes did the same.
+     - serious
+     - A slot stays EVICTING, with its data and block, until its B
+       response. A new tile goes into an INVALID or clean slot only.
+     - ``test=misses`` (slow W channel, fast R channel), messages model
+   * - R5
+     - Quads N and N+1 of tile T both look T up in S1 before N takes a
+       block in S3. N+1 writes its overflow word to a stale block or takes a
+       second one.
+     - serious
+     - S3 takes the block from the tag unit's live field, which forwards a
+       pending allocation.
+     - ``test=expand`` (consecutive quads of one tile expanding, same and
+       other pixels, distances 1 and 2), pipeline model
+   * - R6
+     - A fill of an expanded tile took the last block, promised to a quad
+       already in S2, or waited for good because only a quad in S1 could
+       start an eviction.
+     - serious
+     - A fill takes a promise before its read, and a fill waiting for one
+       starts the same owner write-back as a waiting quad.
+     - ``test=expand`` (fills of expanded tiles with every block owned),
+       pipeline model
+   * - R7
+     - ``blend_ready`` falls with three quads past S1, whose macro accesses
+       cannot stop, and a two-entry skid loses them.
+     - serious
+     - An 8-entry result FIFO, and S1 issues only against a free entry.
+     - ``test=backpressure`` (random and long pauses, throughput after
+       each)
+   * - R8
+     - After a fabric reset the replayed write-back of V had no data,
+       because V's slot had been refilled before its B response.
+     - serious
+     - The rule of R4 keeps the slot. L2 is reset with ``fabric_rst_n``,
+       which the integration notes require.
+     - ``test=fabric_reset`` (reset during write-backs, L2 checked
+       afterwards), messages model
+   * - R9
+     - A core reset with evict write pointer 6 and read pointer 3 made the
+       fabric side see five beats in a four-beat FIFO and send stale beats.
+     - serious
+     - Either reset clears both ends of every crossing FIFO, and each side
+       reopens only once both domains are out of reset.
+     - ``test=core_reset`` and ``test=fabric_reset`` with every crossing
+       FIFO partly full, at ``BUFFER_BEATS`` 2, 4, 6 and one odd depth
+   * - R10
+     - ``core_rst_n`` falls between edges with ``rast_valid`` high.
+       ``rast_ready``, a flop with synchronous reset, stays high and the
+       quad is lost. ``axi_bready`` had the same fault.
+     - serious
+     - Every ready and valid output is ANDed with its raw reset port after
+       its flop, under a ``set_max_delay`` bound.
+     - ``test=core_reset`` and ``test=fabric_reset`` (reset asserted between
+       edges with traffic on every port), sign-off timing of the reset paths
+   * - R11
+     - The input stage's root gate enable sees ``rast_valid`` only at the
+       edge that completes the handshake, so S0 is not clocked and the first
+       quad after idle is lost.
+     - serious
+     - No root gate on the input stage. Its registers load through leaf
+       gates enabled by the handshake.
+     - ``test=random`` (idle gaps of several lengths), gate-level simulation
+   * - R12
+     - Root-gate enable flops reset to 0, so the flops behind the gates get
+       no edge during reset and ``blend_valid`` is unknown after release.
+     - serious
+     - Root-gate enables are forced on while their domain's reset is
+       asserted.
+     - four-state simulation after reset, gate-level simulation from random
+       starts
+
+Budgets checked without a fault
+-------------------------------
+
+The outline (14,600 um2 at 54%, 148 x 99 um), the south edge (706 AXI pins
+on about 3,080 tracks), the hit latency of 5 cycles, the setup of the root
+gate enables and the 1.0 ns crossing bounds closed by hand. The S3 loop came
+to about 750 ps and the macro read path to about 890 ps of the 970 ps
+available, so the read path is the one to watch. Placed timing at SS in the
+first netlist covers both. The figures are derived in ``specification.rst``.
+
+Model counterexamples
+---------------------
+
+The pipeline model found three faults in the rules as first written, and
+each is a directed case of the run named. The messages model found none in
+the protocol, and three cases that it failed on with single rules removed
+are kept as directed cases too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 20 15
+
+   * - case
+     - failing case
+     - fix
+     - run
+   * - ``fill_block_at_allocation``
+     - Two blocks free. A block-less tile's quad expands a pixel, and a fill
+       of an expanded tile sees its last record beat at the edge on which
+       that allocation commits. Both took the first free block.
+     - The fill takes the first free block other than the pending one.
+     - ``test=expand``, offsets of -4 to +4 cycles
+   * - ``promise_with_lookahead``
+     - One block free. The head quad misses on tile A and the quad behind
+       it on tile B, whose records in L2 are expanded. A's quad issues
+       block-less in the cycle in which B's fill takes a promise, then
+       expands, and B's fill finds the list empty.
+     - Promises are granted one a cycle, the issuing quad first.
+     - ``test=expand``
+   * - ``owner_drop_at_issue``
+     - A clean tile that owns the only block gets a quad in the cycle in
+       which a waiting fill makes the tag unit drop it.
+     - The quad issued at an edge counts as in flight for every decision at
+       that edge.
+     - ``test=expand``
+   * - ``reset_with_reads_outstanding``
+     - Core reset with fills outstanding, then a miss in the first cycles
+       after release that takes the same slot while the old R beats are
+       still arriving.
+     - The fabric engine starts nothing new until the transactions begun
+       before the reset are complete.
+     - ``test=core_reset``
+   * - ``expanded_round_trip``
+     - An expanded tile is written back and filled again, and its overflow
+       words must come back.
+     - Write-backs of block owners are 32 beats.
+     - ``test=misses``
+   * - ``replay_before_flush``
+     - Fabric reset after the last W beat of a write-back and before its B
+       response, then a flush. The marker must come and L2 must match.
+     - Write-backs without a B response are replayed.
+     - ``test=fabric_reset``

@@ -1,0 +1,654 @@
+Corinna-ZC specification
+========================
+
+Corinna-ZC is one of the 32 depth-stencil cache slices of the render backend.
+It takes 2x2 quads of 4x multisampled fragments from the rasterizer, runs the
+depth and stencil tests against eight cached 8x8-pixel tiles, returns the
+passed coverage to blending and moves tiles to and from L2 over an AXI4
+master with 256-bit data. On hits it takes one quad, 16 samples, every cycle
+of the 1.0 GHz core clock. Depth is 24 bits a sample and stencil 8 bits a
+pixel, the formats of the Neon slides (What is Unified Memory?).
+
+The block is one flat sign-off level, ``corinna_zc``, on ASAP7 with the
+restricted cell list. Ports, packets, codes, record and L2 formats and the
+timing seen at the ports are in ``interface.rst``. This note covers how the
+block is built and why it is sized as it is.
+
+Units
+-----
+
+=================  =================  ===========  ===================================================
+unit               module             clock        work
+=================  =================  ===========  ===================================================
+input stage        ``input_stage``    core         2-entry registered skid buffer on the link (S0)
+tag unit           ``tag_unit``       core         tile lookup, hazards, slot table, blocks, issue (S1)
+test lanes (4)     ``test_lane``      core         one pixel position each, two macros, test and merge
+result stage       ``result_stage``   core         8-entry result FIFO toward blending (S5)
+fill and evict     ``fill_evict``     core         fill writes and write-back reads, crossing core side
+fabric bridge      ``fabric_bridge``  fabric       crossing fabric side and the AXI4 engine
+=================  =================  ===========  ===================================================
+
+Macros, clock gates and synchronizers sit behind the wrappers
+``record_ram``, ``overflow_ram``, ``clock_gate`` and ``sync_cell``.
+
+Pipeline
+--------
+
+The core domain is one in-order pipeline. E0 is the edge that takes a packet
+into S0, and cycle Sk is the cycle after edge E(k-1).
+
+=====  ==============  ===================================================================
+stage  edge            work
+=====  ==============  ===================================================================
+S0     E0              packet enters the skid buffer, kind is decoded
+S1     E1              tag lookup of the packet at the head of S0 (8-way compare of the
+                       24-bit tile address), every stall, bubble insertion, load of the
+                       issue register (op, slot, quad, block, lane data, coverage, stencil
+                       reference, 32-bit test state)
+S2     E2              lanes drive the macro read addresses from the issue register, the
+                       macros sample them at E2
+S3     E3              read data, bypass, depth and stencil test and merge, with the S3
+                       register driving the macro writes, which land at E4
+S4     E4              copy of the S3 record for the second bypass, coverage to the result
+                       stage
+S5     E5              result FIFO write, ``blend_valid`` from a flop set at E5
+=====  ==============  ===================================================================
+
+Stages S2 to S4 never stall, because every macro access sits at a fixed
+offset from S1 and the macros do not hold their read data. All stalls are
+taken in S1, and a slot that S1 leaves empty stays empty down the pipeline.
+
+The issue register carries one of six operations (``OP_NONE``, ``OP_QUAD``,
+``OP_WRITE_RECORD``, ``OP_WRITE_OVERFLOW``, ``OP_READ_RECORD`` and
+``OP_READ_OVERFLOW``). Fill writes, clear writes and write-back reads are
+bubbles that S1 inserts ahead of new quads, so a stream of hits slows only
+while a miss, clear or write-back is being served.
+
+Same-pixel hazards
+~~~~~~~~~~~~~~~~~~
+
+The merged record of quad N must feed the next quad of the same pixel. With
+the timing above:
+
+- quad N+1 reads the macro before N is written and takes N's record from the
+  S3 register
+- quad N+2 reads at E4, the edge on which N lands, gets the old word and takes
+  N's record from the S4 register
+- quad N+3 and later read the macro after the write
+
+Both bypasses compare the record address ``{slot, quad}`` of the lane and
+forward the whole pixel, record word and overflow word together. The nearer
+register wins. Matching on the record address rather than on the overflow
+block keeps the live block field off the S3 loop, and it still forwards a
+pixel whose block was taken by the quad ahead. The comparison covers every
+record write in the S3 and S4 registers, ``OP_WRITE_RECORD`` included. Hits
+never stall for a same-pixel hazard.
+
+Configuration in the stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The state registers (``DEPTH_STATE``, ``STENCIL_STATE``, ``CLEAR_VALUE``) are
+latched by the tag unit when their packet passes S1. Each quad carries a
+32-bit snapshot of the test state down the pipeline, so configuration
+applies in stream order without draining. A configuration packet takes one
+S1 cycle and issues nothing. ``CLEAR``, ``FLUSH`` and
+``SURFACE_BASE`` are commands and are described under tags and misses.
+
+Results
+~~~~~~~
+
+The result stage holds an 8-entry FIFO. S1 issues a quad, or a flush marker,
+only against a free entry after counting the results already in flight, so
+a pause of ``blend_ready`` stops issue at S1 and never loses a result.
+``blend_valid`` comes from a flop and is ANDed with the raw ``core_rst_n``
+after it.
+
+Memories
+--------
+
+========  ======================  ====================================================  ======================
+macro     cell                    word                                                  address
+========  ======================  ====================================================  ======================
+record    ``fakeregfile_128x64``  ``depth_a``, ``depth_b``, ``stencil``, ``index_lo``,  ``{slot[2:0], quad}``
+                                  ``expanded``
+overflow  ``fakeregfile_64x64``   ``depth_c``, ``depth_d``, ``index_hi``                ``{block[1:0], quad}``
+========  ======================  ====================================================  ======================
+
+There is one macro of each kind in every lane.
+
+Each lane holds the 16 pixels of its position in each of the 8 slots. An
+overflow block covers one tile in all four lanes. Both macros are read and
+written every cycle through their two ports. A read and a write of one
+address at the same edge return the old word, which is what makes the S4
+bypass necessary. Write masks are all ones, both clock pins are on
+``core_clk``, and the wrappers carry our own behavioural models because the
+kit's models have the wrong ports.
+
+A pixel with at most two unique sample depths is compressed and lives in its
+record word. A third unique depth sets ``expanded`` and puts ``depth_c``,
+``depth_d`` and ``index_hi`` in the tile's overflow block. A pixel with no
+covered sample keeps its record. The lanes report ``expanded_before`` and
+``expanded_after`` of each pixel from their S3 registers in cycle S4.
+
+Tags and misses
+---------------
+
+Each slot has a state, a 24-bit tile address, an LRU rank, a count of quads
+in flight, an owned overflow block (valid and a 2-bit number) and a count of
+expanded pixels (0 to 64).
+
+================  ==========================================================================
+state             meaning
+================  ==========================================================================
+INVALID           free
+FILLING           read from L2 in progress, or clear writes not yet landed
+VALID_CLEAN       same as L2
+VALID_DIRTY       written since the fill
+EVICTING          write-back sent or being read out, held with its block until the B response
+================  ==========================================================================
+
+A quad is in flight from the edge at which S1 issues it until it leaves S4.
+Every rule below that asks for a slot or tile with no quad in flight counts
+the quad that S1 issues at the same edge.
+
+Hits
+~~~~
+
+A quad whose tile is VALID_CLEAN or VALID_DIRTY issues when a result entry is
+free and, for a tile without a block, a block is available under the
+promise rules below. S1 marks the tile VALID_DIRTY when it issues a quad with
+any covered sample, even if no sample passes.
+
+Quads of a tile that is FILLING or EVICTING wait at S1. The tag compare
+matches EVICTING slots too, so a quad of a tile that is being written back
+waits for the B response and then misses.
+
+Misses and fills
+~~~~~~~~~~~~~~~~
+
+A miss takes an INVALID slot, else the least recently used VALID_CLEAN slot
+with no quad in flight (dropping its block), and starts a fill. If no slot
+can be taken the quad waits. While the head of S0 waits for its own fill, the
+tag unit also looks up the packet behind it and starts that quad's miss.
+
+A fill needs a block promise before its read is issued. It reads the 16
+record beats (ARID ``{0, slot}``) and writes them with ``OP_WRITE_RECORD``
+bubbles. If any filled record has ``expanded`` set, the fill keeps its
+promise as the tile's block, reads the 16 overflow beats (ARID ``{1, slot}``)
+and writes them with ``OP_WRITE_OVERFLOW`` bubbles. Otherwise it gives the
+promise back. R beats may interleave across IDs, so beats are counted per
+ID. The slot becomes VALID_CLEAN once its last fill write has landed, three
+cycles after that bubble is issued. The expanded count starts at the number
+of filled records with ``expanded`` set.
+
+A fill of a tile whose write-back has not had its B response waits for that
+response, following the rule that a read overlapping a pending write waits
+for it (Neon slides, Problem: Overlapping Objects Create Read/Write
+Inconsistency). In the core this case is covered by the wait of quads on an
+EVICTING tile. After a core reset it is covered by the fabric engine, which
+starts nothing new until the transactions begun before the reset are
+complete.
+
+Write-backs
+~~~~~~~~~~~
+
+Whenever no slot is INVALID or VALID_CLEAN without quads in flight, the tag
+unit starts the write-back of the least recently used VALID_DIRTY slot with
+no quad in flight, so a miss seldom waits for one. The write-back reads 16
+record beats, plus 16 overflow beats when the tile owns a block, through
+``OP_READ_*`` bubbles into the evict FIFO and sends one INCR burst of 16 or
+32 beats with AWID ``{0, slot}``. The slot stays EVICTING, with its data and
+its block, until the B response. It then becomes INVALID and its block is
+free.
+
+Up to ``max(1, BUFFER_BEATS/2)`` fills and as many write-backs are
+outstanding on AXI. ``axi_rready`` is low only while the fill buffer is full.
+
+Overflow blocks
+~~~~~~~~~~~~~~~
+
+Four blocks sit on a free list in the tag unit, which promises them before
+anyone takes one:
+
+- a tile without a block that has quads in flight holds one promise
+- a fill holds one from the issue of its read until it has seen its records
+- S1 issues a quad of a tile without a block and without quads in flight only
+  when the free list is longer than the number of promises, so S3 never finds
+  the list empty
+
+Promises are granted one a cycle. In a cycle in which S1 issues a quad that
+takes a new promise, no fill takes one.
+
+A quad takes the tile's block when one of its pixels becomes expanded. The
+tag unit commits the allocation and the change of the expanded count at E4,
+from the lanes' S4 report. Until then it forwards the pending allocation, so
+the S1 read address (``issue_block``) and the S3 live block (``s3_block``)
+already name it. The allocation takes the first free block. A fill that takes
+its block at the same edge takes the first free block other than that one.
+
+A block returns to the free list when its tile's expanded count is zero and
+the tile has no quad in flight. When the list is empty and a quad or fill
+waits for a promise, the tag unit writes back the least recently used tile
+that owns a block and has no quad in flight. A clean owner is dropped at
+once without a write-back, since L2 holds the same tile.
+
+Clear, flush and surface base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CLEAR`` waits like a fill for a pending write-back of its tile, and it also
+waits while its tile is FILLING. It then takes the tile's slot when the tile
+is cached, once its quads in flight have drained, or else a slot as for a
+miss. It writes 16 ``OP_WRITE_RECORD`` bubbles of the clear record to all
+four lanes (``depth_a = depth_b`` = clear depth, clear stencil, indices 0,
+``expanded`` 0), releases any block and sets the expanded count to zero. The
+slot is FILLING while the writes are under way and becomes VALID_DIRTY when
+the last one has landed. The clear gives no result.
+
+``FLUSH`` waits at S1 until the packets ahead of it are issued. It starts
+the write-back of every VALID_DIRTY slot once its quads have drained, drops
+every VALID_CLEAN slot at once, lets fills finish and drops their slots, and
+makes each EVICTING slot INVALID at its B response. When the last slot is
+INVALID and the last B response has arrived, S1 issues the marker result,
+which leaves in order behind every earlier result. Later packets wait at S1
+until the flush is complete.
+
+``SURFACE_BASE`` waits at S1 until every slot is INVALID and nothing is
+outstanding on AXI. If slots are still valid it first does all that a flush
+does, without the marker. The base then changes, and later quads use it.
+
+Clocks, crossing and resets
+---------------------------
+
+``core_clk`` (1.0 GHz) clocks everything but the AXI side. ``fabric_clk``
+(800 MHz, asynchronous) clocks the AXI engine, the write side of the fill
+buffer and the read side of the evict buffer. The fill and evict buffers are
+asynchronous FIFOs of ``BUFFER_BEATS`` 256-bit beats with Gray-coded
+pointers, which also work for odd depths. Fill and write-back commands and B
+completions cross in small FIFOs of the same kind. Every synchronizer is a
+two-flop ``sync_cell``, and every crossing is bounded by ``set_max_delay
+-ignore_clock_latency`` of 1.0 ns.
+
+Each reset port is synchronized by a two-flop ``sync_cell`` into both
+domains. Inside, every flop has a synchronous reset or none, and the internal
+reset is asserted two or three cycles after the port, so the clocks must run
+during reset. Every ready and valid output (``rast_ready``, ``blend_valid``,
+``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_rready``,
+``axi_bready``) is ANDed with its raw reset port after its flop. It falls as
+soon as the port is asserted, and no port takes a transfer while the logic
+behind it is in reset. That path has its own ``set_max_delay``.
+
+Either reset clears both ends of every crossing FIFO. Each side reopens only
+once both domains are out of reset as seen in its own domain, so the Gray
+pointers never jump. What a reset of one domain does at the ports and in L2
+is given in ``interface.rst``. In short:
+
+- a core reset empties the cache without writing back, and the fabric engine
+  finishes the bursts in flight with ``axi_wstrb`` at zero and drops the R
+  beats and B responses of transactions begun before the reset
+- a fabric reset keeps the tag state, hits go on, and once both domains are
+  out of reset every fill and every unacknowledged write-back is replayed, the
+  write-backs re-read from the macros
+
+Test and power
+--------------
+
+Full scan uses ``SDFH`` flops, 16 chains stitched by placement, each within
+one clock domain and none ending on the first stage of a synchronizer.
+``scan_en`` drives a buffer tree. In ``scan_shift`` both clocks run at
+100 MHz with ``scan_en`` at 1.
+
+Each of the tag unit, the four lanes, the fill and evict unit, the result
+stage and the fabric side has one root clock gate (``clock_gate`` around
+``ICGx2``) near the root of its tree. The test enable comes from
+``scan_en``. The enable comes from a flop on the free-running clock, because
+a gate near the root sees the clock about one insertion delay early, and it
+is forced on while the domain's reset is asserted so that gated flops see
+their synchronous reset. The input stage has no root gate. Its skid
+registers load through leaf gates enabled by the link handshake, so the first
+quad after idle is captured.
+
+Idle power of the standard cells must stay under 15% of full load. Idle is
+measured with both clocks running and no traffic after a flush. Full load is
+the sustained hit workload, on the same netlist and parasitics.
+
+Floorplan
+---------
+
+::
+
+                         north  (core_clk, core_rst_n, scan)
+  +------------------------------------------------------------------+
+  |  lane 0 logic  |R0|R1|  lane 1 logic  lane 2 logic  |R2|R3| lane 3 |
+  |                |O0|O1|                              |O2|O3|        |
+  W  input stage,          S1 and S2 pipeline registers               E
+  W  tag unit                                           result stage  E
+  |     fill and evict, crossing buffers, fabric bridge, AXI engine   |
+  +------------------------------------------------------------------+
+                     south  (AXI, fabric_clk, fabric_rst_n)
+
+- Each lane's record macro sits on top of its overflow macro, a column flush
+  with the north edge. Lanes 0 and 1 share a back-to-back pair of columns
+  centred at 0.3 of the width, lanes 2 and 3 another centred at 0.7.
+- Lanes 0 and 2 are placed R0, pins facing west, lanes 1 and 3 MY, pins facing
+  east, and each lane's logic lies on the pin side of its column.
+- The link enters on the west. Its pixel fields fan out to the lanes through
+  S1 and S2 registers placed along the way. Results leave on the east, and the
+  AXI pins spread along the south edge with the data channels in the middle.
+- The macro clock pins are taken off the macro tree and put on the register
+  tree, ahead of the S3 registers. That helps the S3 read path and gives the
+  macro inputs their 50 ps of hold.
+- Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and
+  M2 rails, M5 to M7 straps and M8 and M9 straps, dense over the macro
+  columns, fed at bump sites on M9 on a 40 um grid for each rail with the two
+  rails offset by half a pitch.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+The first synthesis has not been run, so the outline rests on the plan's
+estimate and will be replaced by the first synthesis figure.
+
+=====================================  ============
+item                                   area (um2)
+=====================================  ============
+8,500 scan flops (``SDFHx1``, 0.36)    3,100
+38,000 other cells                     2,700
+standard cells                         5,800
+eight macros (4 x 281 + 4 x 234)       2,060
+total                                  7,860
+core at 54% utilization                14,600
+=====================================  ============
+
+At 1.5:1 the core is sqrt(14,600 x 1.5) = 148 um wide and 99 um high. These
+figures are estimates.
+
+Macro columns and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's pair of macros stacks to a column of 8.36 x 61.6 um, which leaves a
+37 um band below the columns for the S1 and S2 registers, the result stage
+and the fill and evict unit. A back-to-back pair of columns is 16.7 um wide.
+Centred at 44 um and 104 um, the pairs span 36 to 53 um and 95 to 112 um,
+which leaves three channels:
+
+==============================  =========  ==================================
+channel                         width      holds
+==============================  =========  ==================================
+west edge to first pair         36 um      input stage, tag unit, lane 0
+between the pairs               42 um      lanes 1 and 2
+second pair to east edge        36 um      lane 3, result stage
+==============================  =========  ==================================
+
+Every channel is wider than the 14 um minimum.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+=====  ====================================================  ======  =========  ============
+edge   ports                                                 pins    length     M4/M5 tracks
+=====  ====================================================  ======  =========  ============
+west   ``rast_valid``, ``rast_data``, ``rast_ready``         442     99 um      2,060
+east   ``blend_valid``, ``blend_data``, ``blend_ready``      34      99 um      2,060
+south  AXI (AW 71, W 291, B 8, AR 71, R 265), ``fabric_*``   708     148 um     3,080
+north  ``core_*``, ``scan_en``, ``scan_in``, ``scan_out``    35      148 um     3,080
+=====  ====================================================  ======  =========  ============
+
+Counting each AXI channel with its ready, the south edge takes 706 AXI pins,
+one every four or five tracks at 48 nm, so one layer suffices.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A quad taken at E0 is issued at E1, written into the result FIFO at E5, and
+``blend_valid`` rises from its flop at E5. The hit latency is therefore 5
+cycles against the limit of 8. S1 issues one quad a cycle on hits, which
+gives 1,000 quads per 1,000 cycles. A miss costs one cycle of bubble per fill
+or write-back beat on top of its L2 latency, and the hits of other tiles go
+on around it.
+
+Result FIFO depth
+~~~~~~~~~~~~~~~~~
+
+An entry is reserved at E1 and freed at the edge on which blending takes the
+result, E6 at the earliest. S1 sees the freed entry in the cycle after and
+issues against it at E7. One entry therefore serves one quad every 6 cycles,
+and full rate needs 6 entries. We keep 8, so that after a pause the FIFO never
+runs empty while issue restarts.
+
+S3 loop and macro read path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The incoming depths are compared with the four stored depths in parallel (16
+comparators a lane) and with each other in S2, and the index bits then select
+one result bit, so the compares leave the serial path. Both paths must close
+without SLVT flops and without x0.33 cells.
+
+==============================  ============  ==============
+step                            S3 loop (ps)  read path (ps)
+==============================  ============  ==============
+start (LVT scan flop at 8 fF)   106           \-
+macro read (218 ps + 10% + 5%)  \-            251
+record mux                      40            40
+depth compares                  220           220
+result select                   60            60
+merge and unique-depth encode   250           250
+setup                           40            40
+sum                             716           861
+with 5% derate on the logic     752           892
+==============================  ============  ==============
+
+Both are set against 970 ps (1,000 ps less 30 ps of setup uncertainty). The
+read path is the tighter one, with 78 ps left before clock skew. With the
+macro clock pins 50 ps ahead of the S3 registers it gets 128 ps. These
+figures use the typical-only macro view and are estimates.
+
+Block credits
+~~~~~~~~~~~~~
+
+With per-pixel depth from the rasterizer, a pixel holds at most the depths of
+the primitives that cover it, and a third depth appears only where three
+primitives meet inside one pixel. Such pixels are rare, so four blocks for
+eight slots let half the cached tiles hold them. The compressed form rests on
+this assumption.
+
+With per-sample depths, a sloped primitive gives the four samples of a pixel
+four depths, the first covered quad expands its tile, and four blocks serve
+four tiles. A fifth tile then waits in S1 while a block owner is written back
+(32 beats, 40 cycles at 800 MHz), and its own expanded fill of 32 beats takes
+another 40 cycles. The rasterizer walks one 4 KB page, 2x2 tiles, at a time (Neon
+slides, Problem: Page Crossings), and a walk that stays within four tiles runs
+at full rate. One that moves to a new tile every 16 quads drops to about 16
+quads in 96 cycles before L2 latency, one sixth of full rate. The testbench
+measures both kinds of traffic.
+
+Crossing buffer depth
+~~~~~~~~~~~~~~~~~~~~~
+
+``BUFFER_BEATS`` is the depth of each of the two crossing buffers, 2 to 6,
+planned 4. A beat holds its entry from the fabric write until the writer sees
+the core's read pointer move past it. That takes about 2.5 ns to synchronize
+the write pointer, 1 ns to read, 3.1 ns to synchronize the read pointer and
+1.25 ns for the writer to use it, about 8 ns in all. A stream at the fabric's
+full rate of 0.8 beats/ns therefore needs about 6.4 entries.
+
+================  =================  ======================  =================  =====================
+``BUFFER_BEATS``  fills outstanding  stream rate (beats/ns)  16-beat part (ns)  flops in both buffers
+================  =================  ======================  =================  =====================
+2                 1                  0.25                    64                 1,024
+4                 2                  0.5                     32                 2,048
+6                 3                  0.75                    21                 3,072
+================  =================  ======================  =================  =====================
+
+The evict buffer behaves the same way toward ``axi_wdata``. The depth sets
+how fast a miss is served and how many misses overlap, but not the hit
+throughput, because hits never touch the crossing. Each beat of depth costs
+512 scan flops and their read multiplexers, about 230 um2 of cells or 3% of
+the outline at 54%. The stream rates and areas are estimates.
+
+Cell list
+~~~~~~~~~
+
+The excluded set is derived by script from the installed Liberty files and
+given to synthesis, placement, repair, the clock tree builder and every ECO.
+It holds every cell of drive x0.33 or weaker (``xp33``, ``xp25``, ``xp2``),
+every complex gate with a series stack of three or more transistors in either
+network, found from its Liberty function (members of the AOI, OAI, AO and OA
+families, the ``A2O1A1`` and ``O2A1O1`` families and the full adder among
+them), and every SLVT flop, latch and clock gate. Flops and clock gates are
+LVT or RVT. At most 35% of instances are SLVT, spent on the S3 loop and the
+macro read path. A census of every netlist counts excluded cells and cells by
+threshold voltage.
+
+Protocol models
+---------------
+
+The tag, fill and evict protocol was model-checked in Murphi before its RTL,
+with one model of the messages and one of the S1 to S4 pipeline, both in
+``model/``. ``make model`` runs them. Both use the idea of a current copy
+instead of depth values: every copy of a tile or pixel records whether it
+holds the last write, and a new write marks every other copy old, so a lost
+write shows as an old copy being read or left in L2.
+
+Messages model
+~~~~~~~~~~~~~~
+
+``messages.m`` has 2 slots, 3 tiles and 1 overflow block, an L2 of three
+tiles, the per-ID read and write engines of the fabric side, and both
+resets. A quad is one step that reads and writes its whole tile. It checks:
+
+- a quad and every cached tile hold the last write, and so does L2 when a
+  flush completes
+- no fill is under way while a write-back of its tile is unacknowledged
+- a tile lives in at most one slot besides an evicting one
+- blocks owned and promised never exceed the free list
+- an R beat, B response or engine request that its state does not expect is
+  an error
+- from every state reached after the last reset, a flush can still complete
+
+What it leaves out: the pipeline and its timing (the pipeline model covers
+them), LRU order (any eligible victim is taken, which includes the LRU one),
+``SURFACE_BASE`` (a flush followed by a change with nothing in flight),
+configuration, the beats within a burst (a 16-beat part is one beat), the
+crossing FIFOs (a request or beat crosses in one step, and a reset drops what
+has not crossed) and error responses. The check for progress only looks at states after the last
+reset, because a reset would otherwise mend a hang.
+
+It found no fault in the protocol as specified. To make sure that it can
+find one, we ran it with single rules removed. Each of these versions failed
+within a second:
+
+- without the engine's wait for transactions begun before a core reset, a
+  new fill reused an ID whose read was still outstanding
+- with 16-beat write-backs of expanded tiles, L2 lost the overflow words
+- without the replay of write-backs after a fabric reset, a flush could never
+  complete
+
+What we decided while writing it:
+
+- a clear waits while its tile is FILLING
+- a clean block owner is dropped, not written back
+- the core's own wait of a fill behind a write-back is never reached, because
+  quads of an EVICTING tile already wait, and after a core reset the engine's
+  wait covers the case
+- after a core reset, whatever reached L2 counts as the last write
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``pipeline.m`` models the core domain one clock edge at a time with 2 slots,
+2 tiles, 2 pixels a tile (one lane), 1 overflow block and the issue, S2, S3
+and S4 registers. ``make model`` runs it a second time with 1 pixel a tile and
+2 blocks, the smallest size at which two tiles take blocks at the same edge.
+Its tables are the slot states, the quads in flight, the block promises, the
+free list, the live block field with the forwarding of a pending allocation,
+the expanded counts and both bypasses. It has only the stalls and bypasses
+stated above. A fill beat may arrive at any edge, and the packet behind the
+head may start a miss of either tile. It checks:
+
+- every quad and write-back read gets the last record and overflow word
+  written for its pixel, through the macro or a bypass
+- S3 never finds the free list empty, and a fill never does either
+- a block is never owned by two tiles, and a tile has at most one slot
+- the overflow write of a quad goes to its tile's block
+- no deadlock (a state from which no input changes anything)
+
+What it leaves out: the result FIFO and its credit, configuration packets,
+the surface base, AXI and L2 (a fill returns the last write, and the B
+response comes at the first edge after the last write-back read), lanes 1 to
+3 (they repeat lane 0), and more than two pixels a tile. Versions with 2
+blocks and 2 pixels, or with B responses at any edge, passed several million
+states in five minutes without finishing, so the model was cut down to these
+two sizes.
+
+What it found, each fixed in the rules above and each found again by the
+shipped sizes when its fix is taken out:
+
+- a fill that took its block at the same edge as a quad's allocation commit
+  took the same block, so two tiles owned it
+- a fill took a promise in the same cycle as S1 issued a quad on the last
+  spare block, and the fill later found the free list empty (this needs the
+  look-ahead miss of the packet behind the head)
+- the tag unit dropped a clean block owner at the edge on which S1 issued a
+  quad to it, because that quad did not yet count as in flight
+
+What we decided while writing it:
+
+- every rule that asks for no quad in flight counts the quad issued at the
+  same edge
+- a tile is dirty from the issue of its first covered quad
+- a fill or clear is complete at the edge on which its last write lands
+- the bypasses match on the record address and forward the overflow word
+  with the record
+- a block returning at the edge on which S1 issues to its tile would be
+  harmless, since that quad then holds the tile's promise and its overflow
+  read is unused, but the in-flight rule removes the case
+
+Run figures
+~~~~~~~~~~~
+
+=============================  =========  ======  ================================
+run                            states     time    checks
+=============================  =========  ======  ================================
+messages                       2,407,140  93 s    invariants, progress of a flush
+pipeline                       1,252,520  100 s   assertions, invariants, deadlock
+pipeline, 1 pixel, 2 blocks    271,480    17 s    assertions, invariants, deadlock
+=============================  =========  ======  ================================
+
+Times are for four threads on the project machine, where ``make model`` takes
+about four minutes.
+
+Verification plan
+-----------------
+
+The testbench is written from this note and ``interface.rst`` by someone
+other than the RTL's author. It drives the link and an AXI memory model,
+checks every result and the final L2 content against a reference model, and
+prints ``FIGURE hit_quads_per_kcycle N`` (quads accepted in 1,000 cycles of
+all-hit traffic with per-pixel depth and ``blend_ready`` high) and
+``FIGURE hit_latency_cycles N``. The goals are 1,000 and at most 8.
+
+=======================  ====================================================================
+run                      covers
+=======================  ====================================================================
+``test=workload``        sustained hits with per-pixel depth, throughput, latency, activity for power
+``test=persample``       per-sample depth traffic, throughput reported
+``test=misses``          miss streams, slow W with fast R, fills behind write-backs, look-ahead misses
+``test=expand``          expanded pixels at distances 1 to 3, block exhaustion, fills of expanded tiles
+``test=stencil``         every stencil function and operation on partly covered quads
+``test=clear_flush``     clears and flushes between quads, surface base changes
+``test=backpressure``    random and long ``blend_ready`` pauses, throughput after each
+``test=core_reset``      core reset mid-traffic, crossing FIFOs partly full, access right after
+``test=fabric_reset``    fabric reset during fills and write-backs, replay, L2 content
+``test=random``          random mix of all packets, idle gaps of several lengths
+=======================  ====================================================================
+
+Sign-off runs the design as it stands, with ``BUFFER_BEATS`` at 4. The reset
+runs are repeated at 2, 3 and 6 by builds of the testbench outside sign-off.
+The model counterexamples become directed cases in these runs, as listed in
+``design_review.rst``. Placed timing at SS covers the S3 loop and the read
+path, and sign-off timing covers the reset-to-output paths. Gate-level
+simulation from random starts and the four-state simulation after reset
+cover the root clock gates.
