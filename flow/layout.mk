@@ -1,0 +1,84 @@
+BUILD ?= build
+LAYOUT := $(BUILD)/layout
+LAYOUT_NETLIST ?= $(BUILD)/synth/corinna_zc.v
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_DONT_USE ?= $(BUILD)/cell_list/excluded.txt
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# CONTENT STAMPS
+# A stage depends on the hash of each input, rewritten only when the content changes, so a touched file that did
+# not change reruns nothing. A path is turned into a stamp name by replacing each slash with two underscores.
+.SECONDEXPANSION:
+.PHONY: FORCE
+FORCE:
+
+layout_stamp = $(LAYOUT)/stamps/$(subst /,__,$(1)).sha
+
+$(LAYOUT)/stamps/%.sha: $$(subst __,/,$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+LAYOUT_COMMON := $(foreach file,flow/setup.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE),$(call layout_stamp,$(file)))
+
+# STAGES
+# layout_stage runs one flow script: $(1) is its name, $(2) the database it starts from and $(3) the one it writes.
+# A failed stage loses its database, so the next call runs it again, and keeps its DEF and reports for reading.
+define layout_stage
+	@mkdir -p $(LAYOUT)/logs
+	@echo "layout: $(1)"
+	@LAYOUT_DIR=$(abspath $(LAYOUT)) LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+	  LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE)) $(if $(2),LAYOUT_INPUT_DB=$(abspath $(2))) \
+	  $(PNR) flow/$(1).tcl > $(LAYOUT)/logs/$(1).log 2>&1 || { tail -n 20 $(LAYOUT)/logs/$(1).log; rm -f $(3); exit 1; }
+endef
+
+$(LAYOUT)/floorplan/floorplan.odb $(LAYOUT)/floorplan/floorplan.def &: $(LAYOUT_COMMON) \
+    $(call layout_stamp,flow/floorplan.tcl)
+	$(call layout_stage,floorplan,,$(LAYOUT)/floorplan/floorplan.odb)
+
+$(LAYOUT)/pins/pins.odb $(LAYOUT)/pins/pins.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/pins.tcl) \
+    $(call layout_stamp,$(LAYOUT)/floorplan/floorplan.odb)
+	$(call layout_stage,pins,$(LAYOUT)/floorplan/floorplan.odb,$(LAYOUT)/pins/pins.odb)
+
+$(LAYOUT)/macros/macros.odb $(LAYOUT)/macros/macros.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/macros.tcl) \
+    $(call layout_stamp,$(LAYOUT)/pins/pins.odb)
+	$(call layout_stage,macros,$(LAYOUT)/pins/pins.odb,$(LAYOUT)/macros/macros.odb)
+
+$(LAYOUT)/pdn/pdn.odb $(LAYOUT)/pdn/pdn.def $(LAYOUT)/pdn/power_sources.toml &: $(LAYOUT_COMMON) \
+    $(call layout_stamp,flow/pdn.tcl) $(call layout_stamp,$(LAYOUT)/macros/macros.odb)
+	$(call layout_stage,pdn,$(LAYOUT)/macros/macros.odb,$(LAYOUT)/pdn/pdn.odb)
+
+$(LAYOUT)/scan/scan.odb $(LAYOUT)/scan/scan.def $(LAYOUT)/scan/scan_chains.txt &: $(LAYOUT_COMMON) \
+    $(call layout_stamp,flow/scan.tcl) $(call layout_stamp,$(LAYOUT)/pdn/pdn.odb)
+	$(call layout_stage,scan,$(LAYOUT)/pdn/pdn.odb,$(LAYOUT)/scan/scan.odb)
+
+$(LAYOUT)/place/placed.odb $(LAYOUT)/place/placed.def $(LAYOUT)/place/placed.v $(LAYOUT)/place/timing.rpt &: \
+    $(LAYOUT_COMMON) $(call layout_stamp,flow/place.tcl) $(call layout_stamp,$(LAYOUT)/scan/scan.odb)
+	$(call layout_stage,place,$(LAYOUT)/scan/scan.odb,$(LAYOUT)/place/placed.odb)
+
+# PICTURE AND CHECKS
+$(LAYOUT)/place/layout.png: $(call layout_stamp,$(LAYOUT)/place/placed.def) \
+    $(call layout_stamp,scripts/layout_picture.tcl)
+	LAYOUT_DEF=$(abspath $(LAYOUT)/place/placed.def) LAYOUT_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(LAYOUT)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT)/logs/picture.log; exit 1; }
+
+.PHONY: floorplan place layout-picture check-floorplan check-floorplan-bad
+floorplan: $(LAYOUT)/pdn/pdn.def
+place: $(LAYOUT)/place/placed.def
+layout-picture: $(LAYOUT)/place/layout.png
+
+check-floorplan: $(LAYOUT)/place/placed.def $(LAYOUT)/scan/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT)/place/placed.def --chains $(LAYOUT)/scan/scan_chains.txt
+
+# The bad case must fail, and report each miss that it was built with.
+check-floorplan-bad:
+	@mkdir -p $(LAYOUT)
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	    --chains tests/cases/floorplan_bad/scan_chains.txt > $(LAYOUT)/check_floorplan_bad.txt 2>&1; then \
+	  cat $(LAYOUT)/check_floorplan_bad.txt; echo "check-floorplan-bad: the bad case passed"; exit 1; fi
+	@while read -r miss; do grep -qF -- "$$miss" $(LAYOUT)/check_floorplan_bad.txt \
+	  || { cat $(LAYOUT)/check_floorplan_bad.txt; echo "check-floorplan-bad: not reported: $$miss"; exit 1; }; \
+	  done < tests/cases/floorplan_bad/expected_misses.txt
+	@echo "check-floorplan-bad: failed as expected"
