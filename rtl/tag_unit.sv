@@ -77,7 +77,7 @@ module tag_unit
 
   localparam int PAIRS = SLOTS * (SLOTS - 1) / 2;
 
-  // HELPERS
+  // FUNCTIONS
   function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] mask);
     lowest = mask & (~mask + 1'b1);
   endfunction
