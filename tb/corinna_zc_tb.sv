@@ -1,0 +1,1062 @@
+module corinna_zc_tb;
+  import bench_common::*;
+  import reference_model::*;
+  import stimulus::*;
+
+  // CLOCKS AND RESETS
+  real period_ns = 1.0;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  // DUT PORTS
+  logic         rast_valid;
+  logic [439:0] rast_data;
+  logic         rast_ready;
+  logic         blend_valid;
+  logic [31:0]  blend_data;
+  logic         blend_ready;
+  logic [3:0]   axi_awid;
+  logic [39:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic         axi_awlock;
+  logic [3:0]   axi_awcache;
+  logic [2:0]   axi_awprot;
+  logic [3:0]   axi_awqos;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [255:0] axi_wdata;
+  logic [31:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [3:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_arlock;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic [3:0]   axi_arqos;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [3:0]   axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  corinna_zc dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .fabric_clk  (fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .rast_valid  (rast_valid),
+    .rast_data   (rast_data),
+    .rast_ready  (rast_ready),
+    .blend_valid (blend_valid),
+    .blend_data  (blend_data),
+    .blend_ready (blend_ready),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_awlock  (axi_awlock),
+    .axi_awcache (axi_awcache),
+    .axi_awprot  (axi_awprot),
+    .axi_awqos   (axi_awqos),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arlock  (axi_arlock),
+    .axi_arcache (axi_arcache),
+    .axi_arprot  (axi_arprot),
+    .axi_arqos   (axi_arqos),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  link_driver u_link (
+    .core_clk  (core_clk),
+    .core_rst_n(core_rst_n),
+    .rast_valid(rast_valid),
+    .rast_data (rast_data),
+    .rast_ready(rast_ready)
+  );
+
+  result_checker u_result (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .blend_valid(blend_valid),
+    .blend_data (blend_data),
+    .blend_ready(blend_ready)
+  );
+
+  axi_memory u_memory (
+    .fabric_clk  (fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .core_rst_n  (core_rst_n),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_awlock  (axi_awlock),
+    .axi_awcache (axi_awcache),
+    .axi_awprot  (axi_awprot),
+    .axi_awqos   (axi_awqos),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arlock  (axi_arlock),
+    .axi_arcache (axi_arcache),
+    .axi_arprot  (axi_arprot),
+    .axi_arqos   (axi_arqos),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready)
+  );
+
+  // RUN SETTINGS
+  string test_name = "random";
+  int unsigned seed = 1;
+  longint cycle_limit = 400000;
+  longint progress_limit = 5000;
+  random_stream random;
+  packet_source source;
+
+  // TRAFFIC PROFILE
+  logic [23:0] pool [$];
+  logic [23:0] readonly_pool [$];
+  int init_mode = INIT_MIXED;
+  int depth_style = -1;                 // -1 picks a style for every quad
+  int coverage_style = COVER_ANY;
+  int state_percent = 0;
+  int clear_percent = 0;
+  int flush_percent = 0;
+  int readonly_percent = 0;
+  int queue_depth = 3;
+  bit traffic_on = 1'b0;
+  bit traffic_paused = 1'b0;
+  int program_waiting = 0;
+
+  // CYCLE COUNTS
+  always @(negedge core_clk)
+    core_cycle++;
+
+  always @(negedge fabric_clk)
+    fabric_cycle++;
+
+  // RESET BOOKKEEPING
+  // Packets still queued upstream are lost with the core reset. The one on offer stays, unless it
+  // names a tile that the reset left without a known L2 image.
+  always @(negedge core_rst_n) begin
+    core_resets++;
+    model.core_reset();
+    if (rast_valid && link_packets.size() > 0) begin
+      logic [439:0] head;
+      head = link_packets[0];
+      link_packets.delete();
+      if (!head[0] && !model.tiles.exists(model.l2_tile(head[28:5])))
+        head = fresh_quad();
+      link_packets.push_back(head);
+    end else begin
+      link_packets.delete();
+    end
+  end
+
+  always @(negedge fabric_rst_n)
+    fabric_resets++;
+
+  // WATCHDOG
+  longint progress_cycle = 0;
+  longint progress_mark = 0;
+  longint error_cycle = -1;
+
+  always @(posedge core_clk) begin
+    if (link_accepted + results_taken != progress_mark ||
+        (link_packets.size() == 0 && model.expected.size() == 0 && memory_idle())) begin
+      progress_mark = link_accepted + results_taken;
+      progress_cycle = core_cycle;
+    end
+    if (core_cycle - progress_cycle > progress_limit) begin
+      fail($sformatf("no packet taken and no result for %0d cycles (%0d queued, %0d results due, %0d reads and %0d writes open)",
+                     progress_limit, link_packets.size(), model.expected.size(), reads_open, writes_open));
+      $finish;
+    end
+    if (core_cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      $finish;
+    end
+    if (errors > 0 && error_cycle < 0)
+      error_cycle = core_cycle;
+    if (error_cycle >= 0 && core_cycle - error_cycle > 20) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
+  end
+
+  // FUNCTIONS
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  // Background traffic stands back while a packet of the test program waits, so it cannot starve it.
+  task automatic send(logic [439:0] packet);
+    program_waiting++;
+    while (link_packets.size() >= queue_depth)
+      @(posedge core_clk);
+    link_packets.push_back(packet);
+    program_waiting--;
+  endtask
+
+  task automatic wait_link_empty();
+    while (link_packets.size() > 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic drain();
+    wait_link_empty();
+    while (model.expected.size() > 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_memory_idle();
+    while (!memory_idle())
+      @(posedge fabric_clk);
+  endtask
+
+  task automatic flush_and_check();
+    drain();
+    send(source.flush_packet());
+    drain();
+    wait_memory_idle();
+  endtask
+
+  function automatic logic [23:0] random_tile();
+    return 24'(random.next());
+  endfunction
+
+  function automatic logic [23:0] fresh_tile(int mode);
+    logic [23:0] tile;
+    do
+      tile = random_tile();
+    while (model.tiles.exists(model.l2_tile(tile)) || model.reinit_pending.exists(model.l2_tile(tile)));
+    model.install_tile(model.l2_tile(tile), mode, random);
+    return tile;
+  endfunction
+
+  function automatic logic [439:0] fresh_quad();
+    return source.make_quad(fresh_tile(INIT_MIXED), 4'(random.below(16)), DEPTH_NEAR, COVER_ANY);
+  endfunction
+
+  function automatic void make_pool(ref logic [23:0] tiles_out [$], input int count);
+    tiles_out.delete();
+    for (int i = 0; i < count; i++)
+      tiles_out.push_back(random_tile());
+  endfunction
+
+  function automatic bit flush_quiet();
+    if (model.flushes_pending > 0)
+      return 1'b0;
+    foreach (link_packets[i])
+      if (link_packets[i][0] && link_packets[i][4:1] == 4'd5)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [23:0] pick_tile(ref logic [23:0] from [$]);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      logic [23:0] tile = from[random.below(from.size())];
+      if (model.tile_usable(model.l2_tile(tile)))
+        return tile;
+    end
+    return fresh_tile(init_mode);
+  endfunction
+
+  // One packet from the current traffic profile.
+  task automatic generate_one();
+    int choice = random.below(100);
+    logic [23:0] tile;
+    int style;
+
+    if (choice < clear_percent && flush_quiet()) begin
+      send(source.clear_packet(pick_tile(pool)));
+      return;
+    end
+    choice -= clear_percent;
+    if (choice < flush_percent && flush_quiet()) begin
+      send(source.flush_packet());
+      return;
+    end
+    choice -= flush_percent;
+    if (choice < state_percent) begin
+      send(source.random_state_packet());
+      return;
+    end
+    choice -= state_percent;
+    if (choice < readonly_percent && readonly_pool.size() > 0) begin
+      tile = pick_tile(readonly_pool);
+      source.ensure_tile(tile, init_mode);
+      send(source.make_quad(tile, 4'(random.below(16)), DEPTH_NEAR, COVER_NONE));
+      return;
+    end
+
+    tile = pick_tile(pool);
+    source.ensure_tile(tile, init_mode);
+    style = depth_style >= 0 ? depth_style : random.below(5);
+    send(source.make_quad(tile, 4'(random.below(16)), style, coverage_style));
+  endtask
+
+  task automatic background_traffic();
+    forever begin
+      @(posedge core_clk);
+      while (traffic_on && !traffic_paused && core_rst_n && program_waiting == 0 &&
+             link_packets.size() < queue_depth)
+        generate_one();
+    end
+  endtask
+
+  task automatic run_traffic(int packets);
+    for (int i = 0; i < packets; i++)
+      generate_one();
+  endtask
+
+  task automatic warm();
+    foreach (pool[i]) begin
+      source.ensure_tile(pool[i], init_mode);
+      send(source.make_quad(pool[i], 4'(random.below(16)), DEPTH_PER_PIXEL, COVER_PIXELS));
+    end
+    drain();
+  endtask
+
+  function automatic real now_ns();
+    return $realtime / 1.0ns;
+  endfunction
+
+  task automatic set_memory_fast();
+    aw_ready_percent = 100;
+    ar_ready_percent = 100;
+    w_ready_percent = 100;
+    w_stall_percent = 0;
+    ar_stall_percent = 0;
+    read_latency_min = 2;
+    read_latency_max = 4;
+    r_gap_percent = 0;
+    write_latency_max = 2;
+  endtask
+
+  task automatic set_memory_slow_writes();
+    aw_ready_percent = 60;
+    ar_ready_percent = 85;
+    w_ready_percent = 25;
+    w_stall_percent = 2;
+    w_stall_cycles = 70;
+    ar_stall_percent = 1;
+    ar_stall_cycles = 20;
+    read_latency_min = 1;
+    read_latency_max = 3;
+    r_gap_percent = 0;
+    read_interleave = 1;
+    write_latency_max = 12;
+  endtask
+
+  task automatic set_memory_random();
+    aw_ready_percent = random.range(30, 100);
+    ar_ready_percent = random.range(30, 100);
+    w_ready_percent = random.range(20, 100);
+    w_stall_percent = random.range(0, 3);
+    w_stall_cycles = random.range(5, 80);
+    ar_stall_percent = random.range(0, 3);
+    ar_stall_cycles = random.range(5, 40);
+    read_latency_min = random.range(1, 6);
+    read_latency_max = read_latency_min + random.range(0, 30);
+    r_gap_percent = random.range(0, 40);
+    read_interleave = random.chance(70);
+    write_latency_max = random.range(0, 30);
+  endtask
+
+  // Waits to a random point between two edges, where a reset is then asserted or released.
+  task automatic between_edges(bit fabric);
+    real fraction = 0.3 + 0.6 * real'(random.below(1000)) / 1000.0;
+    if (fabric) begin
+      @(posedge fabric_clk);
+      #(fraction * 1.25ns);
+    end else begin
+      @(posedge core_clk);
+      #(fraction * core_period);
+    end
+  endtask
+
+  task automatic expand_tile(logic [23:0] tile, logic [3:0] quad, int pixel);
+    source.ensure_tile(tile, INIT_UNIFORM);
+    send(source.grow_pixel(tile, quad, pixel, 4'b0010, 24'h100 + 24'(random.below(1000))));
+    send(source.grow_pixel(tile, quad, pixel, 4'b0100, 24'h200000 + 24'(random.below(1000))));
+  endtask
+
+  // TEST: WORKLOAD
+  task automatic test_workload();
+    longint start_count;
+    int latency = 0;
+
+    link_noise = 0;
+    set_memory_fast();
+    init_mode = INIT_UNIFORM;
+    depth_style = DEPTH_PER_PIXEL;
+    coverage_style = COVER_PIXELS;
+    make_pool(pool, 4);
+    send(source.depth_state(3'd3, 1'b1));
+    send(source.stencil_state(3'd7, 8'hff, 8'hff, 3'd0, 3'd0, 3'd6));
+    warm();
+
+    // latency, one quad at a time on an idle pipeline
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(20);
+      send(source.make_quad(pool[i], 4'(random.below(16)), DEPTH_PER_PIXEL, COVER_FULL));
+      drain();
+      if (last_latency > latency)
+        latency = last_latency;
+    end
+    $display("FIGURE hit_latency_cycles %0d", latency);
+
+    // sustained hits
+    queue_depth = 4;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    start_count = link_accepted;
+    $display("FIGURE load_start_ns %0.3f", now_ns());
+    wait_cycles(1000);
+    $display("FIGURE load_end_ns %0.3f", now_ns());
+    $display("FIGURE hit_quads_per_kcycle %0d", link_accepted - start_count);
+    traffic_on = 1'b0;
+    flush_and_check();
+
+    // idle with both clocks running
+    wait_cycles(50);
+    $display("FIGURE idle_start_ns %0.3f", now_ns());
+    wait_cycles(2100);
+    $display("FIGURE idle_end_ns %0.3f", now_ns());
+  endtask
+
+  // TEST: PER-SAMPLE DEPTHS
+  task automatic test_persample();
+    longint start_count;
+
+    set_memory_fast();
+    init_mode = INIT_MIXED;
+    depth_style = DEPTH_PER_SAMPLE;
+    coverage_style = COVER_PIXELS;
+    make_pool(pool, 6);
+    send(source.depth_state(3'd1, 1'b1));
+    warm();
+    queue_depth = 4;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    start_count = link_accepted;
+    wait_cycles(1000);
+    $display("FIGURE persample_quads_per_kcycle %0d", link_accepted - start_count);
+    traffic_on = 1'b0;
+    flush_and_check();
+
+    // per-sample depths on four tiles, which the four blocks can hold
+    while (pool.size() > 4)
+      void'(pool.pop_back());
+    run_traffic(600);
+    flush_and_check();
+  endtask
+
+  // TEST: MISSES
+  task automatic test_miss();
+    logic [23:0] victim;
+
+    set_memory_slow_writes();
+    init_mode = INIT_MIXED;
+    make_pool(pool, 24);
+    make_pool(readonly_pool, 6);
+    readonly_percent = 15;
+    state_percent = 3;
+    send(source.depth_state(3'd3, 1'b1));
+    run_traffic(400);
+    flush_and_check();
+
+    // a dirty victim read back at once, while its write-back crawls
+    victim = pool[0];
+    for (int quad = 0; quad < 16; quad++)
+      send(source.make_quad(victim, 4'(quad), DEPTH_NEAR, COVER_FULL));
+    for (int i = 1; i <= 9; i++)
+      for (int quad = 0; quad < 16; quad += 5) begin
+        source.ensure_tile(pool[i], init_mode);
+        send(source.make_quad(pool[i], 4'(quad), DEPTH_NEAR, COVER_ANY));
+      end
+    for (int quad = 0; quad < 16; quad++)
+      send(source.make_quad(victim, 4'(quad), DEPTH_NEAR, COVER_ANY));
+
+    // every slot dirty, then a new tile streamed in while wready stays low
+    w_ready_percent = 3;
+    for (int i = 10; i < 18; i++) begin
+      source.ensure_tile(pool[i], init_mode);
+      send(source.make_quad(pool[i], 4'(random.below(16)), DEPTH_NEAR, COVER_FULL));
+    end
+    for (int quad = 0; quad < 16; quad++)
+      send(source.make_quad(pool[20], 4'(quad), DEPTH_NEAR, COVER_ANY));
+    drain();
+    set_memory_slow_writes();
+    read_interleave = 0;
+    run_traffic(250);
+    flush_and_check();
+  endtask
+
+  // TEST: EXPANSION AND BLOCKS
+  task automatic test_expand();
+    logic [23:0] tile;
+    logic [23:0] owners [$];
+    longint start_cycle;
+    longint start_count;
+
+    set_memory_random();
+    init_mode = INIT_UNIFORM;
+    send(source.depth_state(3'd7, 1'b1));
+
+    // one pixel grows at distances 1, 2 and 3, then merges back
+    tile = fresh_tile(INIT_UNIFORM);
+    send(source.grow_pixel(tile, 4'd5, 0, 4'b0010, 24'h1000));
+    send(source.grow_pixel(tile, 4'd5, 0, 4'b0100, 24'h2000));
+    send(source.grow_pixel(tile, 4'd5, 0, 4'b1000, 24'h3000));
+    send(source.grow_pixel(tile, 4'd6, 1, 4'b0010, 24'h4000));
+    send(source.grow_pixel(tile, 4'd5, 0, 4'b0001, 24'h5000));
+    send(source.flatten_quad(tile, 4'd5, 24'h6000));
+    send(source.grow_pixel(tile, 4'd5, 0, 4'b0110, 24'h7000));
+    send(source.grow_pixel(tile, 4'd6, 1, 4'b0100, 24'h7100));
+    send(source.grow_pixel(tile, 4'd7, 2, 4'b0110, 24'h7200));
+    send(source.grow_pixel(tile, 4'd5, 0, 4'b1001, 24'h7300));
+    send(source.flatten_quad(tile, 4'd6, 24'h7400));
+    drain();
+
+    // other pixels and other quads of a tile without a block, in consecutive cycles
+    tile = fresh_tile(INIT_UNIFORM);
+    send(source.grow_pixel(tile, 4'd1, 0, 4'b0110, 24'h1000));
+    send(source.grow_pixel(tile, 4'd1, 1, 4'b0110, 24'h2000));
+    send(source.grow_pixel(tile, 4'd2, 3, 4'b1110, 24'h3000));
+    send(source.grow_pixel(tile, 4'd1, 0, 4'b1000, 24'h4000));
+    send(source.grow_pixel(tile, 4'd3, 2, 4'b0110, 24'h5000));
+    drain();
+
+    // two tiles without blocks allocating in consecutive cycles
+    owners.delete();
+    for (int i = 0; i < 2; i++)
+      owners.push_back(fresh_tile(INIT_UNIFORM));
+    foreach (owners[i])
+      send(source.make_quad(owners[i], 4'd0, DEPTH_PER_PIXEL, COVER_FULL));
+    drain();
+    for (int round = 0; round < 3; round++)
+      foreach (owners[i])
+        send(source.grow_pixel(owners[i], 4'(round), round, 4'b0110, 24'h1000 * 24'(i + 1)));
+    drain();
+    flush_and_check();
+
+    // five tiles with expanded pixels, then a hit stream to a sixth
+    set_memory_fast();
+    owners.delete();
+    for (int i = 0; i < 5; i++) begin
+      owners.push_back(fresh_tile(INIT_UNIFORM));
+      expand_tile(owners[i], 4'(i), i % 4);
+    end
+    tile = fresh_tile(INIT_UNIFORM);
+    send(source.make_quad(tile, 4'd0, DEPTH_PER_PIXEL, COVER_FULL));
+    drain();
+    start_cycle = core_cycle;
+    start_count = link_accepted;
+    for (int i = 0; i < 400; i++)
+      send(source.make_quad(tile, 4'(i), DEPTH_PER_PIXEL, COVER_PIXELS));
+    drain();
+    $display("sixth tile: %0d quads in %0d cycles", link_accepted - start_count, core_cycle - start_cycle);
+
+    // fills of expanded tiles while every block is owned
+    set_memory_random();
+    for (int i = 0; i < 4; i++)
+      expand_tile(owners[i], 4'd9, 2);
+    for (int i = 0; i < 6; i++) begin
+      tile = fresh_tile(INIT_EXPANDED);
+      send(source.make_quad(tile, 4'(random.below(16)), DEPTH_NEAR, COVER_ANY));
+      send(source.make_quad(owners[i % 4], 4'(random.below(16)), DEPTH_EXPAND, COVER_PARTIAL));
+    end
+    drain();
+
+    // merge whole tiles back, then expand others into the freed blocks
+    for (int i = 0; i < 4; i++)
+      for (int quad = 0; quad < 16; quad++)
+        send(source.flatten_quad(owners[i], 4'(quad), 24'h8000 + 24'(16 * i)));
+    for (int i = 0; i < 4; i++)
+      expand_tile(fresh_tile(INIT_UNIFORM), 4'(random.below(16)), random.below(4));
+    drain();
+    flush_and_check();
+
+    // random growth and merging on eight tiles
+    make_pool(pool, 8);
+    init_mode = INIT_MIXED;
+    coverage_style = COVER_PARTIAL;
+    depth_style = -1;
+    state_percent = 2;
+    run_traffic(500);
+    flush_and_check();
+  endtask
+
+  // TEST: STENCIL AND DEPTH FUNCTIONS
+  task automatic test_stencil();
+    logic [23:0] tile;
+
+    set_memory_random();
+    init_mode = INIT_MIXED;
+    make_pool(pool, 3);
+    foreach (pool[i])
+      source.ensure_tile(pool[i], init_mode);
+
+    // a depth-fail increment must leave uncovered pixels alone
+    send(source.depth_state(3'd0, 1'b1));
+    send(source.stencil_state(3'd7, 8'hff, 8'hff, 3'd0, 3'd3, 3'd0));
+    for (int i = 0; i < 8; i++)
+      send(source.make_quad(pool[0], 4'(i), DEPTH_NEAR, COVER_ONE_PIXEL));
+
+    // every stencil function against every operation in each position
+    for (int func = 0; func < 8; func++)
+      for (int op = 0; op < 8; op++) begin
+        send(source.stencil_state(3'(func), random.chance(50) ? 8'hff : 8'(random.next()),
+                           random.chance(50) ? 8'hff : 8'(random.next()), 3'(op), 3'((op + 3) % 8),
+                           3'((op + 5) % 8)));
+        send(source.depth_state(3'(random.below(8)), random.chance(70)));
+        for (int i = 0; i < 2; i++)
+          send(source.make_quad(pool[random.below(3)], 4'(random.below(16)), DEPTH_NEAR, COVER_ANY));
+      end
+
+    // every depth function with writes on and off
+    for (int func = 0; func < 8; func++)
+      for (int write = 0; write < 2; write++) begin
+        send(source.depth_state(3'(func), 1'(write)));
+        for (int i = 0; i < 4; i++)
+          send(source.make_quad(pool[random.below(3)], 4'(random.below(16)), random.below(5), COVER_ANY));
+      end
+
+    // saturation at both ends
+    tile = pool[1];
+    send(source.clear_value(24'h80_0000, 8'hfe));
+    send(source.clear_packet(tile));
+    send(source.depth_state(3'd7, 1'b0));
+    send(source.stencil_state(3'd7, 8'hff, 8'hff, 3'd0, 3'd0, 3'd3));
+    for (int i = 0; i < 3; i++)
+      send(source.make_quad(tile, 4'd4, DEPTH_NEAR, COVER_ANY));
+    send(source.clear_value(24'h00_0010, 8'h01));
+    send(source.clear_packet(tile));
+    send(source.stencil_state(3'd7, 8'hff, 8'hff, 3'd0, 3'd0, 3'd4));
+    for (int i = 0; i < 3; i++)
+      send(source.make_quad(tile, 4'd4, DEPTH_NEAR, COVER_ANY));
+
+    // state changes between every pair of quads
+    state_percent = 45;
+    run_traffic(1200);
+    flush_and_check();
+
+    for (int i = 0; i < 8; i++)
+      if (model.seen_stencil_op[i] == 0 || model.seen_depth_func[i] == 0 || model.seen_stencil_func[i] == 0)
+        fail($sformatf("stimulus left out stencil operation, depth or stencil function %0d", i));
+    if (model.seen_partial_pixels == 0 || model.seen_write_disabled == 0)
+      fail("stimulus left out partly covered pixels or disabled depth writes");
+  endtask
+
+  // TEST: CLEARS, FLUSHES AND SURFACE BASE
+  task automatic test_command();
+    logic [23:0] tile;
+
+    set_memory_random();
+    init_mode = INIT_MIXED;
+    make_pool(pool, 10);
+
+    // flush with nothing cached, and two in a row
+    send(source.flush_packet());
+    drain();
+    send(source.flush_packet());
+    send(source.flush_packet());
+    drain();
+
+    // clear of an uncached tile, then of a tile with quads in flight
+    tile = random_tile();
+    send(source.clear_value(24'h12_3456, 8'h5a));
+    send(source.clear_packet(tile));
+    for (int quad = 0; quad < 4; quad++)
+      send(source.make_quad(tile, 4'(quad), DEPTH_NEAR, COVER_ANY));
+    source.ensure_tile(pool[0], init_mode);
+    for (int quad = 0; quad < 6; quad++)
+      send(source.make_quad(pool[0], 4'(quad), DEPTH_NEAR, COVER_ANY));
+    send(source.clear_packet(pool[0]));
+    send(source.make_quad(pool[0], 4'd2, DEPTH_NEAR, COVER_ANY));
+    drain();
+
+    // clear of a tile that holds a block
+    expand_tile(pool[1], 4'd3, 1);
+    send(source.clear_value(24'h00_0abc, 8'h0f));
+    send(source.clear_packet(pool[1]));
+    send(source.make_quad(pool[1], 4'd3, DEPTH_NEAR, COVER_ANY));
+    drain();
+
+    // clear of a tile whose write-back is still waiting for wready
+    set_memory_slow_writes();
+    w_ready_percent = 5;
+    for (int i = 2; i < 10; i++) begin
+      source.ensure_tile(pool[i], init_mode);
+      send(source.make_quad(pool[i], 4'd0, DEPTH_NEAR, COVER_FULL));
+    end
+    tile = fresh_tile(init_mode);
+    send(source.make_quad(tile, 4'd0, DEPTH_NEAR, COVER_FULL));
+    send(source.clear_packet(pool[2]));
+    send(source.make_quad(pool[2], 4'd0, DEPTH_NEAR, COVER_ANY));
+    drain();
+    set_memory_random();
+
+    // results queued behind a flush while blending pauses
+    blend_hold_low = 1;
+    for (int i = 0; i < 5; i++)
+      send(source.make_quad(pool[i], 4'(random.below(16)), DEPTH_NEAR, COVER_ANY));
+    send(source.flush_packet());
+    for (int i = 0; i < 3; i++)
+      send(source.make_quad(pool[i], 4'(random.below(16)), DEPTH_NEAR, COVER_ANY));
+    wait_cycles(150);
+    blend_hold_low = 0;
+    drain();
+
+    // surface base changes with dirty tiles cached, then near the wrap
+    for (int i = 0; i < 4; i++)
+      send(source.make_quad(pool[i], 4'(random.below(16)), DEPTH_NEAR, COVER_FULL));
+    send(source.surface_base_packet(30'h0000_1234));
+    wait_link_empty();
+    for (int i = 0; i < 4; i++) begin
+      source.ensure_tile(pool[i], init_mode);
+      send(source.make_quad(pool[i], 4'(random.below(16)), DEPTH_NEAR, COVER_FULL));
+    end
+    drain();
+    send(source.surface_base_packet(30'h3fff_fffd));
+    wait_link_empty();
+    for (int i = 0; i < 6; i++) begin
+      source.ensure_tile(24'(i), init_mode);
+      send(source.make_quad(24'(i), 4'(random.below(16)), DEPTH_NEAR, COVER_ANY));
+    end
+    send(source.clear_packet(24'd7));
+    drain();
+    send(source.surface_base_packet(30'h0000_0000));
+    wait_link_empty();
+    drain();
+    send(source.surface_base_packet(30'h0000_0000));
+    wait_link_empty();
+
+    // mixed commands
+    clear_percent = 4;
+    flush_percent = 2;
+    state_percent = 8;
+    run_traffic(400);
+    flush_and_check();
+    if (model.clears == 0 || model.flushes < 4 || model.base_changes < 4)
+      fail("stimulus left out clears, flushes or base changes");
+  endtask
+
+  // TEST: BLEND PAUSES AND LINK GAPS
+  task automatic test_pause();
+    int gaps [11] = '{1, 2, 3, 4, 5, 7, 10, 20, 50, 100, 300};
+    int pauses [8] = '{1, 2, 3, 5, 8, 13, 40, 200};
+
+    set_memory_fast();
+    init_mode = INIT_UNIFORM;
+    depth_style = DEPTH_PER_PIXEL;
+    coverage_style = COVER_PIXELS;
+    make_pool(pool, 4);
+    warm();
+
+    // random pauses
+    blend_ready_percent = 60;
+    blend_pause_percent = 3;
+    blend_pause_cycles = 30;
+    run_traffic(1500);
+    drain();
+    blend_ready_percent = 100;
+    blend_pause_percent = 0;
+
+    // long pauses under a full link, each followed by a throughput check
+    queue_depth = 4;
+    traffic_on = 1'b1;
+    foreach (pauses[i]) begin
+      longint start_count;
+      wait_cycles(30);
+      blend_hold_low = 1;
+      wait_cycles(pauses[i]);
+      blend_hold_low = 0;
+      start_count = link_accepted;
+      wait_cycles(100);
+      if (link_accepted - start_count < 90)
+        fail($sformatf("%0d quads taken in the 100 cycles after a %0d-cycle pause", link_accepted - start_count,
+                       pauses[i]));
+    end
+    traffic_on = 1'b0;
+    drain();
+
+    // idle gaps on the link
+    queue_depth = 1;
+    foreach (gaps[i]) begin
+      send(source.make_quad(pool[i % 4], 4'(random.below(16)), DEPTH_PER_PIXEL, COVER_FULL));
+      wait_link_empty();
+      wait_cycles(gaps[i]);
+      send(source.make_quad(pool[(i + 1) % 4], 4'(random.below(16)), DEPTH_PER_PIXEL, COVER_PIXELS));
+      send(source.make_quad(pool[(i + 2) % 4], 4'(random.below(16)), DEPTH_PER_PIXEL, COVER_PIXELS));
+      wait_link_empty();
+      wait_cycles(gaps[i]);
+    end
+    drain();
+    link_gap_percent = 40;
+    blend_ready_percent = 70;
+    run_traffic(600);
+    flush_and_check();
+  endtask
+
+  // TEST: CORE RESET ALONE
+  task automatic test_core_reset();
+    set_memory_slow_writes();
+    init_mode = INIT_MIXED;
+    make_pool(pool, 16);
+    readonly_percent = 0;
+    state_percent = 5;
+    queue_depth = 2;
+    blend_ready_percent = 70;
+    send(source.depth_state(3'd3, 1'b1));
+    traffic_on = 1'b1;
+
+    for (int round = 0; round < 3; round++) begin
+      int wait_limit = 400;
+      wait_cycles(random.range(300, 700));
+      if (round == 1)
+        send(source.flush_packet());
+      while (wait_limit > 0 && (writes_open == 0 || reads_open == 0)) begin
+        wait_cycles(1);
+        wait_limit--;
+      end
+      // Results back up before two of the resets. The other one hits an idle block in the cycle
+      // in which a quad is offered, so rast_ready is high until the reset takes it down.
+      if (round == 1) begin
+        traffic_paused = 1'b1;
+        drain();
+        wait_cycles(4);
+        send(fresh_quad());
+        wait (rast_valid === 1'b1);
+        #(core_period * (0.1 + 0.6 * real'(random.below(1000)) / 1000.0));
+      end else begin
+        blend_hold_low = 1;
+        wait_cycles(6);
+        between_edges(1'b0);
+      end
+      core_rst_n = 1'b0;
+      $display("core reset asserted in cycle %0d with %0d reads and %0d writes open", core_cycle, reads_open,
+               writes_open);
+      wait_cycles(random.range(8, 24));
+      blend_hold_low = 0;
+      traffic_paused = 1'b0;
+      between_edges(1'b0);
+      core_rst_n = 1'b1;
+      $display("core reset released in cycle %0d", core_cycle);
+
+      // new L2 images for lost tiles, once the old transactions are over
+      wait_cycles(200);
+      traffic_paused = 1'b1;
+      wait_link_empty();
+      wait_memory_idle();
+      $display("%0d lost tiles get new images in cycle %0d", model.reinit_pending.num(), core_cycle);
+      model.reinit_tiles(init_mode, random);
+      traffic_paused = 1'b0;
+    end
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    flush_and_check();
+  endtask
+
+  // TEST: FABRIC RESET ALONE
+  task automatic test_fabric_reset();
+    set_memory_slow_writes();
+    init_mode = INIT_MIXED;
+    make_pool(pool, 14);
+    state_percent = 3;
+    clear_percent = 2;
+    queue_depth = 2;
+    traffic_on = 1'b1;
+
+    for (int round = 0; round < 4; round++) begin
+      int wait_limit = 400;
+      wait_cycles(random.range(200, 500));
+      if (round == 2)
+        send(source.flush_packet());
+      while (wait_limit > 0 && (writes_open == 0 || reads_open == 0)) begin
+        wait_cycles(1);
+        wait_limit--;
+      end
+      between_edges(1'b1);
+      fabric_rst_n = 1'b0;
+      $display("fabric reset asserted in fabric cycle %0d with %0d reads and %0d writes open", fabric_cycle,
+               reads_open, writes_open);
+      repeat (random.range(6, 20))
+        @(posedge fabric_clk);
+      aw_ready_percent = 100;
+      ar_ready_percent = 100;
+      w_ready_percent = 100;
+      between_edges(1'b1);
+      fabric_rst_n = 1'b1;
+      repeat (10)
+        @(posedge fabric_clk);
+      set_memory_slow_writes();
+    end
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    flush_and_check();
+  endtask
+
+  // TEST: RANDOM MIX
+  task automatic test_random();
+    set_memory_random();
+    init_mode = random.below(3);
+    make_pool(pool, random.range(6, 20));
+    make_pool(readonly_pool, 4);
+    readonly_percent = random.range(0, 10);
+    state_percent = random.range(2, 15);
+    clear_percent = random.range(0, 3);
+    flush_percent = random.range(0, 2);
+    coverage_style = COVER_ANY;
+    depth_style = -1;
+    blend_ready_percent = random.range(50, 100);
+    blend_pause_percent = random.range(0, 2);
+    blend_pause_cycles = 60;
+    link_gap_percent = random.range(0, 30);
+    for (int phase = 0; phase < 4; phase++) begin
+      run_traffic(300);
+      set_memory_random();
+      if (phase == 1) begin
+        drain();
+        send(source.surface_base_packet(30'(random.next())));
+        wait_link_empty();
+      end
+    end
+    flush_and_check();
+  endtask
+
+  // RUN
+  initial begin
+    real fabric_phase;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    trace = $test$plusargs("trace");
+    run_seed = seed;
+    core_period = period_ns * 1.0ns;
+    random = new(seed, 0);
+    source = new(random);
+    model.reset_state();
+    fabric_phase = real'(random.below(1250)) / 1000.0;
+
+    fork
+      forever
+        #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(fabric_phase * 1.0ns);
+        forever
+          #(0.625ns) fabric_clk = ~fabric_clk;
+      end
+      background_traffic();
+    join_none
+
+    $display("test %s seed %0d core period %0.3f ns fabric phase %0.3f ns", test_name, seed, period_ns, fabric_phase);
+    wait_cycles(12);
+    between_edges(1'b1);
+    fabric_rst_n = 1'b1;
+    between_edges(1'b0);
+    core_rst_n = 1'b1;
+    wait_cycles(random.range(0, 3));
+
+    case (test_name)
+      "workload": test_workload();
+      "persample": test_persample();
+      "miss": test_miss();
+      "expand": test_expand();
+      "stencil": test_stencil();
+      "command": test_command();
+      "pause": test_pause();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain();
+    wait_memory_idle();
+    $display("%0d quads, %0d results, %0d expansions, %0d merges, %0d clears, %0d flushes, %0d core and %0d fabric resets",
+             model.quads_accepted, results_taken, model.expansions, model.merges, model.clears, model.flushes,
+             core_resets, fabric_resets);
+    $display("%0d record and %0d overflow reads, %0d short and %0d long write-backs, %0d zero-strobe beats",
+             u_memory.record_reads, u_memory.overflow_reads, u_memory.short_writes, u_memory.long_writes,
+             u_memory.zero_beats);
+    if (errors == 0 && model.expected.size() == 0 && link_packets.size() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+      $error("bench failed");
+    end
+    $finish;
+  end
+
+endmodule

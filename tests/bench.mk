@@ -1,0 +1,58 @@
+BUILD ?= build
+BENCH_DIR := $(BUILD)/bench
+VERILATOR ?= verilator
+
+# SOURCES
+BENCH_FILES := tb/bench_common.sv tb/reference_model.sv tb/stimulus.sv tb/link_driver.sv \
+               tb/result_checker.sv tb/axi_memory.sv tb/corinna_zc_tb.sv
+BENCH_TOP ?= rtl/corinna_zc.sv
+BENCH_RTL ?= rtl/corinna_zc_pkg.sv $(filter-out rtl/corinna_zc_pkg.sv,$(wildcard rtl/*.sv))
+BENCH_MODELS ?= $(wildcard rtl/sim/*.sv) \
+                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+               --top-module corinna_zc_tb -j 4
+
+# RUNS
+# Each entry is test:seed, run as +test=NAME +seed=N +period_ns=1.
+BENCH_RUNS := workload:1 persample:2 miss:3 expand:4 stencil:5 command:6 pause:7 \
+              core_reset:8 fabric_reset:9 random:10 random:11 core_reset:12
+BENCH_DEPTHS := 2 3 4 5
+
+.PHONY: bench bench-depths
+
+# Builds the bench in $(1) from the top file $(2) with extra flags $(3), then runs every entry.
+define bench_build_and_run
+	mkdir -p $(1)/logs
+	$(VERILATOR) $(BENCH_FLAGS) $(3) --Mdir $(1)/obj -o corinna_zc_tb \
+	  $(BENCH_MODELS) $(filter-out rtl/corinna_zc.sv $(BENCH_TOP),$(BENCH_RTL)) $(2) $(BENCH_FILES) > $(1)/build.log 2>&1 \
+	  || (tail -30 $(1)/build.log; exit 1)
+	failed=""; \
+	for run in $(BENCH_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(1)/logs/test=$$test,seed=$$seed.log; \
+	  $(1)/obj/corinna_zc_tb +test=$$test +seed=$$seed +period_ns=1 > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pass  test=$$test seed=$$seed  $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else \
+	    echo "FAIL  test=$$test seed=$$seed  ($$log)"; grep -m 3 "BENCH FAIL" $$log; failed="$$failed $$test:$$seed"; \
+	  fi; \
+	done; \
+	test -z "$$failed" || (echo "failed runs:$$failed"; exit 1)
+endef
+
+bench:
+	$(call bench_build_and_run,$(BENCH_DIR),$(BENCH_TOP),)
+
+# The bench may not override parameters, so each depth gets a copy of the top with a new default.
+bench-depths:
+	@for depth in $(BENCH_DEPTHS); do \
+	  mkdir -p $(BENCH_DIR)/depth$$depth; \
+	  sed -E 's/(parameter int BUFFER_BEATS = )[0-9]+/\1'$$depth'/' $(BENCH_TOP) \
+	    > $(BENCH_DIR)/depth$$depth/corinna_zc.sv; \
+	  grep -q "BUFFER_BEATS = $$depth\b" $(BENCH_DIR)/depth$$depth/corinna_zc.sv \
+	    || (echo "no BUFFER_BEATS default to rewrite in rtl/corinna_zc.sv"; exit 1) || exit 1; \
+	  $(MAKE) --no-print-directory bench-depth-one DEPTH=$$depth || exit 1; \
+	done
+
+.PHONY: bench-depth-one
+bench-depth-one:
+	$(call bench_build_and_run,$(BENCH_DIR)/depth$(DEPTH),$(BENCH_DIR)/depth$(DEPTH)/corinna_zc.sv,+define+BENCH_BUFFER_BEATS=$(DEPTH))
