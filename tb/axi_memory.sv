@@ -48,10 +48,11 @@ module axi_memory (
   import bench_common::*;
   import reference_model::*;
 
+  // The default follows the top's BUFFER_BEATS default. The bench cannot read the parameter of dut.
 `ifdef BENCH_BUFFER_BEATS
   localparam int BUFFER_BEATS = `BENCH_BUFFER_BEATS;
 `else
-  localparam int BUFFER_BEATS = 4;
+  localparam int BUFFER_BEATS = 6;
 `endif
   localparam int OUTSTANDING = BUFFER_BEATS / 2 > 1 ? BUFFER_BEATS / 2 : 1;
   localparam int CORE_RESET_GRACE = 4;  // fabric cycles for core_rst_n to pass the synchronizer
@@ -88,6 +89,7 @@ module axi_memory (
 
   random_stream random;
   bit reset_acted = 1'b0;
+  int edges_out_of_reset = 0;
 
   // COUNTS
   int record_reads = 0;
@@ -106,6 +108,7 @@ module axi_memory (
   longint overflow_last [int];          // slot to tile of its last fill with expanded records
   bit replay_pending [longint];         // tiles whose write-back a fabric reset cut off
   longint core_reset_edge = -1000;      // fabric cycle of the last core reset assertion
+  longint core_reset_change = -1000;    // fabric cycle of the last core reset edge either way
 
   // CHANNEL STATE
   int aw_offer_resets = 0;              // core resets counted when the pending AW was first offered
@@ -203,8 +206,12 @@ module axi_memory (
   end
 
   // CORE RESET
+  always @(posedge core_rst_n)
+    core_reset_change = fabric_cycle;
+
   always @(negedge core_rst_n) begin
     core_reset_edge = fabric_cycle;
+    core_reset_change = fabric_cycle;
     foreach (writes[i])
       writes[i].old = 1'b1;
     foreach (reads[i])
@@ -305,6 +312,9 @@ module axi_memory (
         fail($sformatf("write-back from slot %0d while that slot is being filled", axi_awid[2:0]));
     if (writes.size() >= OUTSTANDING)
       fail($sformatf("more than %0d write-backs outstanding", OUTSTANDING));
+    if (core_rst_n && fabric_cycle - core_reset_edge > CORE_RESET_GRACE && model.touched.exists(tile) &&
+        !model.touched[tile])
+      fail($sformatf("write-back of tile %h, which no packet has written since its fill", tile));
 
     if (axi_awlen == 8'd31)
       long_writes++;
@@ -358,6 +368,8 @@ module axi_memory (
         if (model.tile_slot[other] == longint'(slot))
           model.tile_slot.delete(other);
       model.tile_slot[tile] = slot;
+      if (!grace && core_rst_n)
+        model.fill_started(tile);
     end else begin
       if (overflow_expected.exists(slot) && overflow_expected[slot] == longint'(tile))
         overflow_expected.delete(slot);
@@ -396,6 +408,7 @@ module axi_memory (
 
     if (!fabric_rst_n) begin
       reset_acted = 1'b1;
+      edges_out_of_reset = 0;
       if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_arvalid !== 1'b0 || axi_rready !== 1'b0 ||
           axi_bready !== 1'b0)
         fail($sformatf("AXI valid or ready output high during fabric reset (aw %b w %b ar %b r %b b %b)",
@@ -403,6 +416,10 @@ module axi_memory (
     end else if (reset_acted) begin
       if ($isunknown({axi_awvalid, axi_wvalid, axi_arvalid, axi_rready, axi_bready}))
         fail("AXI valid or ready output unknown");
+      edges_out_of_reset++;
+      // The crossing FIFOs reopen a few cycles after either reset edge, and bready may dip then.
+      if (edges_out_of_reset > 8 && fabric_cycle - core_reset_change > 8 && axi_bready !== 1'b1)
+        fail("axi_bready low outside fabric reset");
       check_constant_fields();
 
       // hold rules

@@ -351,14 +351,14 @@ module corinna_zc_tb;
     choice -= state_percent;
     if (choice < readonly_percent && readonly_pool.size() > 0) begin
       tile = pick_tile(readonly_pool);
-      source.ensure_tile(tile, init_mode);
+      source.ensure_tile(tile, INIT_UNIFORM);
       send(source.make_quad(tile, 4'(random.below(16)), DEPTH_NEAR, COVER_NONE));
       return;
     end
 
     tile = pick_tile(pool);
     source.ensure_tile(tile, init_mode);
-    style = depth_style >= 0 ? depth_style : random.below(5);
+    style = depth_style >= 0 ? depth_style : random.below(6);
     send(source.make_quad(tile, 4'(random.below(16)), style, coverage_style));
   endtask
 
@@ -413,6 +413,14 @@ module corinna_zc_tb;
     r_gap_percent = 0;
     read_interleave = 1;
     write_latency_max = 12;
+  endtask
+
+  // Fast writes and slow reads, so a fill is usually open on R.
+  task automatic set_reads_slow();
+    set_memory_fast();
+    read_latency_min = 10;
+    read_latency_max = 40;
+    r_gap_percent = 40;
   endtask
 
   task automatic set_memory_random();
@@ -472,6 +480,8 @@ module corinna_zc_tb;
         latency = last_latency;
     end
     $display("FIGURE hit_latency_cycles %0d", latency);
+    if (latency > 8)
+      fail($sformatf("hit latency of %0d cycles, above the limit of 8", latency));
 
     // sustained hits
     queue_depth = 4;
@@ -645,6 +655,24 @@ module corinna_zc_tb;
     drain();
     flush_and_check();
 
+    // blocks taken and given back many times, by flushes and by merging
+    for (int round = 0; round < 3; round++) begin
+      owners.delete();
+      for (int i = 0; i < 4; i++) begin
+        owners.push_back(fresh_tile(INIT_UNIFORM));
+        expand_tile(owners[i], 4'(random.below(16)), random.below(4));
+      end
+      if (round == 1) begin
+        for (int i = 0; i < 4; i++)
+          for (int quad = 0; quad < 16; quad++)
+            send(source.flatten_quad(owners[i], 4'(quad), 24'h9000 + 24'(16 * i)));
+        for (int i = 0; i < 4; i++)
+          expand_tile(fresh_tile(INIT_UNIFORM), 4'(random.below(16)), random.below(4));
+      end
+      drain();
+      flush_and_check();
+    end
+
     // random growth and merging on eight tiles
     make_pool(pool, 8);
     init_mode = INIT_MIXED;
@@ -744,11 +772,17 @@ module corinna_zc_tb;
     send(source.make_quad(pool[0], 4'd2, DEPTH_NEAR, COVER_ANY));
     drain();
 
-    // clear of a tile that holds a block
+    // clear of a tile that holds a block, growing again at once beside other owners
+    for (int i = 3; i < 6; i++)
+      expand_tile(pool[i], 4'(i), i % 4);
     expand_tile(pool[1], 4'd3, 1);
     send(source.clear_value(24'h00_0abc, 8'h0f));
     send(source.clear_packet(pool[1]));
     send(source.make_quad(pool[1], 4'd3, DEPTH_NEAR, COVER_ANY));
+    expand_tile(pool[1], 4'd3, 2);
+    expand_tile(pool[1], 4'd7, 0);
+    send(source.clear_packet(pool[3]));
+    expand_tile(pool[3], 4'd1, 3);
     drain();
 
     // clear of a tile whose write-back is still waiting for wready
@@ -870,6 +904,9 @@ module corinna_zc_tb;
   // TEST: CORE RESET ALONE
   task automatic test_core_reset();
     set_memory_slow_writes();
+    read_latency_min = 4;
+    read_latency_max = 30;
+    r_gap_percent = 30;
     init_mode = INIT_MIXED;
     make_pool(pool, 16);
     readonly_percent = 0;
@@ -879,12 +916,18 @@ module corinna_zc_tb;
     send(source.depth_state(3'd3, 1'b1));
     traffic_on = 1'b1;
 
-    for (int round = 0; round < 3; round++) begin
-      int wait_limit = 400;
+    for (int round = 0; round < 4; round++) begin
+      int wait_limit = 1500;
+      set_memory_slow_writes();
+      read_latency_min = 4;
+      read_latency_max = 30;
+      r_gap_percent = 30;
+      if (round % 2 == 1)
+        set_reads_slow();
       wait_cycles(random.range(300, 700));
       if (round == 1)
         send(source.flush_packet());
-      while (wait_limit > 0 && (writes_open == 0 || reads_open == 0)) begin
+      while (wait_limit > 0 && (reads_open == 0 || (round % 2 == 0 && writes_open == 0))) begin
         wait_cycles(1);
         wait_limit--;
       end
@@ -936,12 +979,14 @@ module corinna_zc_tb;
     queue_depth = 2;
     traffic_on = 1'b1;
 
-    for (int round = 0; round < 4; round++) begin
-      int wait_limit = 400;
+    for (int round = 0; round < 5; round++) begin
+      int wait_limit = 1500;
+      if (round % 2 == 1)
+        set_reads_slow();
       wait_cycles(random.range(200, 500));
       if (round == 2)
         send(source.flush_packet());
-      while (wait_limit > 0 && (writes_open == 0 || reads_open == 0)) begin
+      while (wait_limit > 0 && (reads_open == 0 || (round % 2 == 0 && writes_open == 0))) begin
         wait_cycles(1);
         wait_limit--;
       end

@@ -10,6 +10,8 @@ module link_driver (
 
   random_stream random;
   bit reset_acted = 1'b0;
+  int edges_out_of_reset = 0;
+  bit ready_seen = 1'b0;
 
   initial begin
     rast_valid = 1'b0;
@@ -35,11 +37,19 @@ module link_driver (
 
     if (!core_rst_n) begin
       reset_acted = 1'b1;
+      edges_out_of_reset = 0;
+      ready_seen = 1'b0;
       if (rast_ready !== 1'b0)
         fail($sformatf("rast_ready is %b during core reset", rast_ready));
     end else if (reset_acted) begin
       if ($isunknown(rast_ready))
         fail("rast_ready unknown");
+
+      // rast_ready must rise within four edges of the release, which this edge samples fifth.
+      edges_out_of_reset++;
+      ready_seen |= rast_ready === 1'b1;
+      if (edges_out_of_reset == 5 && !ready_seen)
+        fail("rast_ready still low four edges after core_rst_n rose");
       taken = rast_valid && rast_ready === 1'b1;
     end
 

@@ -8,6 +8,8 @@ package reference_model;
     logic [31:0] data;
     longint accepted_cycle;
     longint number;
+    longint tile;
+    bit covered;
   } expected_result;
 
   localparam int INIT_UNIFORM = 0;
@@ -36,6 +38,8 @@ package reference_model;
     bit reinit_pending [longint];         // tiles lost by a core reset
     longint packet_sequence = 0;
     longint tile_slot [longint];          // tile to the slot of its last fill, from ARID
+    bit touched [longint];                // tile written by a quad or clear since its last fill
+    longint cleared_at [longint];         // tile to the packet that last cleared it
 
     // RESULTS
     expected_result expected [$];
@@ -318,8 +322,10 @@ package reference_model;
           merges++;
         write_pixel(key, value);
       end
-      if (coverage != '0)
+      if (coverage != '0) begin
         mark_modified(tile);
+        touched[tile] = 1'b1;
+      end
       return passed;
     endfunction
 
@@ -340,6 +346,8 @@ package reference_model;
       if (reinit_pending.exists(tile))
         reinit_pending.delete(tile);
       mark_modified(tile);
+      touched[tile] = 1'b1;
+      cleared_at[tile] = packet_sequence;
       clears++;
     endfunction
 
@@ -350,6 +358,8 @@ package reference_model;
       entry.number = packet_sequence;
 
       if (!packet[0]) begin
+        entry.tile = l2_tile(packet[28:5]);
+        entry.covered = packet[52:37] != '0;
         entry.data = {1'b0, packet[15:5], packet[4:1], apply_quad(packet)};
         expected.push_back(entry);
         quads_accepted++;
@@ -379,6 +389,8 @@ package reference_model;
         end
         4'd4: apply_clear(packet[28:5]);
         4'd5: begin
+          entry.tile = -1;
+          entry.covered = 1'b0;
           entry.data = 32'h8000_0000;
           expected.push_back(entry);
           flushes_pending++;
@@ -456,6 +468,15 @@ package reference_model;
         pending.push_back(tile);
       foreach (pending[i])
         install_tile(30'(pending[i]), mode, random);
+    endfunction
+
+    // A fill starts a clean copy, unless packets taken before it still have to write it.
+    function void fill_started(logic [29:0] tile);
+      bit pending = cleared_at.exists(tile) && packet_sequence - cleared_at[tile] < 64;
+      foreach (expected[i])
+        if (expected[i].covered && expected[i].tile == longint'(tile))
+          pending = 1'b1;
+      touched[tile] = pending;
     endfunction
 
     function bit tile_usable(logic [29:0] tile);

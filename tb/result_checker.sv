@@ -50,13 +50,17 @@ module result_checker (
           if (blend_data !== model.expected[0].data)
             fail($sformatf("result %h, expected %h (packet %0d accepted in cycle %0d)", blend_data,
                            model.expected[0].data, model.expected[0].number, model.expected[0].accepted_cycle));
+          // The flush is answered when its marker is first offered, whether or not blending takes it.
           if (head_number != model.expected[0].number) begin
             head_number = model.expected[0].number;
             last_latency = int'(core_cycle - model.expected[0].accepted_cycle - 1);
+            if (model.expected[0].data[31]) begin
+              if (writes_open != 0)
+                fail("flush marker offered while a write-back is open");
+              model.answer_flush();
+            end
           end
           if (blend_ready) begin
-            if (model.expected[0].data[31])
-              model.answer_flush();
             void'(model.expected.pop_front());
             results_taken++;
           end

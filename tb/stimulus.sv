@@ -7,6 +7,7 @@ package stimulus;
   localparam int DEPTH_EXPAND = 2;
   localparam int DEPTH_NEAR = 3;
   localparam int DEPTH_MERGE = 4;
+  localparam int DEPTH_SHUFFLE = 5;
 
   localparam int COVER_FULL = 0;
   localparam int COVER_PIXELS = 1;
@@ -151,6 +152,8 @@ package stimulus;
             DEPTH_EXPAND:
               depth = random.chance(30) ? model.stored_depth(tile, quad, pixel, s)
                                         : base + 24'(random.range(1, 4) * 7);
+            DEPTH_SHUFFLE:
+              depth = random.chance(80) ? model.stored_depth(tile, quad, pixel, random.below(4)) : base;
             default: depth = near_depth(model.stored_depth(tile, quad, pixel, s));
           endcase
           depths[24*(4*pixel + s) +: 24] = depth;

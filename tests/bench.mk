@@ -39,19 +39,24 @@ define bench_build_and_run
 	test -z "$$failed" || (echo "failed runs:$$failed"; exit 1)
 endef
 
+TOP_BUFFER_BEATS := $(shell sed -n 's/.*parameter int BUFFER_BEATS = \([0-9]*\).*/\1/p' $(BENCH_TOP))
+
 bench:
-	$(call bench_build_and_run,$(BENCH_DIR),$(BENCH_TOP),)
+	$(call bench_build_and_run,$(BENCH_DIR),$(BENCH_TOP),+define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS))
 
 # The bench may not override parameters, so each depth gets a copy of the top with a new default.
 bench-depths:
-	@for depth in $(BENCH_DEPTHS); do \
+	@failed=""; \
+	for depth in $(BENCH_DEPTHS); do \
 	  mkdir -p $(BENCH_DIR)/depth$$depth; \
 	  sed -E 's/(parameter int BUFFER_BEATS = )[0-9]+/\1'$$depth'/' $(BENCH_TOP) \
 	    > $(BENCH_DIR)/depth$$depth/corinna_zc.sv; \
 	  grep -q "BUFFER_BEATS = $$depth\b" $(BENCH_DIR)/depth$$depth/corinna_zc.sv \
-	    || (echo "no BUFFER_BEATS default to rewrite in rtl/corinna_zc.sv"; exit 1) || exit 1; \
-	  $(MAKE) --no-print-directory bench-depth-one DEPTH=$$depth || exit 1; \
-	done
+	    || { echo "no BUFFER_BEATS default to rewrite in $(BENCH_TOP)"; exit 1; }; \
+	  echo "BUFFER_BEATS $$depth"; \
+	  $(MAKE) --no-print-directory bench-depth-one DEPTH=$$depth || failed="$$failed $$depth"; \
+	done; \
+	test -z "$$failed" || { echo "failed depths:$$failed"; exit 1; }
 
 .PHONY: bench-depth-one
 bench-depth-one:
