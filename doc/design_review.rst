@@ -50,7 +50,7 @@ Findings
      - serious
      - A slot stays EVICTING, with its data and block, until its B
        response. A new tile goes into an INVALID or clean slot only.
-     - ``test=misses`` (slow W channel, fast R channel), messages model
+     - ``test=miss`` (slow W channel, fast R channel), messages model
    * - R5
      - Quads N and N+1 of tile T both look T up in S1 before N takes a
        block in S3. N+1 writes its overflow word to a stale block or takes a
@@ -74,7 +74,7 @@ Findings
        cannot stop, and a two-entry skid loses them.
      - serious
      - An 8-entry result FIFO, and S1 issues only against a free entry.
-     - ``test=backpressure`` (random and long pauses, throughput after
+     - ``test=pause`` (random and long pauses, throughput after
        each)
    * - R8
      - After a fabric reset the replayed write-back of V had no data,
@@ -91,7 +91,7 @@ Findings
      - Either reset clears both ends of every crossing FIFO, and each side
        reopens only once both domains are out of reset.
      - ``test=core_reset`` and ``test=fabric_reset`` with every crossing
-       FIFO partly full, at ``BUFFER_BEATS`` 2, 4, 6 and one odd depth
+       FIFO partly full, at ``BUFFER_BEATS`` 6 and, by ``make bench-depths``, 2, 3, 4 and 5
    * - R10
      - ``core_rst_n`` falls between edges with ``rast_valid`` high.
        ``rast_ready``, a flop with synchronous reset, stays high and the
@@ -174,7 +174,7 @@ are kept as directed cases too.
      - An expanded tile is written back and filled again, and its overflow
        words must come back.
      - Write-backs of block owners are 32 beats.
-     - ``test=misses``
+     - ``test=miss``
    * - ``replay_before_flush``
      - Fabric reset after the last W beat of a write-back and before its B
        response, then a flush. The marker must come and L2 must match.

@@ -217,7 +217,7 @@ field                  value
 ``axi_ax cache``       0011
 ``axi_ax prot``        000
 ``axi_ax qos``         0000
-``axi_wstrb``          all ones, except beats sent during a core reset (all zero)
+``axi_wstrb``          all ones, except orphaned beats after a core reset (all zero)
 =====================  ===========================================================
 
 A fill reads the 16 record beats as one burst. When any of them has
@@ -266,7 +266,8 @@ configuration packets       Taken one per cycle like quads. Only ``FLUSH`` gives
                             returns as soon as it rises.
 AXI valid outputs           Come from flops and are held with their payload until taken.
 ``axi_rready``              Low only while the fill buffer is full, or in fabric reset.
-``axi_bready``              High outside fabric reset.
+``axi_bready``              High outside fabric reset, from the fourth ``fabric_clk`` edge after
+                            either reset is released.
 bursts in flight            At most one read burst per ARID and one write burst per AWID, and up to
                             ``max(1, BUFFER_BEATS/2)`` fills and as many write-backs at once.
 write data                  The W beats of each burst are sent in AW order and never interleaved.
@@ -336,7 +337,8 @@ cache                  Every slot is INVALID and every block free. Dirty tiles a
                        L2 keeps the tile it held before.
 AXI                    No new AR or AW until the core is out of reset and every transaction begun before
                        the reset is complete. A write burst in flight is finished with ``axi_wstrb`` at
-                       zero for the beats sent after the reset. R beats and B responses of earlier
+                       zero for the beats loaded after the reset reaches the fabric domain. Beats loaded
+                       in the two or three fabric cycles before it carry real data and all strobes. R beats and B responses of earlier
                        transactions are taken and dropped.
 L2                     A tile whose write-back was in flight is undefined (the beats that reached L2
                        before the reset, and the old content elsewhere). Every other tile is as last
@@ -353,9 +355,11 @@ AXI outputs            Every valid and ready output falls as soon as ``fabric_rs
                        Transactions in flight are abandoned, and L2 must be reset with ``fabric_rst_n``
                        to drop them too.
 core side              Tag state and slots are kept. Hits go on and give results, while quads that
-                       miss, clears that need a slot, flushes and surface changes wait.
-replay                 Once both domains are out of reset, every fill is sent again from its first beat
-                       with its own ARID and address, and every write-back without a B response is sent
+                       miss, flushes and surface changes wait. A clear needs no AXI transfer, so it
+                       goes ahead when it finds a slot that needs no write-back.
+replay                 Once both domains are out of reset, every fill burst without its last beat is
+                       sent again from its first beat with its own ARID and address (a fill whose
+                       record burst had finished sends only its overflow burst), and every write-back without a B response is sent
                        again in full, re-read from the macros. A tile can so be written twice with the
                        same data.
 L2                     After the replay, every tile holds what the block last wrote to it.

@@ -467,8 +467,10 @@ measures both kinds of traffic.
 Crossing buffer depth
 ~~~~~~~~~~~~~~~~~~~~~
 
-``BUFFER_BEATS`` is the depth of each of the two crossing buffers, 2 to 6,
-planned 4. A beat holds its entry from the fabric write until the writer sees
+``BUFFER_BEATS`` is the depth of each of the two crossing buffers, 2 to 6.
+The plan was 4. The first synthesis gave 28,900 cells at 2 and 34,800 at 6,
+so we set 6, the depth that comes nearest the planned size of about 50,000
+placed instances (runs/synthesis.rst). A beat holds its entry from the fabric write until the writer sees
 the core's read pointer move past it. That takes about 2.5 ns to synchronize
 the write pointer, 1 ns to read, 3.1 ns to synchronize the read pointer and
 1.25 ns for the writer to use it, about 8 ns in all. A stream at the fabric's
@@ -635,18 +637,19 @@ run                      covers
 =======================  ====================================================================
 ``test=workload``        sustained hits with per-pixel depth, throughput, latency, activity for power
 ``test=persample``       per-sample depth traffic, throughput reported
-``test=misses``          miss streams, slow W with fast R, fills behind write-backs, look-ahead misses
+``test=miss``            miss streams, slow W with fast R, fills behind write-backs, look-ahead misses
 ``test=expand``          expanded pixels at distances 1 to 3, block exhaustion, fills of expanded tiles
 ``test=stencil``         every stencil function and operation on partly covered quads
-``test=clear_flush``     clears and flushes between quads, surface base changes
-``test=backpressure``    random and long ``blend_ready`` pauses, throughput after each
+``test=command``         clears and flushes between quads, surface base changes
+``test=pause``           random and long ``blend_ready`` pauses, throughput after each
 ``test=core_reset``      core reset mid-traffic, crossing FIFOs partly full, access right after
 ``test=fabric_reset``    fabric reset during fills and write-backs, replay, L2 content
 ``test=random``          random mix of all packets, idle gaps of several lengths
 =======================  ====================================================================
 
-Sign-off runs the design as it stands, with ``BUFFER_BEATS`` at 4. The reset
-runs are repeated at 2, 3 and 6 by builds of the testbench outside sign-off.
+Sign-off runs the design as it stands, with ``BUFFER_BEATS`` at 6. Every run
+is repeated at 2, 3, 4 and 5 by ``make bench-depths``, which builds the
+testbench against copies of the top outside sign-off.
 The model counterexamples become directed cases in these runs, as listed in
 ``design_review.rst``. Placed timing at SS covers the S3 loop and the read
 path, and sign-off timing covers the reset-to-output paths. Gate-level
