@@ -29,9 +29,13 @@ Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously
-and synchronized inside into both domains. Each must be held for at least
-four cycles of each clock, 5 ns. At power-up both are asserted with the
-clocks running and may be released in either order. The block works once
+and synchronized inside into both domains. A reset of one domain alone
+must be held for at least four cycles of each clock, 5 ns. At power-up both
+are asserted for at least 10 ns with the clocks running, because the crossing
+FIFOs' reset handshakes settle from an unknown state only once both ends
+have been frozen together for a few cycles (the four-state reset check fails
+with a 5 ns power-up reset and passes from 7.5 ns). They may be released in
+either order. The block works once
 both are released, and ``rast_ready`` rises within four ``core_clk`` edges
 of the core release.
 
@@ -137,7 +141,8 @@ What the chip must provide
 --------------------------
 
 - ``core_clk`` and ``fabric_clk`` at the rates above, running during reset
-- ``core_rst_n`` and ``fabric_rst_n`` held for at least 5 ns, and the reset of
+- ``core_rst_n`` and ``fabric_rst_n`` held for at least 10 ns together at
+  power-up and 5 ns alone, and the reset of
   the L2 port by ``fabric_rst_n``
 - an AXI4 slave port with the properties above, whose memory holds the
   surface in the layout of ``interface.rst``

@@ -318,8 +318,8 @@ Resets
 
 Each reset port is asserted and released asynchronously, and the block
 synchronizes it into both domains. Both clocks must run while either reset
-is asserted, and a reset must be held for at least four cycles of each clock
-(5 ns). While a domain is in reset its ports take no transfer.
+is asserted. A reset of one domain must be held for at least four cycles of
+each clock (5 ns), and the power-up reset of both for at least 10 ns. While a domain is in reset its ports take no transfer.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

@@ -12,6 +12,7 @@ module async_fifo #(
   input  logic [WIDTH-1:0] write_data,
   output logic [2:0]       write_free,
   output logic             write_open,
+  input  logic             test_enable,      // scan_en, opens the storage gate in shift
 
   // READ DOMAIN
   input  logic             read_clk,
@@ -130,10 +131,19 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (push) begin
-      storage[write_address] <= write_data;
-    end
+  // The words load through a leaf gate that a push opens, so an idle FIFO's
+  // storage sees no clock edge.
+  logic storage_clk;
+
+  clock_gate u_storage_gate (
+    .clk        (write_clk),
+    .enable     (push),
+    .test_enable(test_enable),
+    .gated_clk  (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
+    storage[write_address] <= write_data;
   end
 
   // READ SIDE

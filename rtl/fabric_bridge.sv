@@ -127,6 +127,7 @@ module fabric_bridge
     .WIDTH(COMMAND_WIDTH),
     .DEPTH(COMMAND_DEPTH)
   ) u_command_fifo (
+    .test_enable   (scan_en),
     .write_clk     (core_clk),
     .write_sync_clk(core_clk),
     .write_reset   (core_any_reset),
@@ -154,6 +155,7 @@ module fabric_bridge
     .WIDTH(AXI_DATA_WIDTH),
     .DEPTH(BUFFER_BEATS)
   ) u_evict_fifo (
+    .test_enable   (scan_en),
     .write_clk     (core_clk),
     .write_sync_clk(core_clk),
     .write_reset   (core_any_reset),
@@ -186,6 +188,7 @@ module fabric_bridge
     .WIDTH(FILL_WIDTH),
     .DEPTH(BUFFER_BEATS)
   ) u_fill_fifo (
+    .test_enable   (scan_en),
     .write_clk     (gated_clk),
     .write_sync_clk(fabric_clk),
     .write_reset   (fabric_any_reset),
@@ -206,6 +209,7 @@ module fabric_bridge
   register_slice #(
     .WIDTH(FILL_WIDTH)
   ) u_fill_slice (
+    .test_enable(scan_en),
     .clk      (core_clk),
     .reset    (core_any_reset),
     .in_valid (fill_slice_valid),
@@ -229,6 +233,7 @@ module fabric_bridge
     .WIDTH(AXI_ID_WIDTH),
     .DEPTH(DONE_DEPTH)
   ) u_done_fifo (
+    .test_enable   (scan_en),
     .write_clk     (gated_clk),
     .write_sync_clk(fabric_clk),
     .write_reset   (fabric_any_reset),
@@ -249,6 +254,7 @@ module fabric_bridge
   register_slice #(
     .WIDTH(AXI_ID_WIDTH)
   ) u_done_slice (
+    .test_enable(scan_en),
     .clk      (core_clk),
     .reset    (core_any_reset),
     .in_valid (done_slice_valid),

@@ -9,7 +9,8 @@ module register_slice #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  input  logic             test_enable   // scan_en, opens the data gate in shift
 );
 
   logic holding;
@@ -26,10 +27,19 @@ module register_slice #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid && in_ready) begin
-      out_data <= in_data;
-    end
+  // The data loads through a leaf gate opened by the handshake, so the slice
+  // costs no clock power while idle.
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (in_valid & in_ready),
+    .test_enable(test_enable),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    out_data <= in_data;
   end
 
 endmodule
