@@ -16,6 +16,7 @@ include scripts/cells.mk
 include tests/bench.mk
 include flow/layout.mk
 include model/model.mk
+include tests/checks.mk
 
 # CONTINUOUS INTEGRATION
 ci:
