@@ -265,7 +265,8 @@ configuration packets       Taken one per cycle like quads. Only ``FLUSH`` gives
                             pause of ``blend_ready`` of any length loses nothing, and full rate
                             returns as soon as it rises.
 AXI valid outputs           Come from flops and are held with their payload until taken.
-``axi_rready``              Low only while the fill buffer is full, or in fabric reset.
+``axi_rready``              Low only while the fill buffer is full, in fabric reset, and up to the
+                            fourth ``fabric_clk`` edge after either reset is released.
 ``axi_bready``              High outside fabric reset, from the fourth ``fabric_clk`` edge after
                             either reset is released.
 bursts in flight            At most one read burst per ARID and one write burst per AWID, and up to

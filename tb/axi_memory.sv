@@ -108,7 +108,7 @@ module axi_memory (
   longint overflow_last [int];          // slot to tile of its last fill with expanded records
   bit replay_pending [longint];         // tiles whose write-back a fabric reset cut off
   longint core_reset_edge = -1000;      // fabric cycle of the last core reset assertion
-  longint core_reset_change = -1000;    // fabric cycle of the last core reset edge either way
+  longint core_reset_release = -1000;   // fabric cycle of the last core reset release
 
   // CHANNEL STATE
   int aw_offer_resets = 0;              // core resets counted when the pending AW was first offered
@@ -207,11 +207,10 @@ module axi_memory (
 
   // CORE RESET
   always @(posedge core_rst_n)
-    core_reset_change = fabric_cycle;
+    core_reset_release = fabric_cycle;
 
   always @(negedge core_rst_n) begin
     core_reset_edge = fabric_cycle;
-    core_reset_change = fabric_cycle;
     foreach (writes[i])
       writes[i].old = 1'b1;
     foreach (reads[i])
@@ -417,9 +416,10 @@ module axi_memory (
       if ($isunknown({axi_awvalid, axi_wvalid, axi_arvalid, axi_rready, axi_bready}))
         fail("AXI valid or ready output unknown");
       edges_out_of_reset++;
-      // The crossing FIFOs reopen a few cycles after either reset edge, and bready may dip then.
-      if (edges_out_of_reset > 8 && fabric_cycle - core_reset_change > 8 && axi_bready !== 1'b1)
-        fail("axi_bready low outside fabric reset");
+      // The crossing FIFOs reopen a few cycles after either reset is released, and bready may dip
+      // then. While the core is in reset the engine drops B responses itself, so bready stays high.
+      if (edges_out_of_reset > 8 && fabric_cycle - core_reset_release > 8 && axi_bready !== 1'b1)
+        fail($sformatf("axi_bready low outside fabric reset%s", core_rst_n ? "" : ", with the core in reset"));
       check_constant_fields();
 
       // hold rules

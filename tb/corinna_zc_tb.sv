@@ -673,6 +673,61 @@ module corinna_zc_tb;
       flush_and_check();
     end
 
+    // a block given back by a merge, then all four blocks needed at full rate
+    for (int position = 0; position < 4; position++) begin
+      logic [23:0] merged;
+      logic [23:0] others [$];
+
+      set_memory_fast();
+      merged = fresh_tile(INIT_UNIFORM);
+      send(source.make_quad(merged, 4'd0, DEPTH_PER_PIXEL, COVER_FULL));
+      drain();
+      others.delete();
+      for (int i = 0; i < 3; i++) begin
+        others.push_back(fresh_tile(INIT_UNIFORM));
+        send(source.make_quad(others[i], 4'd0, DEPTH_PER_PIXEL, COVER_FULL));
+        drain();
+      end
+
+      // The first tile filled after the flush takes the block at this position, then merges it back.
+      for (int i = 0; i < position; i++) begin
+        expand_tile(others[i], 4'd1, 0);
+        drain();
+      end
+      expand_tile(merged, 4'd2, 1);
+      drain();
+      send(source.flatten_quad(merged, 4'd2, 24'h4000));
+      drain();
+      wait_cycles(10);
+      for (int i = position; i < 3; i++) begin
+        expand_tile(others[i], 4'd1, 0);
+        drain();
+      end
+      expand_tile(merged, 4'd3, 2);
+      drain();
+
+      // four owners on four blocks, so per-sample hits must not stall
+      pool.delete();
+      pool.push_back(merged);
+      foreach (others[i])
+        pool.push_back(others[i]);
+      depth_style = DEPTH_PER_SAMPLE;
+      coverage_style = COVER_PIXELS;
+      queue_depth = 4;
+      traffic_on = 1'b1;
+      wait_cycles(100);
+      start_count = link_accepted;
+      wait_cycles(500);
+      traffic_on = 1'b0;
+      $display("four owners after a merge of block %0d: %0d quads in 500 cycles", position,
+               link_accepted - start_count);
+      if (link_accepted - start_count < 500)
+        fail($sformatf("%0d quads in 500 cycles of hits to four tiles that own the four blocks",
+                       link_accepted - start_count));
+      queue_depth = 3;
+      flush_and_check();
+    end
+
     // random growth and merging on eight tiles
     make_pool(pool, 8);
     init_mode = INIT_MIXED;
