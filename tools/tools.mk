@@ -38,6 +38,8 @@ synth-sweep: $(CELL_LIST)
 # SIMULATION
 # $(call simulate,SOURCES,TOP,PLUSARGS,LOG) runs once in four states; $error or a failed assertion fails it.
 simulate = $(SIM) sim --top $(2) --threads 4 $(1) $(3) > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
+# $(call simulate_run,SOURCES,TOP,PLUSARGS,LOG) is the same run, leaving the verdict to the caller.
+simulate_run = $(SIM) sim --top $(2) --threads 4 $(1) $(3) > $(4) 2>&1
 
 # EQUIVALENCE
 # The checker refuses paths through a link and inputs in its working folder, so it runs in the real build
