@@ -20,7 +20,7 @@ include tests/checks.mk
 
 # CONTINUOUS INTEGRATION
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) census-selftest cell-list-case check-floorplan-bad
 	$(MAKE) place
 	$(MAKE) check-floorplan

@@ -247,13 +247,23 @@ package reference_model;
       return 1'b0;
     endfunction
 
+    // Stimulus may be drawn for a tile that a packet still in the queue will
+    // clear or fill, so a pixel the model does not hold yet reads as zero, in
+    // two-state and four-state simulators alike.
+    function pixel_state known_pixel(logic [29:0] tile, logic [3:0] quad, int pixel);
+      longint key = pixel_key(tile, quad, pixel);
+      if (!pixels.exists(key))
+        return '0;
+      return pixels[key];
+    endfunction
+
     function logic [23:0] stored_depth(logic [29:0] tile, logic [3:0] quad, int pixel, int sample);
-      pixel_state value = pixels[pixel_key(tile, quad, pixel)];
+      pixel_state value = known_pixel(tile, quad, pixel);
       return value[24*sample +: 24];
     endfunction
 
     function logic [7:0] stored_stencil(logic [29:0] tile, logic [3:0] quad, int pixel);
-      pixel_state value = pixels[pixel_key(tile, quad, pixel)];
+      pixel_state value = known_pixel(tile, quad, pixel);
       return value[96 +: 8];
     endfunction
 

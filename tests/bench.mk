@@ -61,3 +61,17 @@ bench-depths:
 .PHONY: bench-depth-one
 bench-depth-one:
 	$(call bench_build_and_run,$(BENCH_DIR)/depth$(DEPTH),$(BENCH_DIR)/depth$(DEPTH)/corinna_zc.sv,+define+BENCH_BUFFER_BEATS=$(DEPTH))
+
+# FOUR-STATE RUNS
+# Every entry again in the four-state simulator, with the kit's cell models and no specify blocks.
+.PHONY: bench-four-state
+bench-four-state:
+	@mkdir -p $(BENCH_DIR)/four_state
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(BENCH_DIR)/four_state/test=$$test,seed=$$seed.log; \
+	  $(call simulate_run,$(CHECK_SIM_FLAGS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES),corinna_zc_tb,+test=$$test +seed=$$seed +period_ns=1,$$log); \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  test=$$test seed=$$seed"; \
+	  else echo "FAIL  test=$$test seed=$$seed  ($$log)"; failed="$$failed $$test:$$seed"; fi; \
+	done; \
+	test -z "$$failed" || (echo "failed runs:$$failed"; exit 1)
