@@ -5,6 +5,7 @@ LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_DONT_USE ?= $(BUILD)/cell_list/excluded.txt
 OPENROAD ?= openroad
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 
 # CONTENT STAMPS
 # A stage depends on the hash of each input, rewritten only when the content changes, so a touched file that did
@@ -29,7 +30,7 @@ define layout_stage
 	@mkdir -p $(LAYOUT)/logs
 	@echo "layout: $(1)"
 	@LAYOUT_DIR=$(abspath $(LAYOUT)) LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
-	  LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE)) $(if $(2),LAYOUT_INPUT_DB=$(abspath $(2))) \
+	  LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE)) $(if $(2),LAYOUT_INPUT_DB=$(abspath $(2))) PYTHON_EXE=$(PYTHON_EXE) \
 	  $(PNR) flow/$(1).tcl > $(LAYOUT)/logs/$(1).log 2>&1 || { tail -n 20 $(LAYOUT)/logs/$(1).log; rm -f $(3); exit 1; }
 endef
 
@@ -57,6 +58,24 @@ $(LAYOUT)/place/placed.odb $(LAYOUT)/place/placed.def $(LAYOUT)/place/placed.v $
     $(LAYOUT_COMMON) $(call layout_stamp,flow/place.tcl) $(call layout_stamp,$(LAYOUT)/scan/scan.odb)
 	$(call layout_stage,place,$(LAYOUT)/scan/scan.odb,$(LAYOUT)/place/placed.odb)
 
+$(LAYOUT)/cts/cts.odb $(LAYOUT)/cts/cts.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/cts.tcl) \
+    $(call layout_stamp,$(LAYOUT)/place/placed.odb)
+	$(call layout_stage,cts,$(LAYOUT)/place/placed.odb,$(LAYOUT)/cts/cts.odb)
+
+$(LAYOUT)/route/route.odb $(LAYOUT)/route/route.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/route.tcl) \
+    $(call layout_stamp,$(LAYOUT)/cts/cts.odb)
+	$(call layout_stage,route,$(LAYOUT)/cts/cts.odb,$(LAYOUT)/route/route.odb)
+
+$(LAYOUT)/eco/eco.odb $(LAYOUT)/eco/eco.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/eco.tcl) \
+    $(call layout_stamp,$(LAYOUT)/route/route.odb)
+	$(call layout_stage,eco,$(LAYOUT)/route/route.odb,$(LAYOUT)/eco/eco.odb)
+
+# The GDS merge runs in the finish stage, with the Python that has KLayout's module.
+$(LAYOUT)/final/corinna_zc.def $(LAYOUT)/final/corinna_zc.v $(LAYOUT)/final/corinna_zc.gds &: $(LAYOUT_COMMON) \
+    $(call layout_stamp,flow/finish.tcl) $(call layout_stamp,scripts/gds_merge.py) \
+    $(call layout_stamp,$(LAYOUT)/eco/eco.odb)
+	$(call layout_stage,finish,$(LAYOUT)/eco/eco.odb,$(LAYOUT)/final/corinna_zc.gds)
+
 # PICTURE AND CHECKS
 $(LAYOUT)/place/layout.png: $(call layout_stamp,$(LAYOUT)/place/placed.def) \
     $(call layout_stamp,scripts/layout_picture.tcl)
@@ -64,10 +83,21 @@ $(LAYOUT)/place/layout.png: $(call layout_stamp,$(LAYOUT)/place/placed.def) \
 	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(LAYOUT)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT)/logs/picture.log; exit 1; }
 
-.PHONY: floorplan place layout-picture check-floorplan check-floorplan-bad
+$(LAYOUT)/final/layout.png: $(call layout_stamp,$(LAYOUT)/final/corinna_zc.def) \
+    $(call layout_stamp,scripts/layout_picture.tcl)
+	LAYOUT_DEF=$(abspath $(LAYOUT)/final/corinna_zc.def) LAYOUT_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(LAYOUT)/logs/final_picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT)/logs/final_picture.log; exit 1; }
+
+.PHONY: floorplan place cts route eco layout layout-picture final-picture check-floorplan check-floorplan-bad
 floorplan: $(LAYOUT)/pdn/pdn.def
 place: $(LAYOUT)/place/placed.def
+cts: $(LAYOUT)/cts/cts.def
+route: $(LAYOUT)/route/route.def
+eco: $(LAYOUT)/eco/eco.def
+layout: $(LAYOUT)/final/corinna_zc.gds
 layout-picture: $(LAYOUT)/place/layout.png
+final-picture: $(LAYOUT)/final/layout.png
 
 check-floorplan: $(LAYOUT)/place/placed.def $(LAYOUT)/scan/scan_chains.txt
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT)/place/placed.def --chains $(LAYOUT)/scan/scan_chains.txt

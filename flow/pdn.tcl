@@ -43,12 +43,17 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# The register files carry their rails on M4, so M5 straps run over them at a finer pitch than over the cells.
+# The register files carry their rails on M4 and draw four fifths of the block's current at sign-off, so they
+# get wide M5 straps at a finer pitch than the cells and M7 straps of their own. The M5 pairs start 0.46 um
+# inside the macro and end as far from its other edge, which keeps them off the pin edge.
 define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08} \
   -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.408 -spacing 0.144 -pitch 2.16 -offset 1.54
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
@@ -56,27 +61,49 @@ check_power_grid -net VDD -floorplanning -dont_require_terminals
 check_power_grid -net VSS -floorplanning -dont_require_terminals
 
 # BUMP SITES
-# Feed points for the sign-off drop analysis, each on an M9 strap of its own rail.
+# Feed points for the sign-off drop analysis. Each bump is taken as a 20 um pad whose vias land on every M9
+# strap of its own rail that lies wholly under it, three straps at this pitch. Sign-off reads a point as a
+# 1.6 um square, so each bump gives a row of points along those straps. One point a bump would crowd the
+# whole bump current into one strap, which a pad does not do.
 file mkdir $layout_dir/pdn
 set bump_pitch 40.0
+set pad_half 10.0
+set point_pitch 1.6
 set sources [open $layout_dir/pdn/power_sources.toml w]
 foreach {net first} [list VDD $vdd_first VSS [expr {$vdd_first + $bump_pitch / 2}]] {
-  set points {}
+  set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      if {abs(fmod($x - $first, $bump_pitch)) > 0.001} continue
-      set y_min [expr {[$box yMin] / double($dbu)}]
-      set y_max [expr {[$box yMax] / double($dbu)}]
-      for {set y [expr {$first + ceil(($y_min - $first) / $bump_pitch) * $bump_pitch}]} {$y <= $y_max} \
-          {set y [expr {$y + $bump_pitch}]} {
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box dx] / 2.0 / $dbu}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  set bumps {}
+  foreach strap $straps {
+    lassign $strap x half_width y_min y_max
+    if {abs(fmod($x - $first, $bump_pitch)) > 0.001} continue
+    for {set y [expr {$first + ceil(($y_min - $first) / $bump_pitch) * $bump_pitch}]} {$y <= $y_max} \
+        {set y [expr {$y + $bump_pitch}]} {
+      lappend bumps [list $x $y]
+    }
+  }
+  set count [expr {int(2 * $pad_half / $point_pitch)}]
+  set points {}
+  foreach bump $bumps {
+    lassign $bump bump_x bump_y
+    foreach strap $straps {
+      lassign $strap x half_width y_min y_max
+      if {abs($x - $bump_x) + $half_width > $pad_half} continue
+      for {set index 0} {$index < $count} {incr index} {
+        set y [expr {$bump_y + ($index - ($count - 1) / 2.0) * $point_pitch}]
+        if {$y - $point_pitch / 2 < $y_min || $y + $point_pitch / 2 > $y_max} continue
         lappend points [format {["M9", %.1f, %.1f]} $x $y]
       }
     }
   }
   puts $sources "sources.$net = \[[join [lsort -dictionary $points] {, }]\]"
-  puts "pdn: [llength $points] $net bump sites"
+  puts "pdn: [llength $bumps] $net bumps, [llength $points] feed points"
 }
 close $sources
 

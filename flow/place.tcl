@@ -3,13 +3,22 @@ source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic behind it. Clock inputs and scan_en,
+# which the case analysis holds, are left out.
+buffer_ports
+
 # PLACEMENT
 global_placement -timing_driven -density 0.65
 estimate_parasitics -placement
 # Timing-driven placement takes the scan enable tree apart and rebuilds it, so the fanout
 # bound is set here to keep every branch of it, and every other net, within 32 loads.
+# Repair leaves the slew of a net that the case analysis holds constant alone, and one branch of the
+# tree reached 0.40 ns at SS against the 0.32 ns limit. The case analysis is lifted for this repair.
 set_max_fanout 32 [current_design]
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_sdc $::env(LAYOUT_SDC)
 detailed_placement
 check_placement -verbose
 
@@ -29,43 +38,11 @@ write_db $place_dir/placed.odb
 write_def $place_dir/placed.def
 write_verilog $place_dir/placed.v
 
-# PLACED TIMING AT SS
-# report_tns and report_wns cover the whole design, so the figures per clock come from endpoint reports.
+# PLACED TIMING
+# Clocks are still ideal, so the hold figures here only show where the tree will need care.
 estimate_parasitics -placement
 report_design_area > $place_dir/area.rpt
-
-proc clock_figures {clock place_dir} {
-  set worst ""
-  report_checks -path_delay max -path_group $clock -group_path_count 1 -format end > $place_dir/worst_$clock.rpt
-  set stream [open $place_dir/worst_$clock.rpt]
-  regexp {(-?[0-9.]+)( \(VIOLATED\)| \(MET\))?\s*$} [string trim [read $stream]] -> worst
-  close $stream
-  report_checks -path_delay max -path_group $clock -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0 -format end > $place_dir/failing_$clock.rpt
-  set total 0.0
-  set count 0
-  set stream [open $place_dir/failing_$clock.rpt]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {(-?[0-9.]+) \(VIOLATED\)} $line -> slack]} {
-      set total [expr {$total + $slack}]
-      incr count
-    }
-  }
-  close $stream
-  format "%-11s worst slack %8s ps  tns %10.1f ps  failing endpoints %d" $clock $worst $total $count
-}
-
-set figures [lmap clock {core_clk fabric_clk} { clock_figures $clock $place_dir }]
-set summary [open $place_dir/timing.rpt w]
-puts $summary [join $figures \n]
-close $summary
-report_wns >> $place_dir/timing.rpt
-report_tns >> $place_dir/timing.rpt
-foreach clock {core_clk fabric_clk} {
-  report_checks -path_delay max -path_group $clock -group_path_count 5 -fields {fanout capacitance slew} \
-    -digits 1 >> $place_dir/timing.rpt
-}
-puts [join $figures \n]
+report_stage_timing $place_dir
 
 # CONSTRAINT CHECK
 # Every endpoint must be timed. check_setup also lists data pins that only a set_max_delay bounds (the reset

@@ -4,17 +4,21 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set layout_dir $::env(LAYOUT_DIR)
 
-# SLOW CORNER LIBRARIES
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# LIBRARIES
+# Setup is repaired at SS and hold at FF, so both corners are loaded in every stage. The register files ship
+# a typical view only, which serves both corners and is derated 10% by the SDC.
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+  read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
 }
-# The register files ship a typical view only, so the SDC derates them 10%.
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
 
 # DESIGN
 if {[info exists ::env(LAYOUT_INPUT_DB)]} {
@@ -45,3 +49,35 @@ set excluded_cells [regexp -all -inline {\S+} [read $excluded_file]]
 close $excluded_file
 set_dont_use [get_lib_cells -quiet $excluded_cells]
 puts "setup: [llength $excluded_cells] cells excluded"
+
+# STAGE TIMING
+# report_wns and report_tns cover the whole design, so the figures for each clock come from endpoint reports.
+# Both corners are searched, which in practice reads setup at SS and hold at FF.
+proc report_stage_timing {dir} {
+  set figures {}
+  foreach {check delay} {setup max hold min} {
+    foreach clock {core_clk fabric_clk} {
+      set file $dir/${check}_$clock.rpt
+      report_checks -path_delay $delay -path_group $clock -fields {fanout capacitance slew} -digits 1 > $file
+      report_checks -path_delay $delay -path_group $clock -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0 -format end >> $file
+      set stream [open $file]
+      set text [read $stream]
+      close $stream
+      set worst ""
+      regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> worst
+      set total 0.0
+      set count 0
+      foreach {line slack} [regexp -all -inline -line {(-?[0-9.]+) \(VIOLATED\)\s*$} $text] {
+        set total [expr {$total + $slack}]
+        incr count
+      }
+      lappend figures [format "%-11s %-5s worst slack %8s ps  tns %10.1f ps  failing endpoints %d" \
+        $clock $check $worst $total $count]
+    }
+  }
+  set summary [open $dir/timing.rpt w]
+  puts $summary [join $figures \n]
+  close $summary
+  puts [join $figures \n]
+}

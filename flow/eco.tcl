@@ -1,0 +1,100 @@
+set ::clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+set eco_dir $layout_dir/eco
+file mkdir $eco_dir
+set rules $platform_dir/rcx_patterns.rules
+
+proc read_extracted {spef} {
+  global rules
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc violation_count {report} {
+  set stream [open $report]
+  set count [regexp -all {violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# EXTRACTED TIMING OF THE ROUTED DESIGN
+read_extracted $eco_dir/routed.spef
+report_stage_timing $eco_dir
+file rename -force $eco_dir/timing.rpt $eco_dir/timing_routed.rpt
+
+# CELLS BEFORE THE CHANGE
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR ON EXTRACTED WIRES
+# Cells stay where they are, so that only new and resized cells need new wires. The hold margin is smaller than
+# in the earlier stages because the wires are now extracted.
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_cell_moves
+repair_timing -hold -hold_margin 10 -skip_cell_moves
+
+# LEGALIZE NEW AND RESIZED CELLS
+set changed 0
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# NETS TO ROUTE AGAIN
+# A net whose pins moved or changed loses its wire, and the incremental route gives it a new one.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed new or resized cells, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $eco_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+write_db $eco_dir/eco.odb
+write_def $eco_dir/eco.def
+
+# FIGURES
+read_extracted $eco_dir/eco.spef
+report_stage_timing $eco_dir
+report_clock_skew > $eco_dir/skew.rpt
+report_design_area > $eco_dir/area.rpt
+set violations [violation_count $eco_dir/drc.rpt]
+puts "eco: $violations routing violations"
+if {$violations} {
+  error "eco: $violations routing violations are left (drc.rpt)"
+}
