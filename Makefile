@@ -28,5 +28,8 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/layout/place/placed.def --out $(BUILD)/signoff/early
 
 # SIGN-OFF
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# From a clean checkout: synthesis and layout to the GDS, the whole sign-off run, then the project's own checks,
+# which read the parasitics that sign-off extracted.
+signoff: layout
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN)
+	$(MAKE) -k checks POWER_SPEF=$(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef

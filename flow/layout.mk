@@ -89,7 +89,14 @@ $(LAYOUT)/final/layout.png: $(call layout_stamp,$(LAYOUT)/final/corinna_zc.def) 
 	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(LAYOUT)/logs/final_picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT)/logs/final_picture.log; exit 1; }
 
-.PHONY: floorplan place cts route eco layout layout-picture final-picture check-floorplan check-floorplan-bad
+# The README's picture is the final layout at 480 pixels, committed as doc/layout.png.
+doc/layout.png: $(LAYOUT)/final/corinna_zc.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$(abspath $(LAYOUT)/final/corinna_zc.def) LAYOUT_PNG=$(abspath $@) LAYOUT_PNG_PIXELS=480 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(LAYOUT)/logs/doc_picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT)/logs/doc_picture.log; exit 1; }
+
+.PHONY: floorplan place cts route eco layout layout-picture final-picture doc-picture check-floorplan check-floorplan-bad
+doc-picture: doc/layout.png
 floorplan: $(LAYOUT)/pdn/pdn.def
 place: $(LAYOUT)/place/placed.def
 cts: $(LAYOUT)/cts/cts.def

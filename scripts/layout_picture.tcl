@@ -10,6 +10,7 @@ read_def $::env(LAYOUT_DEF)
 
 set block [ord::get_db_block]
 set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+set pixels [expr {[info exists ::env(LAYOUT_PNG_PIXELS)] ? $::env(LAYOUT_PNG_PIXELS) : 800}]
 
 # VIEW
 # The supply grid would hide the cells, so its shapes are left out. The display controls work only inside the
@@ -19,6 +20,6 @@ set view {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/names" visible false
-  save_image -resolution [expr {$width / 800.0}] $::env(LAYOUT_PNG)
+  save_image -resolution [expr {$width / $pixels}] $::env(LAYOUT_PNG)
 }
 gui::show $view false

@@ -16,8 +16,8 @@ SCAN_NETLIST ?= $(CHECK_LAYOUT_NETLIST)
 SCAN_CHAINS ?= $(BUILD)/layout/scan/scan_chains.txt
 RESET_NETLIST ?= $(CHECK_SYNTH_NETLIST)
 POWER_NETLIST ?= $(CHECK_LAYOUT_NETLIST)
-POWER_SPEF ?= $(if $(filter $(CHECK_FINAL_NETLIST),$(POWER_NETLIST)),$(firstword \
-              $(wildcard $(BUILD)/signoff/corinna_zc/parasitics/*tt*.spef $(BUILD)/signoff/corinna_zc/parasitics/*typ*.spef)))
+# The kit has one set of RC rules, so the slow corner's extraction also serves the typical power run.
+POWER_SPEF ?= $(if $(filter $(CHECK_FINAL_NETLIST),$(POWER_NETLIST)),$(wildcard $(BUILD)/signoff/corinna_zc/parasitics/SS.spef))
 
 CHECK_SCAN_DIR ?= $(CHECK_DIR)/scan
 CHECK_RESET_DIR ?= $(CHECK_DIR)/reset
