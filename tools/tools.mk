@@ -97,7 +97,13 @@ $(PLACED_EQUIV)/netlist/corinna_zc.v: $(PLACED_NETLIST) tools/strip_scan_outputs
 	@mkdir -p $(@D)
 	$(PYTHON) tools/strip_scan_outputs.py $< $@
 
-$(PLACED_EQUIV)/equiv.yaml: $(PLACED_EQUIV)/reference/corinna_zc.v $(PLACED_EQUIV)/netlist/corinna_zc.v
+# Synthesis's stages guide the search here too, because layout keeps the register names. They are copied
+# below the job's folder, since the checker reads no input through a link or from outside it.
+$(PLACED_EQUIV)/stages: $(SYNTH_DIR)/corinna_zc.v
+	rm -rf $@
+	cp -r $(SYNTH_DIR)/stages $@
+
+$(PLACED_EQUIV)/equiv.yaml: $(PLACED_EQUIV)/reference/corinna_zc.v $(PLACED_EQUIV)/netlist/corinna_zc.v $(PLACED_EQUIV)/stages
 	@golden_x=free; grep -q "^x " $(PLACED_EQUIV)/reference/findings.txt && golden_x=dont_care; \
 	 { echo "input_paths:"; \
 	   echo "  - ['reference/corinna_zc.v', 'reference/corinna_zc.v.boxes']"; \
@@ -111,6 +117,7 @@ $(PLACED_EQUIV)/equiv.yaml: $(PLACED_EQUIV)/reference/corinna_zc.v $(PLACED_EQUI
 	   echo "clock: [core_clk, fabric_clk]"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['stages']"; \
 	   echo "report_json: 'equiv.json'"; \
 	   echo "log_file: 'equiv.log'"; \
 	   echo "budget_wall_s: 3600"; \
@@ -119,3 +126,9 @@ $(PLACED_EQUIV)/equiv.yaml: $(PLACED_EQUIV)/reference/corinna_zc.v $(PLACED_EQUI
 .PHONY: equivalence-placed
 equivalence-placed: $(PLACED_EQUIV)/equiv.yaml
 	cd $(realpath $(PLACED_EQUIV)) && $(EQUIV) --config equiv.yaml
+
+# FINAL NETLIST
+# The same proof on the routed netlist, with its fill, taps and repair buffers.
+.PHONY: equivalence-final
+equivalence-final:
+	$(MAKE) equivalence-placed PLACED_NETLIST=$(BUILD)/layout/final/corinna_zc.v PLACED_EQUIV=$(BUILD)/equiv_final
