@@ -9,7 +9,7 @@ PYTHON ?= python3
 all: place
 
 help:
-	@echo "make bench | synth | floorplan | place | check-floorplan | census | equiv | model | ci | signoff"
+	@echo "make bench | bench-four-state | bench-depths | synth | place | layout | checks | equiv | model | ci | signoff"
 
 include tools/tools.mk
 include scripts/cells.mk
@@ -32,4 +32,5 @@ ci:
 # which read the parasitics that sign-off extracted.
 signoff: layout
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN)
+	$(MAKE) equivalence-final
 	$(MAKE) -k checks POWER_SPEF=$(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
