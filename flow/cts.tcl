@@ -83,7 +83,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -max
 # Each lane's register files hang on a branch of their own that starts at the lane's gate: one buffer beside
 # the gate, and one beside each macro's clock pins (the two pins load 50 fF). The branch has two stages where the
 # register tree has three or four, so the macros are clocked ahead of the lane's registers (macro_clocks.txt).
-# The read path into S3 gains the lead, and so does hold into the macros. A lead of much over 100 ps would start
+# The read path into S3 gains the advance, and so does hold into the macros. An advance of much over 100 ps would start
 # to eat the hold margin of the read data, whose clock-to-output is about 200 ps.
 set branch_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set lane 0
@@ -144,7 +144,7 @@ report_stage_timing $cts_dir
 report_clock_skew > $cts_dir/skew.rpt
 report_clock_latency > $cts_dir/latency.rpt
 report_design_area > $cts_dir/area.rpt
-set lead_report [open $cts_dir/macro_clocks.txt w]
+set advance_report [open $cts_dir/macro_clocks.txt w]
 dict for {lane_clock pins} $macro_pins {
   set arrivals {}
   set nets [list [$block findNet $lane_clock]]
@@ -165,11 +165,11 @@ dict for {lane_clock pins} $macro_pins {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   foreach {rclk wclk} $pins {
     set arrival [get_property [sta_pin $rclk] arrival_max_rise]
-    puts $lead_report [format "%-44s lane registers %4d at %6.1f ps, rclk at %6.1f ps, lead %5.1f ps" \
+    puts $advance_report [format "%-44s lane registers %4d at %6.1f ps, rclk at %6.1f ps, advance %5.1f ps" \
       [[$rclk getInst] getName] [llength $arrivals] $mean $arrival [expr {$mean - $arrival}]]
   }
 }
-close $lead_report
+close $advance_report
 
 write_db $cts_dir/cts.odb
 write_def $cts_dir/cts.def

@@ -38,10 +38,10 @@ buffer of its tree, which the tree builder had placed near the lane's
 registers, so the gate's own output was slow for the registers and the branch
 alike. We also
 tried the root gates at ``ICGx4``: the tree builder then chose another tree,
-and every lead shrank.
+and every advance shrank.
 
 =================================  ============  =============  ==============
-hookup                             lead (ps)     hold buffers   at macro pins
+hookup                             advance (ps)  hold buffers   at macro pins
 =================================  ============  =============  ==============
 one ``BUFx4`` a lane               -100 to -125  3,166          most
 ``BUFx12f`` fed from the gate      -6 to +17     2,397          176
@@ -49,7 +49,7 @@ branch beside the gate (kept)      4 to 45       2,272          88
 branch, root gates at ``ICGx4``    4 to 23       2,525          255
 =================================  ============  =============  ==============
 
-The lead is the lane's mean register arrival less the macro's ``rclk``
+The advance is the lane's mean register arrival less the macro's ``rclk``
 arrival. ``build/layout/cts/macro_clocks.txt`` gives it for each macro. In the
 first whole layout it was 30 to 47 ps for lanes 0, 1 and 3 and 9 to 12 ps for
 lane 2. In the last one, after the RTL gained storage gates in the crossing
@@ -58,7 +58,7 @@ FIFOs, it is 28 to 50 ps on every lane.
 Not checked
 -----------
 
-- The leads come from the flow's timer. Sign-off does not report them.
+- The advances come from the flow's timer. Sign-off does not report them.
 - The read path into S3 is the worst setup path at sign-off (+26.5 ps at SS
-  in the last run), so the lead counts there. How much a larger lead would
+  in the last run), so the advance counts there. How much a larger advance would
   gain has not been tried.
