@@ -131,10 +131,11 @@ first netlist covers both. The figures are derived in ``specification.rst``.
 Model counterexamples
 ---------------------
 
-The pipeline model found three faults in the rules as first written, and
-each is a directed case of the run named. The messages model found none in
-the protocol, and three cases that it failed on with single rules removed
-are kept as directed cases too.
+The pipeline model found three faults in the rules as first written. The
+messages model found none in the protocol, and we keep three cases that it
+failed on with single rules removed. The runs named reach these six cases
+only through their own traffic. None is a directed sequence of the bench
+yet, so no log shows that each was hit.
 
 .. list-table::
    :header-rows: 1
