@@ -40,15 +40,15 @@ census lines are the synthesized, placed and final netlists. Idle power is
 load, at the typical corner, both from the final netlist and its extracted
 parasitics.
 
-=====================  ===========  ===========
-figure                 before (005) clean (006)
-=====================  ===========  ===========
-setup slack, SS        +26.5 ps     +26.5 ps
-hold slack, FF         +14.7 ps     +14.7 ps
-static drop, VSS       1.66%        1.66%
-placed cells           42,081       42,081
-idle / full load       not run      3.8%
-=====================  ===========  ===========
+=====================  ============  ============
+figure                 before (005)  clean (006)
+=====================  ============  ============
+setup slack, SS        +26.5 ps      +26.5 ps
+hold slack, FF         +14.7 ps      +14.7 ps
+static drop, VSS       1.66%         1.66%
+placed cells           42,081        42,081
+idle / full load       not run       3.8%
+=====================  ============  ============
 
 Not run here: ``make model``, ``make bench-depths`` and
 ``make bench-four-state``, which run outside this target and passed on the

@@ -25,7 +25,7 @@ first layout                       003        slack, electrical  +34.6       0  
 port buffers, scan enable repair   003, 004   whole sign-off     +30.0       0    +13.0      0         0    7,937
 branch net renamed                 004        whole sign-off     +24.2       0    +13.0      0         0    7,937
 macro grid and bump pads           005        whole sign-off     +26.5       0    +14.7      0         0    7,804
-clean rebuild, make signoff       006        whole sign-off     +26.5       0    +14.7      0         0    7,804
+clean rebuild                      006        whole sign-off     +26.5       0    +14.7      0         0    7,804
 =================================  =========  =================  ==========  ===  =========  ========  ===  ==========
 
 The route without the blockage shows its global-route figures, since the
