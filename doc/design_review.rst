@@ -133,9 +133,12 @@ Model counterexamples
 
 The pipeline model found three faults in the rules as first written. The
 messages model found none in the protocol, and we keep three cases that it
-failed on with single rules removed. The runs named reach these six cases
-only through their own traffic. None is a directed sequence of the bench
-yet, so no log shows that each was hit.
+failed on with single rules removed. Each of the six is a directed
+sequence of the run named, which prints ``CASE name done`` when it has
+run. For ``fill_block_at_allocation`` the held beat is released over a sweep
+of 0 to 12 fabric cycles, and for ``owner_drop_at_issue`` gaps of 0 to 7
+cycles are swept; the ports cannot show which offset met the same edge, so
+for those two the case rests on the sweep (``tb/README.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -528,10 +528,12 @@ module axi_memory (
         for (int j = 0; j < i; j++)
           if (reads[j].id == reads[i].id)
             first = 1'b0;
+        if (hold_last_record && !reads[i].id[3] && reads[i].tile == held_tile && reads[i].sent == 15)
+          first = 1'b0;
         if (first && reads[i].ready_cycle <= fabric_cycle)
           choices.push_back(reads[i].serial);
       end
-      if (!read_interleave && r_current >= 0 && find_read(r_current) >= 0)
+      if (!read_interleave && r_current >= 0 && find_read(r_current) >= 0 && !hold_last_record)
         r_serial = r_current;
       else if (choices.size() > 0)
         r_serial = choices[random.below(choices.size())];

@@ -86,6 +86,8 @@ package bench_common;
   bit read_interleave = 1;
   int write_latency_max = 4;
   int error_response_percent = 5;
+  bit hold_last_record = 0;             // last record beat of held_tile waits while set
+  logic [29:0] held_tile = '0;
 
   // RESULT AND LINK BEHAVIOUR
   int blend_ready_percent = 100;

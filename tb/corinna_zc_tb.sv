@@ -456,6 +456,238 @@ module corinna_zc_tb;
     send(source.grow_pixel(tile, quad, pixel, 4'b0100, 24'h200000 + 24'(random.below(1000))));
   endtask
 
+  // DIRECTED CASES
+  function automatic bit record_beat_held(logic [29:0] tile);
+    foreach (u_memory.reads[i])
+      if (!u_memory.reads[i].id[3] && u_memory.reads[i].tile == tile && u_memory.reads[i].sent == 15)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The fill's last record beat is held by the memory and let go a set number of fabric cycles
+  // after the last record beat of the growing tile, which frees that tile's quad to issue.
+  task automatic case_fill_block_at_allocation();
+    for (int offset = 0; offset < 13; offset++) begin
+      logic [23:0] growing;
+      logic [23:0] filled;
+      logic [2:0] slot;
+
+      set_memory_fast();
+      read_interleave = 1;
+      for (int i = 0; i < 2; i++)
+        expand_tile(fresh_tile(INIT_UNIFORM), 4'(i), i);
+      drain();
+
+      growing = fresh_tile(INIT_UNIFORM);
+      filled = fresh_tile(INIT_EXPANDED);
+      read_latency_min = 30;
+      read_latency_max = 30;
+      held_tile = model.l2_tile(filled);
+      hold_last_record = 1'b1;
+      send(source.grow_pixel(growing, 4'd3, 1, 4'b0110, 24'h5000 + 24'(offset)));
+      send(source.make_quad(filled, 4'd3, DEPTH_NEAR, COVER_ANY));
+
+      do
+        @(posedge fabric_clk);
+      while (!(axi_arvalid === 1'b1 && axi_arready && !axi_arid[3] &&
+               axi_araddr[39:10] == model.l2_tile(growing)));
+      slot = axi_arid[2:0];
+      #(0.1ns);
+      read_latency_min = 2;
+      read_latency_max = 2;
+
+      do
+        @(posedge fabric_clk);
+      while (!(axi_rvalid && axi_rready === 1'b1 && axi_rlast && axi_rid == {1'b0, slot}));
+      repeat (offset)
+        @(posedge fabric_clk);
+      #(0.1ns);
+      if (!record_beat_held(model.l2_tile(filled)))
+        fail($sformatf("fill_block_at_allocation offset %0d: the fill's last record beat was not held", offset));
+      hold_last_record = 1'b0;
+      drain();
+      flush_and_check();
+    end
+    $display("CASE fill_block_at_allocation done");
+  endtask
+
+  task automatic case_promise_with_lookahead();
+    for (int round = 0; round < 3; round++) begin
+      logic [23:0] block_less;
+      logic [23:0] expanded;
+      int long_before;
+
+      set_memory_fast();
+      read_latency_min = 2 + 8 * round;
+      read_latency_max = 2 + 8 * round;
+      for (int i = 0; i < 3; i++)
+        expand_tile(fresh_tile(INIT_UNIFORM), 4'(i + 4), i);
+      drain();
+
+      block_less = fresh_tile(INIT_UNIFORM);
+      expanded = fresh_tile(INIT_EXPANDED);
+      long_before = u_memory.long_writes;
+      send(source.grow_pixel(block_less, 4'd2, 0, 4'b0110, 24'h6000));
+      send(source.make_quad(expanded, 4'd2, DEPTH_NEAR, COVER_ANY));
+      send(source.make_quad(block_less, 4'd2, DEPTH_NEAR, COVER_FULL));
+      drain();
+      wait_memory_idle();
+      if (u_memory.long_writes == long_before)
+        fail("promise_with_lookahead: no owner was written back for the expanded fill");
+      flush_and_check();
+    end
+    $display("CASE promise_with_lookahead done");
+  endtask
+
+  // The clean owner is the least recently used one, so the fill behind its quad picks it to drop.
+  task automatic case_owner_drop_at_issue();
+    for (int gap = 0; gap < 8; gap++) begin
+      logic [23:0] owners [$];
+      logic [23:0] clean;
+      int reads_before;
+      int long_before;
+
+      set_memory_fast();
+      for (int i = 0; i < 3; i++) begin
+        owners.push_back(fresh_tile(INIT_UNIFORM));
+        expand_tile(owners[i], 4'(i + 8), i);
+      end
+      drain();
+      clean = fresh_tile(INIT_EXPANDED);
+      send(source.make_quad(clean, 4'd0, DEPTH_NEAR, COVER_NONE));
+      drain();
+      foreach (owners[i])
+        send(source.make_quad(owners[i], 4'd1, DEPTH_NEAR, COVER_NONE));
+      drain();
+      wait_cycles(5);
+
+      reads_before = u_memory.record_reads;
+      long_before = u_memory.long_writes;
+      send(source.make_quad(clean, 4'd4, DEPTH_EXPAND, COVER_PARTIAL));
+      if (gap > 0) begin
+        wait_link_empty();
+        wait_cycles(gap - 1);
+      end
+      send(source.make_quad(fresh_tile(INIT_EXPANDED), 4'd4, DEPTH_NEAR, COVER_ANY));
+      send(source.make_quad(clean, 4'd5, DEPTH_EXPAND, COVER_PARTIAL));
+      drain();
+      wait_memory_idle();
+      $display("owner_drop_at_issue gap %0d: %0d record reads, %0d owner write-backs", gap,
+               u_memory.record_reads - reads_before, u_memory.long_writes - long_before);
+      flush_and_check();
+    end
+    $display("CASE owner_drop_at_issue done");
+  endtask
+
+  // The tile is written back once by a flush and once as a victim, and read back each time.
+  task automatic case_expanded_round_trip();
+    logic [23:0] tile;
+    int long_before = u_memory.long_writes;
+    int overflow_before = u_memory.overflow_reads;
+
+    set_memory_slow_writes();
+    send(source.depth_state(3'd7, 1'b1));
+    tile = fresh_tile(INIT_UNIFORM);
+    expand_tile(tile, 4'd6, 2);
+    expand_tile(tile, 4'd11, 0);
+    flush_and_check();
+    send(source.depth_state(3'd3, 1'b1));
+    for (int quad = 0; quad < 16; quad++)
+      send(source.make_quad(tile, 4'(quad), DEPTH_NEAR, COVER_FULL));
+    drain();
+
+    send(source.depth_state(3'd7, 1'b1));
+    expand_tile(tile, 4'd6, 3);
+    send(source.depth_state(3'd3, 1'b1));
+    for (int i = 1; i <= 9; i++) begin
+      source.ensure_tile(pool[i], init_mode);
+      send(source.make_quad(pool[i], 4'd0, DEPTH_NEAR, COVER_FULL));
+    end
+    for (int quad = 0; quad < 16; quad++)
+      send(source.make_quad(tile, 4'(quad), DEPTH_NEAR, COVER_FULL));
+    flush_and_check();
+
+    if (u_memory.long_writes - long_before < 2 || u_memory.overflow_reads - overflow_before < 2)
+      fail($sformatf("expanded_round_trip: %0d long write-backs and %0d overflow reads",
+                     u_memory.long_writes - long_before, u_memory.overflow_reads - overflow_before));
+    $display("CASE expanded_round_trip done");
+  endtask
+
+  // A lone fill is open when the core reset falls, and the quads sent at release miss into the
+  // same free slots while its R beats are still due.
+  task automatic case_reset_with_reads_outstanding();
+    for (int round = 0; round < 3; round++) begin
+      logic [2:0] old_slot;
+
+      set_memory_fast();
+      read_latency_min = 40;
+      read_latency_max = 60;
+      send(fresh_quad());
+      do
+        @(posedge fabric_clk);
+      while (!(axi_arvalid === 1'b1 && axi_arready && !axi_arid[3]));
+      old_slot = axi_arid[2:0];
+      wait_cycles(2 * round);
+      between_edges(1'b0);
+      core_rst_n = 1'b0;
+      $display("reset_with_reads_outstanding: core reset in cycle %0d with %0d reads open", core_cycle,
+               reads_open);
+      wait_cycles(8);
+      between_edges(1'b0);
+      core_rst_n = 1'b1;
+      for (int i = 0; i < 3; i++)
+        send(fresh_quad());
+      wait_cycles(10);
+      if (reads_open == 0)
+        fail("reset_with_reads_outstanding: the old fill ended before the new quads were sent");
+      do
+        @(posedge fabric_clk);
+      while (!(axi_arvalid === 1'b1 && axi_arready && !axi_arid[3]));
+      $display("reset_with_reads_outstanding: first fill after release into slot %0d, old fill in slot %0d",
+               axi_arid[2:0], old_slot);
+
+      wait_link_empty();
+      drain();
+      wait_memory_idle();
+      model.reinit_tiles(init_mode, random);
+      flush_and_check();
+    end
+    $display("CASE reset_with_reads_outstanding done");
+  endtask
+
+  // The fabric reset falls between the last W beat of a write-back and its B response.
+  task automatic case_replay_before_flush();
+    int replays = 0;
+
+    for (int round = 0; round < 4; round++) begin
+      set_memory_fast();
+      write_latency_max = 60;
+      for (int i = 0; i < 4; i++)
+        send(source.make_quad(fresh_tile(INIT_MIXED), 4'(random.below(16)), DEPTH_NEAR, COVER_FULL));
+      drain();
+      send(source.flush_packet());
+
+      do
+        @(posedge fabric_clk);
+      while (!(axi_wvalid === 1'b1 && axi_wready && axi_wlast === 1'b1));
+      between_edges(1'b1);
+      if (axi_bvalid !== 1'b1 && writes_open > 0)
+        replays++;
+      fabric_rst_n = 1'b0;
+      $display("replay_before_flush: fabric reset in fabric cycle %0d with %0d writes open", fabric_cycle,
+               writes_open);
+      repeat (8)
+        @(posedge fabric_clk);
+      between_edges(1'b1);
+      fabric_rst_n = 1'b1;
+      drain();
+      wait_memory_idle();
+    end
+    if (replays == 0)
+      fail("replay_before_flush: no reset fell before a B response");
+    $display("CASE replay_before_flush done");
+  endtask
+
   // TEST: WORKLOAD
   task automatic test_workload();
     longint start_count;
@@ -542,6 +774,7 @@ module corinna_zc_tb;
     send(source.depth_state(3'd3, 1'b1));
     run_traffic(400);
     flush_and_check();
+    case_expanded_round_trip();
 
     // a dirty victim read back at once, while its write-back crawls
     victim = pool[0];
@@ -617,6 +850,10 @@ module corinna_zc_tb;
         send(source.grow_pixel(owners[i], 4'(round), round, 4'b0110, 24'h1000 * 24'(i + 1)));
     drain();
     flush_and_check();
+
+    case_fill_block_at_allocation();
+    case_promise_with_lookahead();
+    case_owner_drop_at_issue();
 
     // five tiles with expanded pixels, then a hit stream to a sixth
     set_memory_fast();
@@ -1022,6 +1259,7 @@ module corinna_zc_tb;
     wait_cycles(300);
     traffic_on = 1'b0;
     flush_and_check();
+    case_reset_with_reads_outstanding();
   endtask
 
   // TEST: FABRIC RESET ALONE
@@ -1063,6 +1301,7 @@ module corinna_zc_tb;
     wait_cycles(300);
     traffic_on = 1'b0;
     flush_and_check();
+    case_replay_before_flush();
   endtask
 
   // TEST: RANDOM MIX
