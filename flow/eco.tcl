@@ -35,9 +35,10 @@ foreach inst [$block getInsts] {
 
 # REPAIR ON EXTRACTED WIRES
 # Cells stay where they are, so that only new and resized cells need new wires. The hold margin is smaller than
-# in the earlier stages because the wires are now extracted.
+# in the earlier stages because the wires are now extracted. Sign-off's extraction read slews up to 1% above
+# this one, so 3% of each slew limit is kept in hand.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 3
 repair_timing -setup -skip_cell_moves
 repair_timing -hold -hold_margin 10 -skip_cell_moves
 

@@ -20,6 +20,37 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 read_sdc $::env(LAYOUT_SDC)
 detailed_placement
+
+# PORT BUFFERS AGAIN
+# The repairs inside timing-driven placement can take a port's buffer out and drive the port's net from a
+# larger cell. Every input still read by logic other than a buffer gets a buffer back here.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+set port_buffer_cell [get_lib_cells */HB1xp67_ASAP7_75t_SL]
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  if {[$bterm getName] in {core_clk fabric_clk scan_en}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![is_buffer [$iterm getInst]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net
+    incr rebuffered
+  }
+}
+puts "place: $rebuffered input ports buffered again"
+detailed_placement
 check_placement -verbose
 
 # LEGALITY AND SUPPLIES
