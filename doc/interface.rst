@@ -296,8 +296,9 @@ write-back of a tile                      Sent only for a tile written since its
                                           one. It has 32 beats when the tile holds an overflow block, which
                                           it does while it has an expanded pixel and may still do for a short
                                           time after. Overflow words of compressed pixels are undefined in L2.
-order of write-backs and fills            Free across tiles and IDs. A write-back may start at any time,
-                                          without a miss or flush, to free a slot or a block.
+order of write-backs and fills            Free across tiles and IDs. A write-back starts only for a miss or
+                                          clear that needs a slot, a quad or fill that needs a block, a
+                                          flush or a surface change. Hits alone never start one.
 ``CLEAR`` with quads of its tile          Quads before it see the old records and quads after it the cleared
                                           ones. L2 is not read for the cleared tile, which reaches L2 at its
                                           next write-back.
@@ -309,8 +310,11 @@ order of write-backs and fills            Free across tiles and IDs. A write-bac
                                           marker. Misses of later quads use the new base.
 configuration between quads               Quads before the packet use the old values and quads after it the
                                           new ones.
-block exhaustion                          Quads wait, and results and L2 content are unchanged. The least
-                                          recently used block owner is written back, or dropped when clean.
+block exhaustion                          Quads that can expand a pixel wait, and results and L2 content are
+                                          unchanged. The least recently used block owner is written back, or
+                                          dropped when clean. Quads that cannot expand a pixel (depth writes
+                                          off, or every covered pixel covered on all samples with one depth)
+                                          go on at full rate.
 results                                   In packet order, one per quad and one per ``FLUSH``.
 ========================================  ====================================================================
 

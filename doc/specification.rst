@@ -155,9 +155,10 @@ Hits
 ~~~~
 
 A quad whose tile is VALID_CLEAN or VALID_DIRTY issues when a result entry is
-free and, for a tile without a block, a block is available under the
-promise rules below. S1 marks the tile VALID_DIRTY when it issues a quad with
-any covered sample, even if no sample passes.
+free and, for a quad that can expand a pixel of a tile without a block, a
+block is available under the promise rules below. S1 marks the tile
+VALID_DIRTY when it issues a quad with any covered sample, even if no sample
+passes.
 
 Quads of a tile that is FILLING or EVICTING wait at S1. The tag compare
 matches EVICTING slots too, so a quad of a tile that is being written back
@@ -185,16 +186,26 @@ A fill of a tile whose write-back has not had its B response waits for that
 response, following the rule that a read overlapping a pending write waits
 for it (Neon slides, Problem: Overlapping Objects Create Read/Write
 Inconsistency). In the core this case is covered by the wait of quads on an
-EVICTING tile. After a core reset it is covered by the fabric engine, which
-starts nothing new until the transactions begun before the reset are
-complete.
+EVICTING tile. A core reset empties the tag unit, so a write-back whose W
+beats were all sent but whose B response is still due is no longer seen
+there. That case is covered by the fabric engine, which starts nothing new
+until the transactions begun before the reset are complete, R beats and B
+responses included.
 
 Write-backs
 ~~~~~~~~~~~
 
-Whenever no slot is INVALID or VALID_CLEAN without quads in flight, the tag
-unit starts the write-back of the least recently used VALID_DIRTY slot with
-no quad in flight, so a miss seldom waits for one. The write-back reads 16
+A write-back is started for a packet that waits for a slot. When the quad at
+the head of S0 misses, or the look-ahead quad behind it misses, or a
+``CLEAR`` of an uncached tile arrives, and no slot is INVALID or VALID_CLEAN
+without quads in flight, the tag unit starts the write-back of the least
+recently used VALID_DIRTY slot with no quad in flight and outside the tiles
+of the two packets in S0. Hits never start one. An early write-back of the
+least recently used dirty tile would pick the tile that a stream visiting
+all eight tiles in turn needs next, so every hit would become a miss. The
+look-ahead lets the write-back start a cycle or more before the head needs
+the slot. A flush, a surface change and a waiting block (see below) also
+start write-backs. The write-back reads 16
 record beats, plus 16 overflow beats when the tile owns a block, through
 ``OP_READ_*`` bubbles into the evict FIFO and sends one INCR burst of 16 or
 32 beats with AWID ``{0, slot}``. The slot stays EVICTING, with its data and
@@ -210,14 +221,28 @@ Overflow blocks
 Four blocks sit on a free list in the tag unit, which promises them before
 anyone takes one:
 
-- a tile without a block that has quads in flight holds one promise
+- a tile without a block holds one promise from the issue of its first quad
+  that can expand a pixel until it has no quad in flight
 - a fill holds one from the issue of its read until it has seen its records
-- S1 issues a quad of a tile without a block and without quads in flight only
-  when the free list is longer than the number of promises, so S3 never finds
-  the list empty
+- S1 issues a quad that can expand a pixel, of a tile without a block or a
+  promise, only when the free list is longer than the number of promises, so
+  S3 never finds the list empty
 
 Promises are granted one a cycle. In a cycle in which S1 issues a quad that
 takes a new promise, no fill takes one.
+
+A quad can expand a pixel only when depth writes are on and one of its
+pixels is partly covered, or covered on all four samples with unequal
+depths. In a pixel covered on all samples with one depth, the test compares
+that depth with each stored depth, and stencil is per pixel, so every stored
+depth passes or fails as a whole. The pixel then ends with its kept stored
+depths and at most the one new depth, which is two at most. The input stage
+decodes this from the link as the packet enters S0 and keeps the bit with
+the packet, so the compare stays off the S1 decision. A quad that cannot
+expand takes no promise, issues with the free list empty, and is not
+counted as a block-less quad in S3 or S4 when a block is chosen. An
+assertion in the tag unit checks that such a quad never makes a pixel
+expanded.
 
 A quad takes the tile's block when one of its pixels becomes expanded. The
 tag unit commits the allocation and the change of the expanded count at E4,
@@ -227,22 +252,27 @@ already name it. The allocation takes the first free block. A fill that takes
 its block at the same edge takes the first free block other than that one.
 
 A block returns to the free list when its tile's expanded count is zero and
-the tile has no quad in flight. When the list is empty and a quad or fill
-waits for a promise, the tag unit writes back the least recently used tile
-that owns a block and has no quad in flight. A clean owner is dropped at
-once without a write-back, since L2 holds the same tile.
+the tile has no quad in flight, counting the quad at the head of S0 when it
+belongs to the tile. Quads of the tile still in the pipeline behind the merge
+that brought the count to zero therefore find the block still owned. When the
+list is empty and a quad or fill waits for a promise, the tag unit writes back
+the least recently used tile that owns a block and has no quad in flight. A
+clean owner is dropped at once without a write-back, since L2 holds the same
+tile.
 
 Clear, flush and surface base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``CLEAR`` waits like a fill for a pending write-back of its tile, and it also
-waits while its tile is FILLING. It then takes the tile's slot when the tile
-is cached, once its quads in flight have drained, or else a slot as for a
-miss. It writes 16 ``OP_WRITE_RECORD`` bubbles of the clear record to all
-four lanes (``depth_a = depth_b`` = clear depth, clear stencil, indices 0,
-``expanded`` 0), releases any block and sets the expanded count to zero. The
-slot is FILLING while the writes are under way and becomes VALID_DIRTY when
-the last one has landed. The clear gives no result.
+waits while its tile is FILLING. Its tag compare matches FILLING and EVICTING
+slots as a quad's does, so a tile never holds two slots and two write-backs of
+one tile are never outstanding. It then takes the tile's slot when the tile is
+cached, once its quads in flight have drained, or else a slot as for a miss.
+It writes 16 ``OP_WRITE_RECORD`` bubbles of the clear record to all four lanes
+(``depth_a = depth_b`` = clear depth, clear stencil, indices 0, ``expanded``
+0), releases any block and sets the expanded count to zero. The slot is
+FILLING while the writes are under way and becomes VALID_DIRTY when the last
+one has landed. The clear gives no result.
 
 ``FLUSH`` waits at S1 until the packets ahead of it are issued. It starts
 the write-back of every VALID_DIRTY slot once its quads have drained, drops
@@ -279,8 +309,13 @@ behind it is in reset. That path has its own ``set_max_delay``.
 
 Either reset clears both ends of every crossing FIFO. Each side reopens only
 once both domains are out of reset as seen in its own domain, so the Gray
-pointers never jump. What a reset of one domain does at the ports and in L2
-is given in ``interface.rst``. In short:
+pointers never jump. The core ends of all four FIFOs and their register slices
+run on the free-running ``core_clk``. The fabric ends sit behind the fabric
+root gate, which is forced on while either reset is seen in the fabric domain
+and while any FIFO end is not open. The fill and evict unit's root gate is
+also forced on by a fabric reset seen in the core. A reset of one domain from
+idle, with every root gate closed, so clears both ends. What a reset of one
+domain does at the ports and in L2 is given in ``interface.rst``. In short:
 
 - a core reset empties the cache without writing back, and the fabric engine
   finishes the bursts in flight with ``axi_wstrb`` at zero and drops the R
@@ -303,7 +338,9 @@ stage and the fabric side has one root clock gate (``clock_gate`` around
 ``scan_en``. The enable comes from a flop on the free-running clock, because
 a gate near the root sees the clock about one insertion delay early, and it
 is forced on while the domain's reset is asserted so that gated flops see
-their synchronous reset. The input stage has no root gate. Its skid
+their synchronous reset. The fabric side's gate and the fill and evict
+unit's gate are forced on by the other domain's reset too, as described
+under crossings. The input stage has no root gate. Its skid
 registers load through leaf gates enabled by the link handshake, so the first
 quad after idle is captured.
 
@@ -456,25 +493,26 @@ this assumption.
 
 With per-sample depths, a sloped primitive gives the four samples of a pixel
 four depths, the first covered quad expands its tile, and four blocks serve
-four tiles. A fifth tile then waits in S1 while a block owner is written back
-(32 beats, 40 cycles at 800 MHz), and its own expanded fill of 32 beats takes
-another 40 cycles. The rasterizer walks one 4 KB page, 2x2 tiles, at a time (Neon
-slides, Problem: Page Crossings), and a walk that stays within four tiles runs
-at full rate. One that moves to a new tile every 16 quads drops to about 16
-quads in 96 cycles before L2 latency, one sixth of full rate. The testbench
-measures both kinds of traffic.
+four tiles. A fifth tile's quads that can expand then wait in S1 while a block
+owner is written back (32 beats, 40 cycles at 800 MHz), and its own expanded
+fill of 32 beats takes another 40 cycles. The rasterizer walks one 4 KB page,
+2x2 tiles, at a time (Neon slides, Problem: Page Crossings), and a walk that
+stays within four tiles runs at full rate. One that moves to a new tile every
+16 quads drops to about 16 quads in 96 cycles before L2 latency, one sixth of
+full rate. The testbench measures both kinds of traffic.
 
 Crossing buffer depth
 ~~~~~~~~~~~~~~~~~~~~~
 
-``BUFFER_BEATS`` is the depth of each of the two crossing buffers, 2 to 6.
-The plan was 4. The first synthesis gave 28,900 cells at 2 and 34,800 at 6,
-so we set 6, the depth that comes nearest the planned size of about 50,000
-placed instances (runs/synthesis.rst). A beat holds its entry from the fabric write until the writer sees
-the core's read pointer move past it. That takes about 2.5 ns to synchronize
-the write pointer, 1 ns to read, 3.1 ns to synchronize the read pointer and
-1.25 ns for the writer to use it, about 8 ns in all. A stream at the fabric's
-full rate of 0.8 beats/ns therefore needs about 6.4 entries.
+``BUFFER_BEATS`` is the depth of each of the two crossing buffers, 2 to 6. The
+plan was 4. The first synthesis gave 28,900 cells at 2 and 34,800 at 6, so we
+set 6, the depth that comes nearest the planned size of about 50,000 placed
+instances (runs/synthesis.rst). A beat holds its entry from the fabric write
+until the writer sees the core's read pointer move past it. That takes about
+2.5 ns to synchronize the write pointer, 1 ns to read, 3.1 ns to synchronize
+the read pointer and 1.25 ns for the writer to use it, about 8 ns in all. A
+stream at the fabric's full rate of 0.8 beats/ns therefore needs about 6.4
+entries.
 
 ================  =================  ======================  =================  =====================
 ``BUFFER_BEATS``  fills outstanding  stream rate (beats/ns)  16-beat part (ns)  flops in both buffers
@@ -519,7 +557,12 @@ Messages model
 
 ``messages.m`` has 2 slots, 3 tiles and 1 overflow block, an L2 of three
 tiles, the per-ID read and write engines of the fabric side, and both
-resets. A quad is one step that reads and writes its whole tile. It checks:
+resets. A quad is one step that reads and writes its whole tile. A quad that
+can expand a pixel leaves the tile expanded or compressed and needs the
+tile's block or a free one. A quad that cannot expand keeps the tile's
+expanded flag and block. A dirty tile is written back for a slot only while a
+packet waits for one, which is the miss of the head quad, the miss of the
+quad behind a waiting head, or a clear of an uncached tile. It checks:
 
 - a quad and every cached tile hold the last write, and so does L2 when a
   flush completes
@@ -535,8 +578,14 @@ them), LRU order (any eligible victim is taken, which includes the LRU one),
 ``SURFACE_BASE`` (a flush followed by a change with nothing in flight),
 configuration, the beats within a burst (a 16-beat part is one beat), the
 crossing FIFOs (a request or beat crosses in one step, and a reset drops what
-has not crossed) and error responses. The check for progress only looks at states after the last
-reset, because a reset would otherwise mend a hang.
+has not crossed) and error responses. The check for progress only looks at
+states after the last reset, because a reset would otherwise mend a hang.
+
+The kind of the head quad is chosen when it issues. A waiting head of a tile
+without a block therefore counts as waiting for a block whatever its kind,
+which lets the model write back more block owners than the tag unit does. The
+quad behind the head may name any uncached tile, so a write-back for its miss
+can start whenever the head waits and no slot is free.
 
 It found no fault in the protocol as specified. To make sure that it can
 find one, we ran it with single rules removed. Each of these versions failed
@@ -547,6 +596,8 @@ within a second:
 - with 16-beat write-backs of expanded tiles, L2 lost the overflow words
 - without the replay of write-backs after a fabric reset, a flush could never
   complete
+- without the write-back for a packet that waits for a slot, a quad missed
+  with both slots dirty and the model deadlocked
 
 What we decided while writing it:
 
@@ -568,13 +619,17 @@ Its tables are the slot states, the quads in flight, the block promises, the
 free list, the live block field with the forwarding of a pending allocation,
 the expanded counts and both bypasses. It has only the stalls and bypasses
 stated above. A fill beat may arrive at any edge, and the packet behind the
-head may start a miss of either tile. It checks:
+head may start a miss of either tile. A quad either can expand a pixel or
+cannot. Only a quad that can expand holds its tile's promise, waits for a
+spare block and allocates in S3. A quad that cannot expand keeps a compressed
+pixel compressed and may keep or compress an expanded one. It checks:
 
 - every quad and write-back read gets the last record and overflow word
   written for its pixel, through the macro or a bypass
 - S3 never finds the free list empty, and a fill never does either
 - a block is never owned by two tiles, and a tile has at most one slot
 - the overflow write of a quad goes to its tile's block
+- a quad that cannot expand never expands a compressed pixel
 - no deadlock (a state from which no input changes anything)
 
 What it leaves out: the result FIFO and its credit, configuration packets,
@@ -584,6 +639,25 @@ response comes at the first edge after the last write-back read), lanes 1 to
 blocks and 2 pixels, or with B responses at any edge, passed several million
 states in five minutes without finishing, so the model was cut down to these
 two sizes.
+
+The second quad kind tripled the state count at first, and the 2-pixel run
+passed 3.2 million states in seven minutes without finishing. Three steps
+bring it back within the run time at the same sizes:
+
+- once a tile owns a block, its quads in flight are marked as quads that can
+  expand, because the tile keeps the block while they are in flight and the
+  kind then only limits their result
+- a quad in S3 or S4 that did not expand is marked as one that cannot while a
+  younger quad of its tile can, since that quad holds the promise anyway
+- only the last pixel of a tile takes quads that cannot expand, so such a
+  quad still meets one that can on its own pixel and on the other
+
+The first two only merge states or add behaviour, and the third is a real
+restriction. At 2 slots and 2 tiles a packet never waits for a slot, because
+an uncached tile always leaves one slot free. The model therefore writes back
+only for a flush or a block owner, and the write-back for a waiting packet is
+checked in the messages model alone. With that rule removed, the pipeline
+model reached the same states as with it.
 
 What it found, each fixed in the rules above and each found again by the
 shipped sizes when its fix is taken out:
@@ -596,6 +670,14 @@ shipped sizes when its fix is taken out:
 - the tag unit dropped a clean block owner at the edge on which S1 issued a
   quad to it, because that quad did not yet count as in flight
 
+The quad kinds found no fault. With one of their rules broken, each of these
+versions failed within ten seconds with ``S3 found the free list empty``:
+
+- a quad that cannot expand counted as a block-less quad in S3, so it took
+  the last block without a promise and a quad of the other tile that could
+  expand found the list empty
+- such a quad allowed to expand a compressed pixel
+
 What we decided while writing it:
 
 - every rule that asks for no quad in flight counts the quad issued at the
@@ -605,8 +687,8 @@ What we decided while writing it:
 - the bypasses match on the record address and forward the overflow word
   with the record
 - a block returning at the edge on which S1 issues to its tile would be
-  harmless, since that quad then holds the tile's promise and its overflow
-  read is unused, but the in-flight rule removes the case
+  harmless, since that quad then holds the tile's promise or cannot expand
+  and its overflow read is unused, but the in-flight rule removes the case
 
 Run figures
 ~~~~~~~~~~~
@@ -614,13 +696,14 @@ Run figures
 =============================  =========  ======  ================================
 run                            states     time    checks
 =============================  =========  ======  ================================
-messages                       2,407,140  93 s    invariants, progress of a flush
-pipeline                       1,252,520  100 s   assertions, invariants, deadlock
-pipeline, 1 pixel, 2 blocks    271,480    17 s    assertions, invariants, deadlock
+messages                       1,812,780  72 s    invariants, progress of a flush
+pipeline                       2,165,456  209 s   assertions, invariants, deadlock
+pipeline, 1 pixel, 2 blocks    409,242    34 s    assertions, invariants, deadlock
 =============================  =========  ======  ================================
 
 Times are for four threads on the project machine, where ``make model`` takes
-about four minutes.
+about six minutes. The messages model has fewer states than before because
+dirty tiles are no longer written back while no packet waits.
 
 Verification plan
 -----------------

@@ -144,6 +144,17 @@ begin
   return exists s: slot_t do slots[s].state = EVICTING & slots[s].tile = tile end;
 end;
 
+-- A packet waits for a slot: the head quad misses, the quad behind a
+-- waiting head misses, or a clear names an uncached tile.
+function waits_for_slot(): boolean;
+begin
+  if head = QUAD_PACKET then
+    return !(exists s: slot_t do valid(s) & slots[s].tile = head_tile end)
+           & (exists t: tile_t do !cached(t) end);
+  endif;
+  return head = CLEAR_PACKET & !cached(head_tile);
+end;
+
 function waits_for_block(): boolean;
 begin
   if blocks_free() > 0 then
@@ -227,20 +238,24 @@ begin
 end;
 
 -- HIT
--- A quad of a tile without a block needs a free block before it issues,
--- whether it expands or not.
-ruleset s: slot_t; expand: boolean do
+-- A quad that can expand a pixel needs a free block before it issues to a
+-- tile without one, whether it then expands or not. A quad that cannot
+-- expand leaves the tile's expanded flag and block alone.
+ruleset s: slot_t; can_expand: boolean; expand: boolean do
   rule "quad hit"
     !core_reset & head = QUAD_PACKET
     & valid(s) & slots[s].tile = head_tile
-    & (slots[s].block | blocks_free() > 0)
+    & (can_expand | !expand)
+    & (!can_expand | slots[s].block | blocks_free() > 0)
   ==>
   begin
     assert holds_last_write(slots[s].data) "quad read a tile that lost a write";
 
-    undefine slots[s].data;
-    slots[s].data.expanded := expand;
-    slots[s].block := expand;
+    if can_expand then
+      undefine slots[s].data;
+      slots[s].data.expanded := expand;
+      slots[s].block := expand;
+    endif;
     write_tile(s);
 
     head := NONE;
@@ -293,7 +308,7 @@ end;
 -- WRITE-BACKS
 ruleset s: slot_t do
   rule "write back for a slot"
-    !core_reset & !victim_free() & slots[s].state = VALID_DIRTY
+    !core_reset & waits_for_slot() & !victim_free() & slots[s].state = VALID_DIRTY
   ==>
   begin
     start_writeback(s);

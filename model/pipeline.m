@@ -44,6 +44,7 @@ type
     slot: slot_t;
     quad: quad_t;
     block: block_t;                        -- undefined when the tile has none
+    expands: boolean;                      -- quads only, the quad can expand a pixel
     pixel: pixel_t;                        -- written data, or bubble payload
     read: pixel_t;                         -- S2 only, macro outputs
     before: boolean;                       -- S3 and S4 only, expanded_before
@@ -67,6 +68,7 @@ var
   head: packet_t;                          -- packet at the head of S0
   head_tile: tile_t;
   head_quad: quad_t;
+  head_expands: boolean;
   issuing: 0..SLOTS;                       -- slot S1 issues a quad to, during an edge only
 
   -- PIPELINE REGISTERS
@@ -118,6 +120,19 @@ begin
   return count;
 end;
 
+-- Only quads that can expand a pixel hold their tile's promise.
+function expanding_in_flight(s: slot_t): flight_t;
+var count: flight_t;
+begin
+  count := 0;
+  if issuing = s & head_expands then count := count + 1; endif;
+  if issue.op = OP_QUAD & issue.slot = s & issue.expands then count := count + 1; endif;
+  if s2.op = OP_QUAD & s2.slot = s & s2.expands then count := count + 1; endif;
+  if s3.op = OP_QUAD & s3.slot = s & s3.expands then count := count + 1; endif;
+  if s4.op = OP_QUAD & s4.slot = s & s4.expands then count := count + 1; endif;
+  return count;
+end;
+
 -- A bubble write lands at the edge that empties the S3 register, so a fill
 -- or clear is complete once none of its writes is left ahead of S3.
 function writes_ahead_of_s3(s: slot_t): boolean;
@@ -129,6 +144,19 @@ function reads_pending(s: slot_t): boolean;
 begin
   return ((issue.op = OP_READ_RECORD | issue.op = OP_READ_OVERFLOW) & issue.slot = s)
        | ((s2.op = OP_READ_RECORD | s2.op = OP_READ_OVERFLOW) & s2.slot = s);
+end;
+
+-- A tile keeps its block while it has quads in flight, so the kind of
+-- such a quad only limits its result. Marking it as a quad that can expand
+-- adds behaviour and merges states, and the model finishes in time only
+-- with it.
+procedure settle_kind(var stage: stage_t);
+begin
+  if stage.op = OP_QUAD then
+    if slots[stage.slot].state != INVALID & !isundefined(slots[stage.slot].block) then
+      stage.expands := true;
+    endif;
+  endif;
 end;
 
 procedure make_pixel_old(var pixel: pixel_t);
@@ -235,7 +263,7 @@ end;
 -- that owns no block. The allocation is committed at the next edge.
 function allocating(): boolean;
 begin
-  return s3.op = OP_QUAD & s3.pixel.expanded & !has_block(s3.slot);
+  return s3.op = OP_QUAD & s3.expands & s3.pixel.expanded & !has_block(s3.slot);
 end;
 
 function first_free(): block_t;
@@ -258,8 +286,8 @@ begin
   return count;
 end;
 
--- A block-less tile with quads in flight holds one promise, and so does a
--- fill that has issued its read and not yet seen its records.
+-- A block-less tile with quads in flight that can expand holds one promise,
+-- and so does a fill that has issued its read and not yet seen its records.
 function promises(): 0..SLOTS;
 var count: 0..SLOTS;
 begin
@@ -267,7 +295,7 @@ begin
   for s: slot_t do
     if slots[s].state != INVALID & !has_block(s) then
       if (slots[s].state = FILLING & slots[s].promise)
-         | (slots[s].state != FILLING & quads_in_flight(s) > 0) then
+         | (slots[s].state != FILLING & expanding_in_flight(s) > 0) then
         count := count + 1;
       endif;
     endif;
@@ -280,12 +308,12 @@ begin
   return free_blocks() > promises();
 end;
 
--- A quad of a tile without a block issues only against a spare block,
--- unless its tile already holds a promise through quads in flight.
+-- A quad that can expand a pixel of a tile without a block issues only
+-- against a spare block, unless its tile already holds a promise.
 function quad_can_issue(s: slot_t): boolean;
 begin
   return valid(s) & !slots[s].clearing
-       & (has_block(s) | quads_in_flight(s) > 0 | spare_block());
+       & (!head_expands | has_block(s) | expanding_in_flight(s) > 0 | spare_block());
 end;
 
 function waits_for_block(): boolean;
@@ -294,10 +322,10 @@ begin
   if free_blocks() > 0 then
     return false;
   endif;
-  if head = QUAD_PACKET then
+  if head = QUAD_PACKET & head_expands then
     s := find_slot(head_tile);
     if s < SLOTS then
-      if valid(s) & !slots[s].clearing & !has_block(s) & quads_in_flight(s) = 0 then
+      if valid(s) & !slots[s].clearing & !has_block(s) & expanding_in_flight(s) = 0 then
         return true;
       endif;
     endif;
@@ -332,16 +360,40 @@ begin
 end;
 
 -- INPUT CHOICES
-function input_useful(kind: packet_t; t: tile_t; q: quad_t): boolean;
+function input_useful(kind: packet_t; t: tile_t; q: quad_t; grow: boolean): boolean;
 begin
   switch kind
   case NONE, FLUSH_PACKET:
-    return t = 0 & q = 0;
+    return t = 0 & q = 0 & !grow;
   case CLEAR_PACKET:
-    return q = 0;
+    return q = 0 & !grow;
   else
-    return true;
+    -- Only the last pixel of a tile takes quads that cannot expand, to keep
+    -- the run short. Such a quad still meets one that can expand on its own
+    -- pixel and on the other one.
+    return grow | q = QUADS - 1;
   endswitch;
+end;
+
+-- While the head packet cannot leave S0, the next packet is not looked at,
+-- so one choice of it is enough.
+function head_may_leave(beat: boolean): boolean;
+var s: 0..SLOTS;
+begin
+  if head = NONE | head = FLUSH_PACKET then
+    return true;
+  endif;
+  if beat
+     | (exists c: slot_t do valid(c) & slots[c].clearing & slots[c].progress < QUADS end)
+     | (exists e: slot_t do slots[e].state = EVICTING
+                            & slots[e].progress < (has_block(e) ? 2 * QUADS : QUADS) end) then
+    return false;
+  endif;
+  if head = CLEAR_PACKET then
+    return true;
+  endif;
+  s := find_slot(head_tile);
+  return s < SLOTS & quad_can_issue(s);
 end;
 
 -- The tag unit also starts the miss of the quad behind the head in S0 while
@@ -352,18 +404,22 @@ begin
   if ahead = TILES then
     return true;
   endif;
-  if head != QUAD_PACKET | find_slot(ahead) < SLOTS | free_victim() = SLOTS then
+  if head != QUAD_PACKET | find_slot(ahead) < SLOTS then
     return false;
   endif;
   s := find_slot(head_tile);
   return s < SLOTS & slots[s].state = FILLING;
 end;
 
-ruleset kind: packet_t; t: tile_t; q: quad_t; ahead: 0..TILES;
+-- A quad that cannot expand keeps a compressed pixel compressed, and may
+-- keep an expanded one or compress it.
+ruleset kind: packet_t; t: tile_t; q: quad_t; grow: boolean; ahead: 0..TILES;
         expand: boolean; beat: boolean do
   rule "clock edge"
-    input_useful(kind, t, q) & lookahead_useful(ahead)
-    & (s2.op = OP_QUAD | !expand)
+    input_useful(kind, t, q, grow) & lookahead_useful(ahead)
+    & (kind = NONE | head_may_leave(beat))
+    & (!expand
+       | (s2.op = OP_QUAD & (s2.expands | last_expanded[slots[s2.slot].tile][s2.quad])))
     & (!beat | exists f: slot_t do fill_writes_left(f) end)
   ==>
   var
@@ -429,6 +485,8 @@ ruleset kind: packet_t; t: tile_t; q: quad_t; ahead: 0..TILES;
         undefine next_s3.read;
         undefine next_s3.block;
         next_s3.before := current.expanded;
+        assert s2.expands | current.expanded | !expand
+               "a quad that cannot expand expanded a pixel";
         next_s3.pixel.current := true;
         next_s3.pixel.expanded := expand;
         if expand then
@@ -510,6 +568,7 @@ ruleset kind: packet_t; t: tile_t; q: quad_t; ahead: 0..TILES;
           next_issue.op := OP_QUAD;
           next_issue.slot := quad_slot;
           next_issue.quad := head_quad;
+          next_issue.expands := head_expands;
           if has_block(quad_slot) then
             next_issue.block := slots[quad_slot].block;
           elsif allocate & s3.slot = quad_slot then
@@ -561,8 +620,11 @@ ruleset kind: packet_t; t: tile_t; q: quad_t; ahead: 0..TILES;
                      & quads_in_flight(f) = 0;
     end;
 
+    -- A dirty tile is written back only for a packet that waits for a slot.
     evict_slot := SLOTS;
-    if free_victim() = SLOTS then
+    if free_victim() = SLOTS
+       & (((head = QUAD_PACKET | head = CLEAR_PACKET) & find_slot(head_tile) = SLOTS)
+          | ahead < TILES) then
       evict_slot := dirty_victim();
     endif;
 
@@ -742,16 +804,37 @@ ruleset kind: packet_t; t: tile_t; q: quad_t; ahead: 0..TILES;
       s2.read := next_read;
     endif;
     issue := next_issue;
+    settle_kind(issue);
+    settle_kind(s2);
+    settle_kind(s3);
+    settle_kind(s4);
+    -- A quad in S3 or S4 that did not expand holds no promise of its own
+    -- while a younger quad of its tile can expand, so its kind is dropped.
+    if s4.op = OP_QUAD then
+      if (issue.op = OP_QUAD & issue.slot = s4.slot & issue.expands)
+         | (s2.op = OP_QUAD & s2.slot = s4.slot & s2.expands)
+         | (s3.op = OP_QUAD & s3.slot = s4.slot & s3.expands) then
+        s4.expands := false;
+      endif;
+    endif;
+    if s3.op = OP_QUAD & !s3.pixel.expanded then
+      if (issue.op = OP_QUAD & issue.slot = s3.slot & issue.expands)
+         | (s2.op = OP_QUAD & s2.slot = s3.slot & s2.expands) then
+        s3.expands := false;
+      endif;
+    endif;
 
     if head_taken | head = NONE then
       head := kind;
       undefine head_tile;
       undefine head_quad;
+      undefine head_expands;
       if kind = QUAD_PACKET | kind = CLEAR_PACKET then
         head_tile := t;
       endif;
       if kind = QUAD_PACKET then
         head_quad := q;
+        head_expands := grow;
       endif;
     endif;
   end;

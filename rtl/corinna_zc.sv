@@ -112,27 +112,29 @@ module corinna_zc
   logic                  head_entry;
   logic                  head_valid;
   logic [LINK_WIDTH-1:0] head_data;
+  logic                  head_single_depth;
   logic                  behind_valid;
   logic [LINK_WIDTH-1:0] behind_data;
   logic                  pop;
 
   input_stage u_input (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .core_rst_n   (core_rst_n),
-    .scan_en      (scan_en),
-    .rast_valid   (rast_valid),
-    .rast_data    (rast_data),
-    .rast_ready   (rast_ready),
-    .push         (push),
-    .push_entry   (push_entry),
-    .occupied_next(occupied_next),
-    .head_entry   (head_entry),
-    .head_valid   (head_valid),
-    .head_data    (head_data),
-    .behind_valid (behind_valid),
-    .behind_data  (behind_data),
-    .pop          (pop)
+    .clk              (core_clk),
+    .reset            (core_reset),
+    .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
+    .rast_valid       (rast_valid),
+    .rast_data        (rast_data),
+    .rast_ready       (rast_ready),
+    .push             (push),
+    .push_entry       (push_entry),
+    .occupied_next    (occupied_next),
+    .head_entry       (head_entry),
+    .head_valid       (head_valid),
+    .head_data        (head_data),
+    .head_single_depth(head_single_depth),
+    .behind_valid     (behind_valid),
+    .behind_data      (behind_data),
+    .pop              (pop)
   );
 
   // S1
@@ -190,6 +192,7 @@ module corinna_zc
     .head_entry         (head_entry),
     .head_valid         (head_valid),
     .head_data          (head_data),
+    .head_single_depth  (head_single_depth),
     .behind_valid       (behind_valid),
     .behind_data        (behind_data),
     .pop                (pop),

@@ -14,6 +14,7 @@ module tag_unit
   input  logic                                   head_entry,
   input  logic                                   head_valid,
   input  logic [LINK_WIDTH-1:0]                  head_data,
+  input  logic                                   head_single_depth,
   input  logic                                   behind_valid,
   input  logic [LINK_WIDTH-1:0]                  behind_data,
   output logic                                   pop,
@@ -175,6 +176,9 @@ module tag_unit
 
   // PIPELINE SHADOW
   logic                         issue_clear_last;
+  logic                         issue_expandable;
+  logic                         stage3_expandable;
+  logic                         stage4_expandable;
   logic [2:0]                   stage3_op;
   logic [2:0]                   stage3_slot;
   logic                         stage3_clear_last;
@@ -192,6 +196,7 @@ module tag_unit
   logic                  head_is_setting;
   logic [TILE_WIDTH-1:0] head_tile;
   logic                  behind_is_quad;
+  logic                  head_expandable;
 
   assign head_select = head_data[SELECT_LSB +: 4];
   assign head_is_quad = !head_data[KIND_BIT];
@@ -201,6 +206,11 @@ module tag_unit
   assign head_is_setting = head_data[KIND_BIT] && !head_is_clear && !head_is_flush && !head_is_surface;
   assign head_tile = head_data[TILE_LSB +: TILE_WIDTH];
   assign behind_is_quad = !behind_data[KIND_BIT];
+
+  // Only a quad that can give a pixel a third depth needs an overflow block.
+  // With depth writes off, or one depth on every covered pixel that is covered
+  // on all samples, each stored depth passes or fails as a whole.
+  assign head_expandable = depth_write && !head_single_depth;
 
   // LOOKUP
   logic [SLOTS-1:0] head_match;
@@ -258,7 +268,8 @@ module tag_unit
   // BLOCK CHOICE
   // A quad in S3 of a tile without a block names the block it would take. A
   // quad in S4 may take its block at the next edge, so it is forwarded to the
-  // same tile and kept out of every other choice.
+  // same tile and kept out of every other choice. Quads that cannot expand a
+  // pixel take no block and are left out.
   logic              stage3_quad;
   logic              stage4_quad;
   logic              stage4_blockless;
@@ -273,8 +284,8 @@ module tag_unit
 
   assign stage3_quad = stage3_op == OP_QUAD;
   assign stage4_quad = stage4_op == OP_QUAD;
-  assign stage4_blockless = stage4_quad && !slot_owned[stage4_slot];
-  assign stage3_blockless = stage3_quad && !slot_owned[stage3_slot];
+  assign stage4_blockless = stage4_quad && stage4_expandable && !slot_owned[stage4_slot];
+  assign stage3_blockless = stage3_quad && stage3_expandable && !slot_owned[stage3_slot];
   assign stage4_exclude = stage4_blockless ? BLOCKS'(1) << stage4_block : '0;
 
   always_comb begin
@@ -314,7 +325,7 @@ module tag_unit
   assign all_invalid = &invalid;
 
   assign quad_issue = head_valid && head_is_quad && !bubble_valid && !clear_active
-                   && |hit && (head_holds_block || spare_one) && result_credit;
+                   && |hit && (head_holds_block || !head_expandable || spare_one) && result_credit;
   assign marker_issue = head_valid && head_is_flush && all_invalid && result_credit;
   assign setting_pop = head_valid && head_is_setting;
   assign surface_pop = head_valid && head_is_surface && all_invalid;
@@ -353,6 +364,7 @@ module tag_unit
   logic             head_new_promise;
   logic             head_waits_block;
   logic             owner_evicting;
+  logic             slot_wanted;
   logic             block_pressure;
   logic             writeback_go;
   logic             head_miss;
@@ -371,10 +383,20 @@ module tag_unit
   assign victim_pool = invalid | clean_idle;
   assign victim = |invalid ? lowest(invalid) : least_recent(clean_idle, older);
 
-  assign head_new_promise = head_valid && head_is_quad && |(hit & ~slot_owned & ~slot_promise);
+  assign head_new_promise = head_valid && head_is_quad && head_expandable
+                         && |(hit & ~slot_owned & ~slot_promise);
   assign head_waits_block = head_valid && head_is_quad && !spare_one
                          && (head_new_promise || !(|head_present));
   assign owner_evicting = |(slot_owned & evicting);
+
+  // A dirty tile is written back only for a packet that waits for a slot: the
+  // head's miss, the look-ahead miss behind it, or a clear of an uncached tile.
+  // Writing back ahead of need would turn the next hits on that tile into misses.
+  assign slot_wanted = !(|victim_pool) && head_valid
+                    && ((head_is_quad && !(|head_present))
+                        || (head_is_quad && behind_valid && behind_is_quad
+                            && !(|(behind_match & ~invalid)))
+                        || (head_is_clear && !(|head_present)));
 
   // With every block owned and a quad or fill waiting for one, the least
   // recently used owner is written back, or dropped when clean.
@@ -386,7 +408,7 @@ module tag_unit
       writeback_go = writeback_credit && |(evict_pick & dirty);
       invalidate = evict_pick & clean;
     end else begin
-      writeback_go = writeback_credit && |dirty_idle && (flush_mode || !(|victim_pool));
+      writeback_go = writeback_credit && |dirty_idle && (flush_mode || slot_wanted);
       invalidate = flush_mode ? clean_idle : '0;
     end
   end
@@ -502,7 +524,7 @@ module tag_unit
         end
 
         // promises
-        if (issue_touch[slot] && !slot_owned[slot]) begin
+        if (issue_touch[slot] && !slot_owned[slot] && head_expandable) begin
           slot_promise[slot] <= 1'b1;
         end
         if (drain_promise[slot]) begin
@@ -676,6 +698,7 @@ module tag_unit
         issue_quad <= head_data[QUAD_LSB +: 4];
         issue_block <= quad_block;
       end
+      issue_expandable <= head_expandable;
       for (int lane = 0; lane < LANES; lane++) begin
         if (bubble_valid) begin
           issue_data[lane] <= {32'd0, bubble_data[WORD_WIDTH * lane +: WORD_WIDTH]};
@@ -715,6 +738,8 @@ module tag_unit
     stage3_slot <= issue_slot;
     stage4_slot <= stage3_slot;
     stage4_block <= s3_block;
+    stage3_expandable <= issue_expandable;
+    stage4_expandable <= stage3_expandable;
   end
 
   // CONFIGURATION
@@ -779,6 +804,7 @@ module tag_unit
       assert (!(commit_take && !(|(block_free & (BLOCKS'(1) << stage4_block)))));
       assert (!(part_end && part_end_keep && !(|(block_free & ~stage4_exclude & ~stage3_exclude))));
       assert (!(fill_go && writeback_go));
+      assert (!(stage4_quad && !stage4_expandable && |newly_expanded));
     end
   end
 
