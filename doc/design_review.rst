@@ -1,8 +1,11 @@
 Corinna-ZC design review
 ========================
 
-These are the faults found in the plan before design work, each with the
-case that shows it. Every fix is carried by ``specification.rst``.
+These are the faults found in the plan, each with the case that shows it.
+R1 to R12 were found before design work. R13 to R18 came from a second
+reading of the plan once the design was built, and for four of them the
+design already held, which its directed case shows. Every fix is carried by
+``specification.rst``.
 
 Findings
 --------
@@ -117,6 +120,68 @@ Findings
        asserted.
      - four-state simulation after reset, gate-level simulation from random
        starts
+   * - R13
+     - The block is idle after a flush and the fabric root gate is closed.
+       ``core_rst_n`` alone clears the core end of a crossing FIFO, but the
+       fabric end gets no clock and keeps its pointer, so after release the
+       fabric side takes stale commands. A fabric reset alone does the same
+       to a gated core end.
+     - serious
+     - None needed in the design. The core ends run on the free clock, and
+       the fabric root gate is forced on by either reset seen in its domain
+       and while any FIFO end is not open. The specification now says so.
+     - ``test=core_reset`` (``core_reset_from_idle``), ``test=fabric_reset``
+       (``fabric_reset_from_idle``)
+   * - R14
+     - All W beats of tile T's write-back are accepted and B is still due
+       when ``core_rst_n`` alone is pulsed. The tag unit forgets the
+       write-back, and the first quad of T after release misses and reads T
+       ahead of the write.
+     - serious
+     - None needed in the design. The fabric engine takes no command after
+       a core reset until every earlier transaction, B responses included,
+       is complete.
+     - ``test=core_reset`` (``fill_behind_orphaned_writeback``), messages
+       model
+   * - R15
+     - T owns a block for one expanded pixel. Quad q1 of T merges that pixel,
+       q2 of T expands another, and q3 of block-less U expands one. If T's
+       block returned when q1 brought the count to zero, q2 would take it
+       while S1 issued q3 against the same free block.
+     - serious
+     - None needed in the design. A block returns only when its tile has no
+       quad in flight, counting the issue register and the head of S0.
+     - ``test=expand`` (``block_return_under_issue``), pipeline model
+   * - R16
+     - Eight dirty tiles and a stream of hits visiting them in turn. With no
+       INVALID or clean slot, the tag unit wrote back the least recently
+       used tile, which is the one the stream needs next, so every visit
+       became a miss.
+     - serious for throughput
+     - A write-back starts only for a miss, look-ahead miss or clear that
+       needs a slot, a quad or fill that needs a block, a flush or a surface
+       change.
+     - ``test=workload`` (``eight_dirty_tiles``, 1,000 quads per 1,000
+       cycles required), messages model (a flush still completes)
+   * - R17
+     - Dirty T is being written back, with B due, when a ``CLEAR`` of T
+       arrives. If the clear took a new slot, two slots would hold T and two
+       write-backs of T could be outstanding in either order.
+     - serious
+     - None needed in the design. The clear's tag compare matches EVICTING
+       and FILLING slots, so it waits for the B response.
+     - ``test=command`` (``clear_of_evicting_tile``), messages model
+   * - R18
+     - Tiles A to D each own a block for one pixel. Fully covered quads with
+       one depth a pixel visit A to E in turn. E's quads cannot expand a
+       pixel but waited for a promise, so owners were written back and the
+       five tiles ran at miss speed.
+     - serious for throughput
+     - Only a quad that can expand a pixel (depth writes on, and a pixel
+       partly covered or with unequal sample depths) needs a promise. The
+       input stage decodes it as the packet enters S0.
+     - ``test=expand`` (``hits_beside_four_owners``, 1,000 quads per 1,000
+       cycles required, and ``single_depth_block_choice``), pipeline model
 
 Budgets checked without a fault
 -------------------------------

@@ -248,6 +248,10 @@ module axi_memory (
     if (burst.received == burst.length + 1) begin
       burst.done = 1'b1;
       burst.ready_cycle = fabric_cycle + random.range(0, write_latency_max);
+      if (b_hold_cycles > 0 && burst.tile == b_hold_tile) begin
+        burst.ready_cycle = fabric_cycle + b_hold_cycles;
+        b_hold_written = fabric_cycle;
+      end
       if (!burst.zero_seen)
         check_write_back(burst);
     end
@@ -306,6 +310,9 @@ module axi_memory (
     foreach (writes[i])
       if (writes[i].id == axi_awid)
         fail($sformatf("second write-back with AWID %h before the first B response", axi_awid));
+    foreach (writes[i])
+      if (writes[i].tile == tile)
+        fail($sformatf("write-back of tile %h while its earlier write-back has no B response", tile));
     foreach (reads[i])
       if (reads[i].id[2:0] == axi_awid[2:0])
         fail($sformatf("write-back from slot %0d while that slot is being filled", axi_awid[2:0]));

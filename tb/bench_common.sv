@@ -88,6 +88,9 @@ package bench_common;
   int error_response_percent = 5;
   bit hold_last_record = 0;             // last record beat of held_tile waits while set
   logic [29:0] held_tile = '0;
+  int b_hold_cycles = 0;                // B of b_hold_tile waits this long after its last W beat
+  logic [29:0] b_hold_tile = '0;
+  longint b_hold_written = -1;          // fabric cycle of the last W beat of b_hold_tile
 
   // RESULT AND LINK BEHAVIOUR
   int blend_ready_percent = 100;

@@ -466,7 +466,13 @@ module corinna_zc_tb;
 
   // The fill's last record beat is held by the memory and let go a set number of fabric cycles
   // after the last record beat of the growing tile, which frees that tile's quad to issue.
+  // The case needs two fills open at once, which a depth of 2 or 3 does not allow.
   task automatic case_fill_block_at_allocation();
+    if (u_memory.OUTSTANDING < 2) begin
+      $display("CASE fill_block_at_allocation skipped: %0d fill outstanding at this depth",
+               u_memory.OUTSTANDING);
+      return;
+    end
     for (int offset = 0; offset < 13; offset++) begin
       logic [23:0] growing;
       logic [23:0] filled;
@@ -688,6 +694,387 @@ module corinna_zc_tb;
     $display("CASE replay_before_flush done");
   endtask
 
+  // AXI REQUEST WATCH
+  // While axi_quiet is set no AW, AR or W beat may be offered, and while watch_tiles is set every
+  // AW and AR must name a tile of the current round.
+  bit axi_quiet = 1'b0;
+  longint quiet_mark = 0;               // the first link handshake after this count ends the quiet
+  bit watch_tiles = 1'b0;
+  bit watched_tiles [longint];
+  int axi_requests = 0;                 // AW and AR handshakes
+
+  always @(posedge fabric_clk) begin
+    if (axi_quiet && link_accepted > quiet_mark)
+      axi_quiet = 1'b0;
+    if (axi_quiet && fabric_rst_n && (axi_awvalid === 1'b1 || axi_arvalid === 1'b1 || axi_wvalid === 1'b1))
+      fail($sformatf("AXI traffic before any new packet after a reset from idle (aw %b ar %b w %b address %h %h)",
+                     axi_awvalid, axi_arvalid, axi_wvalid, axi_awaddr, axi_araddr));
+    if (fabric_rst_n && axi_awvalid === 1'b1 && axi_awready) begin
+      axi_requests++;
+      if (watch_tiles && !watched_tiles.exists(axi_awaddr[39:10]))
+        fail($sformatf("write-back of tile %h, which the traffic after the reset has not used", axi_awaddr[39:10]));
+    end
+    if (fabric_rst_n && axi_arvalid === 1'b1 && axi_arready) begin
+      axi_requests++;
+      if (watch_tiles && !watched_tiles.exists(axi_araddr[39:10]))
+        fail($sformatf("read of tile %h, which the traffic after the reset has not used", axi_araddr[39:10]));
+    end
+  end
+
+  function automatic logic [439:0] watched_quad(logic [23:0] tile, int coverage);
+    watched_tiles[model.l2_tile(tile)] = 1'b1;
+    return source.make_quad(tile, 4'(random.below(16)), DEPTH_NEAR, coverage);
+  endfunction
+
+  // A reset of one domain alone after a flush and a long idle, when every root gate is closed.
+  // Nothing is owed on AXI, so nothing may appear there until new traffic needs it.
+  task automatic case_reset_from_idle(bit fabric);
+    int idle_lengths [4] = '{300, 1000, 300, 1000};
+    real phases [4] = '{0.1, 0.35, 0.6, 0.85};
+
+    for (int round = 0; round < 4; round++) begin
+      logic [23:0] tiles [$];
+
+      set_memory_fast();
+      send(source.depth_state(3'd3, 1'b1));
+      for (int i = 0; i < 12; i++) begin
+        tiles.push_back(fresh_tile(INIT_MIXED));
+        send(source.make_quad(tiles[i], 4'(random.below(16)), DEPTH_NEAR, COVER_FULL));
+      end
+      flush_and_check();
+      wait_cycles(idle_lengths[round]);
+
+      // pulse at a set phase of the other clock
+      if (fabric) begin
+        @(posedge core_clk);
+        #(phases[round] * core_period);
+      end else begin
+        @(posedge fabric_clk);
+        #(phases[round] * 1.25ns);
+      end
+      quiet_mark = link_accepted;
+      axi_quiet = 1'b1;
+      watched_tiles.delete();
+      watch_tiles = 1'b1;
+      if (fabric) begin
+        fabric_rst_n = 1'b0;
+        repeat (10)
+          @(posedge fabric_clk);
+        @(posedge core_clk);
+        #(phases[3 - round] * core_period);
+        fabric_rst_n = 1'b1;
+      end else begin
+        core_rst_n = 1'b0;
+        wait_cycles(10);
+        @(posedge fabric_clk);
+        #(phases[3 - round] * 1.25ns);
+        core_rst_n = 1'b1;
+      end
+      $display("reset from idle: %0d idle cycles, released in core cycle %0d", idle_lengths[round], core_cycle);
+
+      // misses and write-backs through all slots, then hits
+      for (int i = 0; i < 10; i++)
+        send(watched_quad(fresh_tile(INIT_MIXED), COVER_FULL));
+      for (int i = 0; i < 4; i++)
+        send(watched_quad(tiles[i], COVER_FULL));
+      for (int i = 0; i < 20; i++)
+        send(watched_quad(tiles[i % 2], COVER_ANY));
+      drain();
+      wait_memory_idle();
+      if (axi_quiet)
+        fail("reset from idle: no packet was taken after the release");
+      axi_quiet = 1'b0;
+      flush_and_check();
+      watch_tiles = 1'b0;
+    end
+    if (fabric)
+      $display("CASE fabric_reset_from_idle done");
+    else
+      $display("CASE core_reset_from_idle done");
+  endtask
+
+  function automatic bit write_waits_for_b(logic [29:0] tile);
+    foreach (u_memory.writes[i])
+      if (u_memory.writes[i].tile == tile && u_memory.writes[i].done)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit write_pending(logic [29:0] tile);
+    foreach (u_memory.writes[i])
+      if (u_memory.writes[i].tile == tile)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Eight dirty tiles, so the first is written back. Its B response is held by the memory.
+  task automatic dirty_victim(output logic [23:0] victim, input int hold);
+    logic [23:0] tiles [$];
+
+    set_memory_fast();
+    queue_depth = 4;
+    send(source.depth_state(3'd3, 1'b1));
+    flush_and_check();
+    for (int i = 0; i < 8; i++)
+      tiles.push_back(fresh_tile(INIT_UNIFORM));
+    victim = tiles[0];
+    b_hold_tile = model.l2_tile(victim);
+    b_hold_cycles = hold;
+    b_hold_written = -1;
+    foreach (tiles[i])
+      send(source.make_quad(tiles[i], 4'(i), DEPTH_PER_PIXEL, COVER_FULL));
+  endtask
+
+  task automatic wait_written(logic [23:0] tile, string name);
+    int limit = 3000;
+    while (limit > 0 && b_hold_written < 0) begin
+      @(posedge fabric_clk);
+      limit--;
+    end
+    if (limit == 0)
+      fail($sformatf("%s: no write-back of tile %h", name, model.l2_tile(tile)));
+    else if (!write_waits_for_b(model.l2_tile(tile)))
+      fail($sformatf("%s: B response of tile %h given before the case could act", name, model.l2_tile(tile)));
+  endtask
+
+  // A core reset while the victim's B response is held, then quads of the victim at once. Its
+  // fill must wait for the B response of the write begun before the reset.
+  task automatic case_fill_behind_orphaned_writeback();
+    int holds [4] = '{60, 120, 250, 500};
+    int delays [4] = '{1, 20, 60, 200};
+
+    for (int round = 0; round < 4; round++) begin
+      logic [23:0] victim;
+      logic [29:0] victim_l2;
+
+      dirty_victim(victim, holds[round]);
+      victim_l2 = model.l2_tile(victim);
+      send(source.make_quad(fresh_tile(INIT_UNIFORM), 4'd0, DEPTH_PER_PIXEL, COVER_FULL));
+      wait_written(victim, "fill_behind_orphaned_writeback");
+      repeat (delays[round])
+        @(posedge fabric_clk);
+      between_edges(1'b0);
+      core_rst_n = 1'b0;
+      #(0.01ns);
+      model.keep_written_tile(victim_l2);
+      wait_cycles(10);
+      between_edges(1'b0);
+      core_rst_n = 1'b1;
+      if (!write_pending(victim_l2))
+        fail($sformatf("fill_behind_orphaned_writeback round %0d: B response given before the release", round));
+      $display("fill_behind_orphaned_writeback: B held %0d cycles, reset %0d cycles after the last W beat",
+               holds[round], delays[round]);
+
+      for (int quad = 0; quad < 3; quad++)
+        send(source.make_quad(victim, 4'(quad), DEPTH_NEAR, COVER_ANY));
+      for (int i = 0; i < 3; i++)
+        send(source.make_quad(fresh_tile(INIT_MIXED), 4'(i), DEPTH_NEAR, COVER_ANY));
+      send(source.make_quad(victim, 4'd5, DEPTH_NEAR, COVER_FULL));
+      drain();
+      wait_memory_idle();
+      b_hold_cycles = 0;
+      model.reinit_tiles(init_mode, random);
+      flush_and_check();
+    end
+    $display("CASE fill_behind_orphaned_writeback done");
+  endtask
+
+  // A CLEAR of a tile whose B response is held, then the cleared tile made a victim again.
+  task automatic case_clear_of_evicting_tile();
+    for (int round = 0; round < 5; round++) begin
+      logic [23:0] victim;
+      logic [29:0] victim_l2;
+
+      dirty_victim(victim, 400);
+      victim_l2 = model.l2_tile(victim);
+      send(source.make_quad(fresh_tile(INIT_UNIFORM), 4'd0, DEPTH_PER_PIXEL, COVER_FULL));
+      if (round == 0) begin
+        while (!write_pending(victim_l2))
+          @(posedge fabric_clk);
+      end else begin
+        wait_written(victim, "clear_of_evicting_tile");
+        repeat (round == 4 ? 0 : 15 * (round - 1))
+          @(posedge fabric_clk);
+        if (round == 4)
+          while (write_pending(victim_l2))
+            @(posedge fabric_clk);
+      end
+      #(0.1ns);
+      $display("clear_of_evicting_tile round %0d: clear sent in fabric cycle %0d, write-back %0s", round,
+               fabric_cycle, write_waits_for_b(victim_l2) ? "waiting for B" :
+               write_pending(victim_l2) ? "on W" : "over");
+      send(source.clear_value(24'(random.next()), 8'(random.next())));
+      send(source.clear_packet(victim));
+      send(source.make_quad(victim, 4'd3, DEPTH_NEAR, COVER_PARTIAL));
+      for (int i = 0; i < 12; i++)
+        send(source.make_quad(fresh_tile(INIT_UNIFORM), 4'(i), DEPTH_PER_PIXEL, COVER_FULL));
+      drain();
+      b_hold_cycles = 0;
+      flush_and_check();
+    end
+    $display("CASE clear_of_evicting_tile done");
+  endtask
+
+  function automatic logic [439:0] one_depth_pixel(logic [23:0] tile, logic [3:0] quad, int pixel,
+                                                   logic [3:0] samples, logic [23:0] depth);
+    logic [383:0] depths;
+    logic [15:0] coverage = '0;
+    for (int i = 0; i < 16; i++)
+      depths[24*i +: 24] = depth;
+    coverage[4*pixel +: 4] = samples;
+    return source.quad_packet(tile, quad, 8'd0, coverage, depths);
+  endfunction
+
+  // Three owners, a fourth owner with one expanded pixel P and a cached tile without a block.
+  // The first quad merges P, so the fourth block comes free under the two quads behind it.
+  task automatic case_block_return_under_issue();
+    for (int gap = 0; gap < 4; gap++) begin
+      logic [23:0] owned;
+      logic [23:0] compressed;
+      logic [23:0] low;
+      logic [23:0] high;
+      logic [439:0] quads [3];
+
+      set_memory_fast();
+      send(source.depth_state(3'd7, 1'b1));
+      compressed = fresh_tile(INIT_UNIFORM);
+      send(source.grow_pixel(compressed, 4'd9, 2, 4'b0010, 24'h3000));
+      drain();
+      for (int i = 0; i < 3; i++)
+        expand_tile(fresh_tile(INIT_UNIFORM), 4'(i), i);
+      owned = fresh_tile(INIT_UNIFORM);
+      send(source.grow_pixel(owned, 4'd5, 1, 4'b0010, 24'h4000));
+      expand_tile(owned, 4'd3, 0);
+      drain();
+      wait_cycles(5);
+
+      low = model.stored_depth(model.l2_tile(owned), 4'd5, 1, 0);
+      high = model.stored_depth(model.l2_tile(owned), 4'd5, 1, 1);
+      quads[0] = one_depth_pixel(owned, 4'd3, 0, 4'hf, 24'h7_0000);
+      quads[1] = one_depth_pixel(owned, 4'd5, 1, 4'b0100, 24'((longint'(low) + longint'(high)) / 2));
+      quads[2] = one_depth_pixel(compressed, 4'd9, 2, 4'b0100, 24'h3800);
+      foreach (quads[i]) begin
+        send(quads[i]);
+        if (gap > 0 && i < 2) begin
+          wait_link_empty();
+          wait_cycles(gap - 1);
+        end
+      end
+      drain();
+      flush_and_check();
+    end
+    $display("CASE block_return_under_issue done");
+  endtask
+
+  // A quad that cannot expand, in S4 while a quad of another block-less tile that can expand is in
+  // S3, with one block free. The second quad must take the free block, not one that an owner holds.
+  // It expands the same pixel as the first owner, whose overflow word a wrong choice overwrites.
+  task automatic case_single_depth_block_choice();
+    for (int gap = 0; gap < 3; gap++) begin
+      logic [23:0] flat;
+      logic [23:0] growing;
+
+      set_memory_fast();
+      send(source.depth_state(3'd7, 1'b1));
+      flat = fresh_tile(INIT_UNIFORM);
+      growing = fresh_tile(INIT_UNIFORM);
+      send(source.flatten_quad(flat, 4'd0, 24'h2_0000));
+      send(source.grow_pixel(growing, 4'd0, 0, 4'b0010, 24'h3000));
+      for (int i = 0; i < 3; i++)
+        expand_tile(fresh_tile(INIT_UNIFORM), 4'(i), i);
+      drain();
+      wait_cycles(5);
+
+      send(source.flatten_quad(flat, 4'd1, 24'h2_1000));
+      if (gap > 0) begin
+        wait_link_empty();
+        wait_cycles(gap - 1);
+      end
+      send(one_depth_pixel(growing, 4'd0, 0, 4'b0100, 24'h3800));
+      drain();
+      flush_and_check();
+    end
+    $display("CASE single_depth_block_choice done");
+  endtask
+
+  // HIT STREAMS
+  // Round robin over stream_tiles, one depth a pixel, every pixel covered, quads 0 to 14 only.
+  logic [23:0] stream_tiles [$];
+  bit stream_sending = 1'b0;
+
+  task automatic hit_stream(int total, string figure, output int quads, output int requests);
+    longint start_count;
+    int start_requests;
+
+    queue_depth = 4;
+    stream_sending = 1'b1;
+    start_requests = axi_requests;
+    fork
+      begin
+        for (int i = 0; i < total; i++)
+          send(source.make_quad(stream_tiles[i % stream_tiles.size()], 4'((i / stream_tiles.size()) % 15),
+                                DEPTH_PER_PIXEL, COVER_FULL));
+        stream_sending = 1'b0;
+      end
+    join_none
+    wait_cycles(300);
+    start_count = link_accepted;
+    wait_cycles(1000);
+    quads = int'(link_accepted - start_count);
+    $display("FIGURE %s %0d", figure, quads);
+    wait (!stream_sending);
+    drain();
+    requests = axi_requests - start_requests;
+    queue_depth = 3;
+  endtask
+
+  // Eight dirty tiles fill every slot, and a long hit stream visits them in turn.
+  task automatic case_eight_dirty_tiles();
+    int quads;
+    int requests;
+
+    set_memory_fast();
+    flush_and_check();
+    stream_tiles.delete();
+    for (int i = 0; i < 8; i++) begin
+      stream_tiles.push_back(fresh_tile(INIT_UNIFORM));
+      send(source.make_quad(stream_tiles[i], 4'd15, DEPTH_PER_PIXEL, COVER_FULL));
+    end
+    drain();
+    wait_memory_idle();
+    hit_stream(2200, "eight_tile_quads_per_kcycle", quads, requests);
+    flush_and_check();
+    $display("CASE eight_dirty_tiles done");
+    if (requests > 0 || quads < 1000)
+      fail($sformatf("eight_dirty_tiles: %0d quads in 1000 cycles of hits to eight dirty tiles, %0d AW and AR requests during the stream",
+                     quads, requests));
+  endtask
+
+  // Four owners with one expanded pixel each in quad 15, and a fifth tile without a block.
+  task automatic case_hits_beside_four_owners();
+    int quads;
+    int requests;
+
+    set_memory_fast();
+    send(source.depth_state(3'd3, 1'b1));
+    flush_and_check();
+    stream_tiles.delete();
+    for (int i = 0; i < 5; i++)
+      stream_tiles.push_back(fresh_tile(INIT_UNIFORM));
+    send(source.make_quad(stream_tiles[4], 4'd0, DEPTH_PER_PIXEL, COVER_FULL));
+    drain();
+    for (int i = 0; i < 4; i++)
+      expand_tile(stream_tiles[i], 4'd15, i);
+    drain();
+    wait_memory_idle();
+    hit_stream(1500, "owner_hits_quads_per_kcycle", quads, requests);
+    flush_and_check();
+    $display("CASE hits_beside_four_owners done");
+    if (requests > 0 || quads < 1000)
+      fail($sformatf("hits_beside_four_owners: %0d quads in 1000 cycles of hits beside four owners, %0d AW and AR requests during the stream",
+                     quads, requests));
+  endtask
+
   // TEST: WORKLOAD
   task automatic test_workload();
     longint start_count;
@@ -732,6 +1119,7 @@ module corinna_zc_tb;
     $display("FIGURE idle_start_ns %0.3f", now_ns());
     wait_cycles(2100);
     $display("FIGURE idle_end_ns %0.3f", now_ns());
+    case_eight_dirty_tiles();
   endtask
 
   // TEST: PER-SAMPLE DEPTHS
@@ -973,6 +1361,9 @@ module corinna_zc_tb;
     state_percent = 2;
     run_traffic(500);
     flush_and_check();
+    case_block_return_under_issue();
+    case_hits_beside_four_owners();
+    case_single_depth_block_choice();
   endtask
 
   // TEST: STENCIL AND DEPTH FUNCTIONS
@@ -1134,6 +1525,10 @@ module corinna_zc_tb;
     flush_and_check();
     if (model.clears == 0 || model.flushes < 4 || model.base_changes < 4)
       fail("stimulus left out clears, flushes or base changes");
+    clear_percent = 0;
+    flush_percent = 0;
+    state_percent = 0;
+    case_clear_of_evicting_tile();
   endtask
 
   // TEST: BLEND PAUSES AND LINK GAPS
@@ -1260,6 +1655,8 @@ module corinna_zc_tb;
     traffic_on = 1'b0;
     flush_and_check();
     case_reset_with_reads_outstanding();
+    case_reset_from_idle(1'b0);
+    case_fill_behind_orphaned_writeback();
   endtask
 
   // TEST: FABRIC RESET ALONE
@@ -1302,6 +1699,7 @@ module corinna_zc_tb;
     traffic_on = 1'b0;
     flush_and_check();
     case_replay_before_flush();
+    case_reset_from_idle(1'b1);
   endtask
 
   // TEST: RANDOM MIX
@@ -1332,14 +1730,34 @@ module corinna_zc_tb;
     flush_and_check();
   endtask
 
+  // One directed case alone, for runs against a changed design.
+  task automatic run_case(string name);
+    set_memory_fast();
+    init_mode = INIT_MIXED;
+    make_pool(pool, 8);
+    case (name)
+      "core_reset_from_idle": case_reset_from_idle(1'b0);
+      "fabric_reset_from_idle": case_reset_from_idle(1'b1);
+      "fill_behind_orphaned_writeback": case_fill_behind_orphaned_writeback();
+      "clear_of_evicting_tile": case_clear_of_evicting_tile();
+      "block_return_under_issue": case_block_return_under_issue();
+      "eight_dirty_tiles": case_eight_dirty_tiles();
+      "hits_beside_four_owners": case_hits_beside_four_owners();
+      "single_depth_block_choice": case_single_depth_block_choice();
+      default: fail($sformatf("unknown case %s", name));
+    endcase
+  endtask
+
   // RUN
   initial begin
+    string case_name = "";
     real fabric_phase;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
+    void'($value$plusargs("case=%s", case_name));
     trace = $test$plusargs("trace");
     run_seed = seed;
     core_period = period_ns * 1.0ns;
@@ -1367,7 +1785,9 @@ module corinna_zc_tb;
     core_rst_n = 1'b1;
     wait_cycles(random.range(0, 3));
 
-    case (test_name)
+    if (case_name != "")
+      run_case(case_name);
+    else case (test_name)
       "workload": test_workload();
       "persample": test_persample();
       "miss": test_miss();

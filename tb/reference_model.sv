@@ -472,6 +472,15 @@ package reference_model;
       modified_by.delete();
     endfunction
 
+    // A write-back that was complete on W before a core reset leaves its image in L2, which must
+    // match the model, so the tile stays known.
+    function void keep_written_tile(logic [29:0] tile);
+      check_tile_l2(tile);
+      tiles[tile] = 1'b1;
+      if (reinit_pending.exists(tile))
+        reinit_pending.delete(tile);
+    endfunction
+
     function void reinit_tiles(int mode, random_stream random);
       longint pending [$];
       foreach (reinit_pending[tile])
