@@ -26,6 +26,7 @@ port buffers, scan enable repair   003, 004   whole sign-off     +30.0       0  
 branch net renamed                 004        whole sign-off     +24.2       0    +13.0      0         0    7,937
 macro grid and bump pads           005        whole sign-off     +26.5       0    +14.7      0         0    7,804
 clean rebuild                      006        whole sign-off     +26.5       0    +14.7      0         0    7,804
+write-back and promise rules       007        whole sign-off     +26.2       0    +14.5      0         0    7,829
 =================================  =========  =================  ==========  ===  =========  ========  ===  ==========
 
 The route without the blockage shows its global-route figures, since the
@@ -35,25 +36,25 @@ gates on the crossing FIFOs' storage), which the layout took up unchanged.
 Last whole run
 --------------
 
-The last run gave SIGNOFF PASS, with 28 checks passed and none pending. It
-took 17 minutes 49 seconds, and its largest process held 5.6 GB. The layout
-flow from the netlist to the GDS takes under four minutes on four threads and
-peaks at 1.6 GB.
+The last run (``007-write-back-and-promise-rules.rst``) gave SIGNOFF PASS,
+with 28 checks passed and none pending. It took 19 minutes 17 seconds, and
+its largest process held 5.4 GB. The layout flow from the netlist to the GDS
+takes about six minutes on four threads and peaks at 1.6 GB.
 
 ==============================  ==========================================  ==============
 figure                          value                                       limit
 ==============================  ==========================================  ==============
-setup slack, SS                 +26.5 ps, lane 2 overflow file into S3      0
-hold slack, FF                  +14.7 ps, a shift path in lane 3            0
-hold slack, SS                  +37.1 ps                                    0
-clock latency, skew             196 ps, 19.9 ps                             \-
-port register skew              8.8 ps                                      5% of period
-clock slew at TT                32.4 ps                                     60 ps
+setup slack, SS                 +26.2 ps, lane 2 overflow file into S3      0
+hold slack, FF                  +14.5 ps, a shift path in the AXI engine    0
+hold slack, SS                  +41.0 ps                                    0
+clock latency, skew             199 ps, 35.8 ps                             \-
+port register skew              10.6 ps                                     5% of period
+clock slew at TT                26.2 ps                                     60 ps
 router violations, DRC          0, 0                                        0
-standard cells                  42,081, with 2,271 taps and 8 macros        \-
-utilization                     58.9%                                       \-
-SLVT share                      1.5% (census)                               35%
-power at TT, full load          90.1 mW, 76.2 mW of it register files       \-
+standard cells                  43,059, with 2,280 taps and 8 macros        \-
+utilization                     59.1%                                       \-
+SLVT share                      1.3% (census)                               35%
+power at TT, full load          90.6 mW, 76.2 mW of it register files       \-
 static drop                     VDD 1.27%, VSS 1.66%                        2%
 ==============================  ==========================================  ==============
 
