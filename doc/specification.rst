@@ -713,20 +713,28 @@ other than the RTL's author. It drives the link and an AXI memory model,
 checks every result and the final L2 content against a reference model, and
 prints ``FIGURE hit_quads_per_kcycle N`` (quads accepted in 1,000 cycles of
 all-hit traffic with per-pixel depth and ``blend_ready`` high) and
-``FIGURE hit_latency_cycles N``. The goals are 1,000 and at most 8.
+``FIGURE hit_latency_cycles N``. The goals are 1,000 and at most 8. Two
+more streams of hits must also reach 1,000: one over eight dirty tiles in
+turn (``FIGURE eight_tile_quads_per_kcycle``) and one over four block owners
+and a compressed fifth tile with one depth a pixel (``FIGURE
+owner_hits_quads_per_kcycle``). Neither may send an AXI request.
 
 =======================  ====================================================================
 run                      covers
 =======================  ====================================================================
-``test=workload``        sustained hits with per-pixel depth, throughput, latency, activity for power
+``test=workload``        sustained hits with per-pixel depth, throughput, latency, activity for power,
+                         hits over eight dirty tiles
 ``test=persample``       per-sample depth traffic, throughput reported
 ``test=miss``            miss streams, slow W with fast R, fills behind write-backs, look-ahead misses
-``test=expand``          expanded pixels at distances 1 to 3, block exhaustion, fills of expanded tiles
+``test=expand``          expanded pixels at distances 1 to 3, block exhaustion, fills of expanded tiles,
+                         hits beside four owners, a block returned under quads in flight
 ``test=stencil``         every stencil function and operation on partly covered quads
-``test=command``         clears and flushes between quads, surface base changes
+``test=command``         clears and flushes between quads, surface base changes, a clear of an
+                         evicting tile
 ``test=pause``           random and long ``blend_ready`` pauses, throughput after each
-``test=core_reset``      core reset mid-traffic, crossing FIFOs partly full, access right after
-``test=fabric_reset``    fabric reset during fills and write-backs, replay, L2 content
+``test=core_reset``      core reset mid-traffic and from idle, crossing FIFOs partly full, access
+                         right after, a fill behind a write-back whose B response is due
+``test=fabric_reset``    fabric reset during fills and write-backs and from idle, replay, L2 content
 ``test=random``          random mix of all packets, idle gaps of several lengths
 =======================  ====================================================================
 
