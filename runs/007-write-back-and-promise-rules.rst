@@ -80,6 +80,20 @@ The mutant check listed ``stage4_expandable`` held at 1 as a survivor in a
 first run. The case ``single_depth_block_choice`` was added for it, and the
 whole run caught it.
 
-Not run here: ``make model``, ``make bench-depths`` and ``make
-bench-four-state``, which ran outside this target on the same RTL and
-passed.
+Clean rebuild
+-------------
+
+``make signoff`` in a fresh clone of commit a971737, with an empty build
+folder, rebuilt the netlist and layout to the GDS and ran the whole sign-off
+and the own checks. The figures equal those above to the last digit::
+
+    PASS  clocks       16 of 16 items passed, 1422 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS corinna_zc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The target took 31 minutes 25 seconds with CI and the protocol models
+running beside it, and its largest process held 5.5 GB.
+
+Not run in that target: ``make model``, ``make bench-depths`` and ``make
+bench-four-state``, which ran outside it on the same RTL and passed. The
+models found no error in 1,812,780, 2,165,456 and 409,242 states.
