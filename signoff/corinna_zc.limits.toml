@@ -85,3 +85,16 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"     # accepting edge to blend_valid, no contention
 max = 8
+
+[[goal]]
+figure = "bench_eight_tile_quads_per_kcycle"   # hits spread over eight dirty tiles
+min = 1000
+
+[[goal]]
+figure = "bench_owner_hits_quads_per_kcycle"   # hits beside four overflow-block owners
+min = 1000
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                 # 1.5:1 at 54% utilization of the frozen netlist, 143.5 x 96.7 um
+max = 13880
