@@ -385,22 +385,37 @@ Sizes and margins
 Outline
 ~~~~~~~
 
-The first synthesis has not been run, so the outline rests on the plan's
-estimate and will be replaced by the first synthesis figure.
+The outline is frozen, so that chip integration can plan around it. It was
+sized on the frozen netlist (34,790 cells, 8,298 of them flops) at 54%
+utilization and 1.5:1. Flops are counted at the area of their ``SDFH`` scan
+twin, because the scan swap comes after sizing.
 
-=====================================  ============
-item                                   area (um2)
-=====================================  ============
-8,500 scan flops (``SDFHx1``, 0.36)    3,100
-38,000 other cells                     2,700
-standard cells                         5,800
-eight macros (4 x 281 + 4 x 234)       2,060
-total                                  7,860
-core at 54% utilization                14,600
-=====================================  ============
+=============================================  ====================
+item                                           size
+=============================================  ====================
+34,790 cells                                   5,134.8 um2
+eight macros (4 x 280.9 + 4 x 234.1)           2,059.9 um2
+total                                          7,194.7 um2
+core at 54% utilization                        13,323.6 um2
+core at 1.5:1, whole sites and rows            141.372 x 94.500 um
+die, with a 1.08 um margin on each side        143.532 x 96.660 um
+die area                                       13,873.8 um2
+=============================================  ====================
 
-At 1.5:1 the core is sqrt(14,600 x 1.5) = 148 um wide and 99 um high. These
-figures are estimates.
+The core width is rounded up to the 0.054 um site and the height to the
+0.27 um row. The floorplan stage takes the die as fixed numbers and reports
+the utilization that the netlist of the day reaches inside it, and the
+floorplan check fails on any other die.
+
+Placed size
+~~~~~~~~~~~
+
+The statement of work gives about 50,000 placed instances as an estimate. At
+``BUFFER_BEATS`` 6, the top of its accepted range, synthesis gives 34,790
+cells, and taps, the clock tree, scan buffers and repair bring the placed
+block to about 43,000 (43,059 in the sign-off of runs/007). That is the
+planned size. Nothing is added to reach the estimate and nothing is cut to
+stay under it.
 
 Macro columns and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,7 +521,7 @@ Crossing buffer depth
 
 ``BUFFER_BEATS`` is the depth of each of the two crossing buffers, 2 to 6. The
 plan was 4. The first synthesis gave 28,900 cells at 2 and 34,800 at 6, so we
-set 6, the depth that comes nearest the planned size of about 50,000 placed
+set 6, the depth that comes nearest the estimate of about 50,000 placed
 instances (runs/synthesis.rst). A beat holds its entry from the fabric write
 until the writer sees the core's read pointer move past it. That takes about
 2.5 ns to synchronize the write pointer, 1 ns to read, 3.1 ns to synchronize

@@ -26,21 +26,18 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-set utilization 0.54
-set aspect 1.5
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+# The die is frozen, so that a netlist change moves nothing that chip integration plans around. Its derivation
+# is in the specification, section Floorplan, and this stage reports the utilization that it reaches.
+set die_width 143.532
+set die_height 96.660
 set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "floorplan: %d cells (%d flops) %.1f um2, macros %.1f um2" $cell_count $flop_count $cell_area $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
-  $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -52,7 +49,7 @@ file mkdir $layout_dir/floorplan
 set figures [open $layout_dir/floorplan/floorplan.txt w]
 puts $figures "cell_area_um2 [format %.3f $cell_area]"
 puts $figures "macro_area_um2 [format %.3f $macro_area]"
-puts $figures "utilization [format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"
+puts $figures "utilization [format %.4f $utilization]"
 puts $figures "core_width_um [format %.3f $core_width]"
 puts $figures "core_height_um [format %.3f $core_height]"
 puts $figures "die_width_um [format %.3f $die_width]"

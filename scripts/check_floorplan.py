@@ -8,8 +8,8 @@ from collections import defaultdict
 from pathlib import Path
 
 # TARGETS
-UTILIZATION = 0.54
-PLACED_UTILIZATION = (0.53, 0.62)  # repair buffers come on top of the floorplan's 54%
+DIE_UM = (143.532, 96.660)         # frozen outline
+PLACED_UTILIZATION = (0.53, 0.62)  # repair buffers come on top of the frozen netlist's 54%
 ASPECT = 1.5
 CHANNEL_MIN_UM = 14.0
 ROW_HEIGHT_UM = 0.27
@@ -152,11 +152,10 @@ def setting(flow, script, pattern):
 
 
 def check_settings(report, flow):
-    utilization = setting(flow, "floorplan.tcl", r"^set utilization (\S+)")
-    report.item("settings.utilization", utilization is not None and float(utilization) == UTILIZATION,
-                f"floorplan sized at {utilization}, target {UTILIZATION}")
-    aspect = setting(flow, "floorplan.tcl", r"^set aspect (\S+)")
-    report.item("settings.aspect", aspect is not None and float(aspect) == ASPECT, f"aspect {aspect}, target {ASPECT}")
+    width = setting(flow, "floorplan.tcl", r"^set die_width (\S+)")
+    height = setting(flow, "floorplan.tcl", r"^set die_height (\S+)")
+    frozen = width is not None and height is not None and (float(width), float(height)) == DIE_UM
+    report.item("settings.die", frozen, f"floorplan die {width} x {height} um, frozen {DIE_UM[0]} x {DIE_UM[1]} um")
     signal = re.search(r"set_routing_layers -signal M(\d+)-M(\d+)", (flow / "place.tcl").read_text())
     top = int(signal.group(2)) if signal else None
     report.item("settings.signal_layers", top is not None and top <= SIGNAL_TOP,
@@ -187,6 +186,11 @@ def check_outline(report, design, masters):
     rows = design["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     width, height = core[2] - core[0], core[3] - core[1]
+    die_width, die_height = design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]
+    report.item("outline.die", abs(die_width - DIE_UM[0]) < 0.0005 and abs(die_height - DIE_UM[1]) < 0.0005
+                and design["die"][:2] == (0.0, 0.0),
+                f"die {die_width:.3f} x {die_height:.3f} um at ({design['die'][0]:.3f}, {design['die'][1]:.3f}), "
+                f"frozen {DIE_UM[0]:.3f} x {DIE_UM[1]:.3f} um")
     report.item("outline.aspect", abs(width / height - ASPECT) <= 0.02 * ASPECT,
                 f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
     area = 0.0
