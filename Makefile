@@ -15,6 +15,7 @@ include tools/tools.mk
 include scripts/cells.mk
 include tests/bench.mk
 include flow/layout.mk
+include flow/picture.mk
 include model/model.mk
 include tests/checks.mk
 

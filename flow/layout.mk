@@ -76,35 +76,14 @@ $(LAYOUT)/final/corinna_zc.def $(LAYOUT)/final/corinna_zc.v $(LAYOUT)/final/cori
     $(call layout_stamp,$(LAYOUT)/eco/eco.odb)
 	$(call layout_stage,finish,$(LAYOUT)/eco/eco.odb,$(LAYOUT)/final/corinna_zc.gds)
 
-# PICTURE AND CHECKS
-$(LAYOUT)/place/layout.png: $(call layout_stamp,$(LAYOUT)/place/placed.def) \
-    $(call layout_stamp,scripts/layout_picture.tcl)
-	LAYOUT_DEF=$(abspath $(LAYOUT)/place/placed.def) LAYOUT_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(LAYOUT)/logs/picture.log 2>&1 \
-	  || { tail -n 20 $(LAYOUT)/logs/picture.log; exit 1; }
-
-$(LAYOUT)/final/layout.png: $(call layout_stamp,$(LAYOUT)/final/corinna_zc.def) \
-    $(call layout_stamp,scripts/layout_picture.tcl)
-	LAYOUT_DEF=$(abspath $(LAYOUT)/final/corinna_zc.def) LAYOUT_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(LAYOUT)/logs/final_picture.log 2>&1 \
-	  || { tail -n 20 $(LAYOUT)/logs/final_picture.log; exit 1; }
-
-# The README's picture is the final layout at 480 pixels, committed as doc/layout.png.
-doc/layout.png: $(LAYOUT)/final/corinna_zc.def scripts/layout_picture.tcl
-	LAYOUT_DEF=$(abspath $(LAYOUT)/final/corinna_zc.def) LAYOUT_PNG=$(abspath $@) LAYOUT_PNG_PIXELS=480 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(LAYOUT)/logs/doc_picture.log 2>&1 \
-	  || { tail -n 20 $(LAYOUT)/logs/doc_picture.log; exit 1; }
-
-.PHONY: floorplan place cts route eco layout layout-picture final-picture doc-picture check-floorplan check-floorplan-bad
-doc-picture: doc/layout.png
+# TARGETS AND CHECKS
+.PHONY: floorplan place cts route eco layout check-floorplan check-floorplan-bad
 floorplan: $(LAYOUT)/pdn/pdn.def
 place: $(LAYOUT)/place/placed.def
 cts: $(LAYOUT)/cts/cts.def
 route: $(LAYOUT)/route/route.def
 eco: $(LAYOUT)/eco/eco.def
 layout: $(LAYOUT)/final/corinna_zc.gds
-layout-picture: $(LAYOUT)/place/layout.png
-final-picture: $(LAYOUT)/final/layout.png
 
 check-floorplan: $(LAYOUT)/place/placed.def $(LAYOUT)/scan/scan_chains.txt
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT)/place/placed.def --chains $(LAYOUT)/scan/scan_chains.txt
