@@ -20,7 +20,9 @@ include model/model.mk
 include tests/checks.mk
 
 # CONTINUOUS INTEGRATION
+# Sign-off reads the feed points that the power grid stage writes, so the floorplan comes first.
 ci:
+	$(MAKE) floorplan
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) census-selftest cell-list-case check-floorplan-bad
 	$(MAKE) place

@@ -70,6 +70,7 @@ set bump_pitch 40.0
 set pad_half 10.0
 set point_pitch 1.6
 set sources [open $layout_dir/pdn/power_sources.toml w]
+puts $sources {[power]}
 foreach {net first} [list VDD $vdd_first VSS [expr {$vdd_first + $bump_pitch / 2}]] {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
@@ -103,6 +104,12 @@ foreach {net first} [list VDD $vdd_first VSS [expr {$vdd_first + $bump_pitch / 2
     }
   }
   puts $sources "sources.$net = \[[join [lsort -dictionary $points] {, }]\]"
+  set feeds [open $layout_dir/pdn/feed_points_$net.csv w]
+  foreach point [lsort -dictionary $points] {
+    regexp {([0-9.]+), ([0-9.]+)\]} $point -> x y
+    puts $feeds "$x, $y, $point_pitch"
+  }
+  close $feeds
   puts "pdn: [llength $bumps] $net bumps, [llength $points] feed points"
 }
 close $sources
