@@ -18,6 +18,7 @@ include flow/layout.mk
 include flow/picture.mk
 include model/model.mk
 include tests/checks.mk
+include tests/records.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off reads the feed points that the power grid stage writes, so the floorplan comes first.
