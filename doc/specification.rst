@@ -451,6 +451,42 @@ north  ``core_*``, ``scan_en``, ``scan_in``, ``scan_out``    35      148 um     
 Counting each AXI channel with its ready, the south edge takes 706 AXI pins,
 one every four or five tracks at 48 nm, so one layer suffices.
 
+Decoupling
+~~~~~~~~~~
+
+At full load the block draws 90.6 mW at TT (runs/007). The register files
+take 76.2 mW of it, and the standard cells 14.4 mW, of which 2.7 mW is the
+clock tree and 6.8 mW the flops. The clock tree and the flops switch within
+about 100 ps of the core clock edge, so each edge draws
+
+  Q = (2.7 + 6.8) mW / (0.7 V x 1 GHz) = 13.6 pC
+
+in that time. During those 100 ps the bumps and the grid deliver about the
+average current of the standard cells (20.6 mA), that is 2.1 pC, which
+leaves 11.5 pC to come from the capacitance between the rails near the flops.
+With 10% of the supply (70 mV) allowed for that droop, the block would need
+
+  C = 11.5 pC / 70 mV = 164 pF
+
+The free rows after placement hold about 5,500 um2, which at the 19.3 fF/um2
+of ``DECAPx10`` is about 100 pF if every gap were filled. We place 60 pF,
+about 60% of the free area, and keep the rest for repair and ECO cells. The
+rest of the 164 pF has to come from capacitance that this estimate does not
+count: the quiet nodes of the logic (the extracted wires alone hold 52.6 pF),
+the register files' own arrays, which their abstract does not show, and the
+chip's decap and package. The static grid is not the limit, because its
+effective resistance from the bumps (8.9 mV at 129 mA, about 0.07 ohm) would
+carry 1 A within 70 mV. No dynamic drop analysis is run, so this sizing is an
+estimate.
+
+The decap goes where the current is drawn. The router stage runs a static
+drop analysis of the slow corner and inserts the decap in the rows of the
+worst drop, which lie along the register-file columns and the test lanes that
+hold S3. A cell's capacitance is its gate capacitance, 0.103 fF a fin, taken
+from the input capacitance of ``INVx1`` (six fins, 0.62 fF), so ``DECAPx10``
+(60 fins) counts 6.2 fF. The kit's Liberty has no view of the decap cells, so
+their gate leakage is not in the power figures.
+
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -7,7 +7,8 @@ file mkdir $final_dir
 
 # FILL
 # Plain fillers only, because decap cells placed after routing can break the spacing to wires already there.
-# Each gap takes fillers of its neighbours' threshold voltage, whose implant layers must match.
+# The decap went in before detailed routing. Each gap takes fillers of its neighbours' threshold voltage, whose
+# implant layers must match.
 set fillers {}
 foreach vt {L R SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
@@ -22,7 +23,13 @@ foreach net {VDD VSS} {
 # FINAL VIEWS
 write_db $final_dir/corinna_zc.odb
 write_def $final_dir/corinna_zc.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $final_dir/corinna_zc.v
+set decaps {}
+foreach vt {L R SL} {
+  foreach size {1 2 4 6 10} {
+    lappend decaps DECAPx${size}_ASAP7_75t_$vt
+  }
+}
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers $decaps] $final_dir/corinna_zc.v
 report_design_area > $final_dir/area.rpt
 
 # GDS

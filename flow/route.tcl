@@ -55,6 +55,76 @@ if {$antenna_count} {
   error "route: $antenna_count antenna violations"
 }
 
+# DECAP
+# Decap goes in before detailed routing, so that the router sees it, and where the drop of the slow corner's
+# static power is worst, which is around the register-file columns and the test lanes beside them. The
+# amount is derived in the specification, section Power. A cell's capacitance is the gate capacitance of its
+# fins, taken from the inverter's input capacitance at 0.103 fF a fin.
+set voltage 0.63
+set feeds [open $layout_dir/pdn/feed_points_VDD.csv]
+set sources [open $route_dir/vdd_sources.csv w]
+foreach line [split [string trim [read $feeds]] \n] {
+  puts $sources "$line, $voltage"
+}
+close $feeds
+close $sources
+analyze_power_grid -net VDD -corner slow -vsrc $route_dir/vdd_sources.csv
+set decap_target 60000
+insert_decap -target_cap $decap_target -net VDD -cells {
+  DECAPx10_ASAP7_75t_R 6.20 DECAPx6_ASAP7_75t_R 3.72 DECAPx4_ASAP7_75t_R 2.48
+  DECAPx2_ASAP7_75t_R 1.24 DECAPx1_ASAP7_75t_R 0.62
+}
+
+# A run of decap cells whose nearest neighbours on both sides share a threshold voltage takes it, so that
+# the implant layers are not cut into slivers.
+proc flavour {inst} {
+  if {$inst ne "" && [regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> vt]} {
+    return $vt
+  }
+  return ""
+}
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  dict lappend rows $y [list $x $inst]
+}
+set swapped 0
+dict for {y cells} $rows {
+  set cells [lsort -integer -index 0 $cells]
+  set count [llength $cells]
+  for {set first 0} {$first < $count} {incr first} {
+    if {![string match DECAP* [[[lindex $cells $first 1] getMaster] getName]]} continue
+    set last $first
+    while {$last + 1 < $count && [string match DECAP* [[[lindex $cells [expr {$last + 1}] 1] getMaster] getName]]} {
+      incr last
+    }
+    set left [flavour [lindex $cells [expr {$first - 1}] 1]]
+    set right [flavour [lindex $cells [expr {$last + 1}] 1]]
+    if {$left eq $right && $left in {L SL}} {
+      for {set index $first} {$index <= $last} {incr index} {
+        set inst [lindex $cells $index 1]
+        regsub {_R$} [[$inst getMaster] getName] "_$left" name
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        incr swapped
+      }
+    }
+    set first $last
+  }
+}
+set decap_count 0
+set decap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match DECAP* [$master getName]]} {
+    incr decap_count
+    set decap_area [expr {$decap_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+global_connect
+puts [format "route: %d decap cells, %.1f um2, %.1f pF, %d take L or SL" $decap_count $decap_area \
+  [expr {$decap_target / 1000.0}] $swapped]
+
 # DETAILED ROUTE
 detailed_route -output_drc $route_dir/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 write_db $route_dir/route.odb
