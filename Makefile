@@ -9,13 +9,23 @@ PYTHON ?= python3
 all: place
 
 help:
-	@echo "make bench | bench-four-state | bench-depths | synth | place | layout | checks | equiv | model | ci | signoff"
+	@echo "make bench | bench-four-state | bench-depths | synth | place | layout | views | views-compare | checks | equiv | model | ci | signoff"
+
+# $(call expect_misses,NAME,COMMAND,OUTPUT,MISSES) runs a bad case that must fail and report each listed miss.
+define expect_misses
+	@mkdir -p $(dir $(3))
+	@if $(2) > $(3) 2>&1; then cat $(3); echo "$(1): the bad case passed"; exit 1; fi
+	@while read -r miss; do grep -qF -- "$$miss" $(3) \
+	  || { cat $(3); echo "$(1): not reported: $$miss"; exit 1; }; done < $(4)
+	@echo "$(1): failed as expected"
+endef
 
 include tools/tools.mk
 include scripts/cells.mk
 include tests/bench.mk
 include flow/layout.mk
 include flow/picture.mk
+include flow/views.mk
 include model/model.mk
 include tests/checks.mk
 include tests/records.mk
@@ -25,7 +35,7 @@ include tests/records.mk
 ci:
 	$(MAKE) floorplan
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) census-selftest cell-list-case check-floorplan-bad
+	$(MAKE) census-selftest cell-list-case check-floorplan-bad views-compare-bad release-records-bad
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence-placed
@@ -37,5 +47,6 @@ ci:
 # which read the parasitics that sign-off extracted.
 signoff: layout
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN)
+	$(MAKE) views-compare VIEWS_SIGNOFF_PARASITICS=$(BUILD)/signoff/$(DESIGN)/parasitics
 	$(MAKE) equivalence-final
 	$(MAKE) -k checks POWER_SPEF=$(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef

@@ -21,7 +21,7 @@ $(LAYOUT)/stamps/%.sha: $$(subst __,/,$$*) FORCE
 	@sha256sum < $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-LAYOUT_COMMON := $(foreach file,flow/setup.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE),$(call layout_stamp,$(file)))
+LAYOUT_COMMON := $(foreach file,flow/setup.tcl flow/libraries.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE),$(call layout_stamp,$(file)))
 
 # STAGES
 # layout_stage runs one flow script: $(1) is its name, $(2) the database it starts from and $(3) the one it writes.
@@ -90,11 +90,6 @@ check-floorplan: $(LAYOUT)/place/placed.def $(LAYOUT)/scan/scan_chains.txt
 
 # The bad case must fail, and report each miss that it was built with.
 check-floorplan-bad:
-	@mkdir -p $(LAYOUT)
-	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
-	    --chains tests/cases/floorplan_bad/scan_chains.txt > $(LAYOUT)/check_floorplan_bad.txt 2>&1; then \
-	  cat $(LAYOUT)/check_floorplan_bad.txt; echo "check-floorplan-bad: the bad case passed"; exit 1; fi
-	@while read -r miss; do grep -qF -- "$$miss" $(LAYOUT)/check_floorplan_bad.txt \
-	  || { cat $(LAYOUT)/check_floorplan_bad.txt; echo "check-floorplan-bad: not reported: $$miss"; exit 1; }; \
-	  done < tests/cases/floorplan_bad/expected_misses.txt
-	@echo "check-floorplan-bad: failed as expected"
+	$(call expect_misses,check-floorplan-bad,$(PYTHON) scripts/check_floorplan.py \
+	  --def tests/cases/floorplan_bad/placed.def --chains tests/cases/floorplan_bad/scan_chains.txt, \
+	  $(LAYOUT)/check_floorplan_bad.txt,tests/cases/floorplan_bad/expected_misses.txt)

@@ -8,28 +8,15 @@ set layout_dir $::env(LAYOUT_DIR)
 # Setup is repaired at SS and hold at FF, so both corners are loaded in every stage. The register files ship
 # a typical view only, which serves both corners and is derated 10% by the SDC.
 define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
-  foreach vt {LVT RVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
-  read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
-}
+source [file dirname [info script]]/libraries.tcl
+read_corner_libraries $lib_dir slow SS
+read_corner_libraries $lib_dir fast FF
 
 # DESIGN
 if {[info exists ::env(LAYOUT_INPUT_DB)]} {
   read_db $::env(LAYOUT_INPUT_DB)
 } else {
-  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-  foreach vt {L R SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  read_lef $platform_dir/lef/fakeregfile_128x64.lef
-  read_lef $platform_dir/lef/fakeregfile_64x64.lef
+  read_abstracts $platform_dir
   read_verilog $::env(LAYOUT_NETLIST)
   link_design corinna_zc
 }

@@ -1,0 +1,108 @@
+BUILD ?= build
+LAYOUT ?= $(BUILD)/layout
+PYTHON ?= python3
+OPENROAD ?= openroad
+VIEWS := $(BUILD)/views
+VIEWS_WORK := $(VIEWS)/work
+VIEWS_LOGS := $(VIEWS)/logs
+VIEWS_DB := $(LAYOUT)/final/corinna_zc.odb
+VIEWS_SOURCES := $(LAYOUT)/pdn/power_sources.toml
+VIEWS_CORNERS := ss ff
+VIEWS_MODES := func scan_shift
+VIEWS_SCRIPTS := flow/views.tcl flow/libraries.tcl
+
+# The finish stage writes the database beside the GDS that stands for the stage.
+$(VIEWS_DB): $(LAYOUT)/final/corinna_zc.gds ;
+
+# SESSIONS
+# views_run runs one session: $(1) is the command, $(2) the log's name and $(3) its settings. Each session's wall
+# time is kept beside its log, in milliseconds. views_step runs one step of flow/views.tcl in the same way.
+define views_run
+	@mkdir -p $(VIEWS_LOGS) $(VIEWS_WORK)
+	@echo "views: $(2)"
+	@start=$$(date +%s%N); \
+	  VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DEF=$(abspath $(LAYOUT)/final/corinna_zc.def) \
+	  VIEWS_POWER_SOURCES=$(abspath $(VIEWS_SOURCES)) $(3) $(1) > $(VIEWS_LOGS)/$(2).log 2>&1 \
+	  || { tail -n 20 $(VIEWS_LOGS)/$(2).log; exit 1; }; \
+	  echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $(VIEWS_LOGS)/$(2).ms
+endef
+views_step = $(call views_run,$(PNR) flow/views.tcl,$(2),VIEWS_STEP=$(1) $(3))
+
+views_corner = $(lastword $(subst _, ,$(1)))
+views_mode = $(patsubst %_$(call views_corner,$(1)),%,$(1))
+
+# VIEWS
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/corinna_zc_$(corner).spef)
+VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS)/corinna_zc_$(mode).sdc)
+VIEWS_FUNC_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/corinna_zc_$(corner).lib)
+VIEWS_SHIFT_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/corinna_zc_scan_shift_$(corner).lib)
+VIEWS_FILES := $(VIEWS)/corinna_zc.gds $(VIEWS)/corinna_zc.lef $(VIEWS)/corinna_zc.v $(VIEWS)/corinna_zc_pg.v \
+               $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_FUNC_LIB) $(VIEWS_SHIFT_LIB)
+
+$(VIEWS)/corinna_zc.gds: $(LAYOUT)/final/corinna_zc.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The parasitics come from the extractor that sign-off runs, which reads the DEF.
+$(VIEWS_SPEF) &: $(LAYOUT)/final/corinna_zc.def flow/views_extract.tcl flow/libraries.tcl
+	$(call views_run,$(OPENROAD) -exit -no_init flow/views_extract.tcl,extract)
+
+$(VIEWS)/corinna_zc.v $(VIEWS)/corinna_zc_pg.v $(VIEWS_WORK)/chip_wrapper.v &: $(VIEWS_DB) $(VIEWS_SCRIPTS)
+	$(call views_step,netlist,netlist)
+
+$(VIEWS)/corinna_zc.lef: $(VIEWS_DB) $(VIEWS_SOURCES) $(VIEWS_SCRIPTS)
+	$(call views_step,abstract,abstract)
+
+# Each mode's SDC also leaves the model's SDC, the chip top's and the cut of unclocked inputs in the work folder.
+$(VIEWS_SDC): $(VIEWS)/corinna_zc_%.sdc: constraints/%.sdc constraints/common.sdc $(VIEWS_SPEF) \
+    $(VIEWS_SCRIPTS) flow/views_sdc.tcl
+	$(call views_step,sdc,sdc_$*,VIEWS_MODE=$*)
+	$(call views_step,sdc_check,sdc_check_$*,VIEWS_MODE=$*)
+
+$(VIEWS_FUNC_LIB): $(VIEWS)/corinna_zc_%.lib: $(VIEWS)/corinna_zc_func.sdc $(VIEWS_SPEF) $(VIEWS_SCRIPTS)
+	$(call views_step,model,model_func_$*,VIEWS_MODE=func VIEWS_CORNER=$*)
+
+$(VIEWS_SHIFT_LIB): $(VIEWS)/corinna_zc_scan_shift_%.lib: $(VIEWS)/corinna_zc_scan_shift.sdc $(VIEWS_SPEF) \
+    $(VIEWS_SCRIPTS)
+	$(call views_step,model,model_scan_shift_$*,VIEWS_MODE=scan_shift VIEWS_CORNER=$*)
+
+# COMPARISON
+# Flat timing of the final netlist under the project's SDC, then the Liberty model in a top of its own, for each
+# mode and corner.
+VIEWS_CASES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+VIEWS_FLAT := $(foreach case,$(VIEWS_CASES),$(VIEWS_WORK)/flat_$(case).tsv)
+VIEWS_CHIP := $(foreach case,$(VIEWS_CASES),$(VIEWS_WORK)/chip_$(case).tsv)
+
+$(VIEWS_FLAT): $(VIEWS_WORK)/flat_%.tsv: $(VIEWS)/corinna_zc.v $(VIEWS_SPEF) $(VIEWS_SDC) constraints/func.sdc \
+    constraints/scan_shift.sdc constraints/common.sdc $(VIEWS_SCRIPTS)
+	$(call views_step,flat,flat_$*,VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*))
+
+$(VIEWS_CHIP): $(VIEWS_WORK)/chip_%.tsv: $(VIEWS_WORK)/flat_%.tsv $(VIEWS)/corinna_zc.lef $(VIEWS_FUNC_LIB) \
+    $(VIEWS_SHIFT_LIB) $(VIEWS_WORK)/chip_wrapper.v $(VIEWS_SCRIPTS)
+	$(call views_step,chip,chip_$*,VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*))
+
+# Sign-off's own parasitics are compared too where a whole sign-off run has left them.
+VIEWS_SIGNOFF_PARASITICS ?= $(wildcard $(BUILD)/signoff/corinna_zc/parasitics)
+VIEWS_COMPARE_FLAGS = --lef $(VIEWS)/corinna_zc.lef --def $(LAYOUT)/final/corinna_zc.def --sources $(VIEWS_SOURCES) \
+  --netlist $(VIEWS)/corinna_zc.v --pg-netlist $(VIEWS)/corinna_zc_pg.v --spef $(VIEWS_SPEF) \
+  $(if $(VIEWS_SIGNOFF_PARASITICS),--signoff-parasitics $(VIEWS_SIGNOFF_PARASITICS)) \
+  --timing $(VIEWS_WORK) --libraries $(VIEWS) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS)
+
+views_times = for log in $(VIEWS_LOGS)/*.ms; do \
+	  awk -v step=$$(basename $$log .ms) '{ printf "%-24s %6.1f s\n", step, $$1 / 1000 }' $$log; \
+	done > $(VIEWS)/times.txt
+
+.PHONY: views views-compare views-compare-bad
+views: $(VIEWS_FILES)
+	@$(views_times)
+	@echo "views: written to $(VIEWS), session times in $(VIEWS)/times.txt"
+
+views-compare: views $(VIEWS_CHIP) $(LAYOUT)/final/corinna_zc.def scripts/compare_views.py
+	$(PYTHON) scripts/compare_views.py $(VIEWS_COMPARE_FLAGS) --out $(VIEWS)/compare.txt
+	@$(views_times)
+
+# The bad case has one pin moved against its DEF. It must fail, and report each miss listed with it.
+views-compare-bad:
+	$(call expect_misses,views-compare-bad,$(PYTHON) scripts/compare_views.py \
+	  --lef tests/cases/views_bad/corinna_zc.lef --def tests/cases/views_bad/corinna_zc.def, \
+	  $(VIEWS)/compare_bad.txt,tests/cases/views_bad/expected_misses.txt)
