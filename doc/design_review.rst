@@ -4,7 +4,8 @@ Corinna-ZC design review
 These are the faults found in the plan, each with the case that shows it.
 R1 to R12 were found before design work. R13 to R18 came from a second
 reading of the plan once the design was built, and for four of them the
-design already held, which its directed case shows. Every fix is carried by
+design already held, which its directed case shows. R19 to R21 came from a
+review of the layout for hand-off. Every fix is carried by
 ``specification.rst``.
 
 Findings
@@ -182,6 +183,31 @@ Findings
        input stage decodes it as the packet enters S0.
      - ``test=expand`` (``hits_beside_four_owners``, 1,000 quads per 1,000
        cycles required, and ``single_depth_block_choice``), pipeline model
+   * - R19
+     - The floorplan stage sized the die from each netlist's cell area, so
+       the outline that chip integration plans around moved with every
+       netlist change (143.1 x 96.12 um at the first freeze, 143.5 x 96.7
+       um after the write-back rules).
+     - serious for integration
+     - The die is frozen at 143.532 x 96.660 um in the floorplan script,
+       with its derivation in the specification, and the floorplan check
+       fails on any other die.
+     - ``make check-floorplan-bad`` (a moved outline), runs/008
+   * - R20
+     - The block draws 90.6 mW at TT and each core clock edge 13.6 pC from
+       the clock tree and flops, but its rows held plain fillers only.
+     - serious
+     - 60 pF of decap is placed before detailed routing in the rows of the
+       worst static drop, along the register-file columns and lanes.
+     - runs/008 (setup, hold, router and DRC unchanged)
+   * - R21
+     - Sign-off's feed points were a hand copy of what the grid stage
+       writes, so a grid change could leave the drop analysis fed at points
+       where no bump lands.
+     - serious for sign-off
+     - Sign-off includes the grid stage's file of feed points, and every run
+       starts after that stage.
+     - runs/008, ``signoff validate``
 
 Budgets checked without a fault
 -------------------------------

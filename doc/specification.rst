@@ -374,7 +374,7 @@ Floorplan
 - The macro clock pins are taken off the macro tree and put on the register
   tree, ahead of the S3 registers. That helps the S3 read path and gives the
   macro inputs their 50 ps of hold.
-- Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and
+- Signals route on M2 to M7. M8 and M9 carry only power. The grid has M1 and
   M2 rails, M5 to M7 straps and M8 and M9 straps, dense over the macro
   columns, fed at bump sites on M9 on a 40 um grid for each rail with the two
   rails offset by half a pitch.
@@ -420,21 +420,23 @@ stay under it.
 Macro columns and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lane's pair of macros stacks to a column of 8.36 x 61.6 um, which leaves a
-37 um band below the columns for the S1 and S2 registers, the result stage
-and the fill and evict unit. A back-to-back pair of columns is 16.7 um wide.
-Centred at 44 um and 104 um, the pairs span 36 to 53 um and 95 to 112 um,
-which leaves three channels:
+A lane's pair of macros stacks to a column of 8.36 x 61.6 um flush with the
+north edge of the core, which leaves a 32.9 um band below the columns for the
+S1 and S2 registers, the result stage and the fill and evict unit. A
+back-to-back pair of columns is 16.7 um wide. Centred at 0.3 and 0.7 of the
+core width, the pairs span 35.1 to 51.8 um and 91.7 to 108.4 um, which leaves
+three channels:
 
 ==============================  =========  ==================================
 channel                         width      holds
 ==============================  =========  ==================================
-west edge to first pair         36 um      input stage, tag unit, lane 0
-between the pairs               42 um      lanes 1 and 2
-second pair to east edge        36 um      lane 3, result stage
+west edge to first pair         34.0 um    input stage, tag unit, lane 0
+between the pairs               39.9 um    lanes 1 and 2
+second pair to east edge        34.0 um    lane 3, result stage
 ==============================  =========  ==================================
 
-Every channel is wider than the 14 um minimum.
+Every channel is wider than the 14 um minimum. These are the placed figures
+of the frozen outline.
 
 Pins per edge
 ~~~~~~~~~~~~~
@@ -442,14 +444,15 @@ Pins per edge
 =====  ====================================================  ======  =========  ============
 edge   ports                                                 pins    length     M4/M5 tracks
 =====  ====================================================  ======  =========  ============
-west   ``rast_valid``, ``rast_data``, ``rast_ready``         442     99 um      2,060
-east   ``blend_valid``, ``blend_data``, ``blend_ready``      34      99 um      2,060
-south  AXI (AW 71, W 291, B 8, AR 71, R 265), ``fabric_*``   708     148 um     3,080
-north  ``core_*``, ``scan_en``, ``scan_in``, ``scan_out``    35      148 um     3,080
+west   ``rast_valid``, ``rast_data``, ``rast_ready``         442     96.7 um    2,010
+east   ``blend_valid``, ``blend_data``, ``blend_ready``      34      96.7 um    2,010
+south  AXI (AW 71, W 291, B 8, AR 71, R 265), ``fabric_*``   708     143.5 um   2,990
+north  ``core_*``, ``scan_en``, ``scan_in``, ``scan_out``    35      143.5 um   2,990
 =====  ====================================================  ======  =========  ============
 
 Counting each AXI channel with its ready, the south edge takes 706 AXI pins,
-one every four or five tracks at 48 nm, so one layer suffices.
+one every four tracks at 48 nm, so one layer would suffice. The pins are
+placed on M4 and M5 (476 and 743 pins in the final layout).
 
 Decoupling
 ~~~~~~~~~~
