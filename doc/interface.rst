@@ -265,10 +265,10 @@ configuration packets       Taken one per cycle like quads. Only ``FLUSH`` gives
                             pause of ``blend_ready`` of any length loses nothing, and full rate
                             returns as soon as it rises.
 AXI valid outputs           Come from flops and are held with their payload until taken.
-``axi_rready``              Low only while the fill buffer is full, in fabric reset, and up to the
-                            fourth ``fabric_clk`` edge after either reset is released.
-``axi_bready``              High outside fabric reset, from the fourth ``fabric_clk`` edge after
-                            either reset is released.
+``axi_rready``              Low only while the fill buffer is full, in fabric reset, and after either
+                            reset is released until the edge that Reopening the crossings gives.
+``axi_bready``              High outside fabric reset, from the edge after either reset's release
+                            that Reopening the crossings gives.
 bursts in flight            At most one read burst per ARID and one write burst per AWID, and up to
                             ``max(1, BUFFER_BEATS/2)`` fills and as many write-backs at once.
 write data                  The W beats of each burst are sent in AW order and never interleaved.
@@ -371,3 +371,43 @@ L2                     After the replay, every tile holds what the block last wr
 =====================  ==================================================================================
 
 Both resets together start the block from empty, as at power-up.
+
+Reopening the crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Either reset closes both ends of each of the four crossing FIFOs (commands,
+write-back beats, fill beats and B completions). Each end reopens on its own
+clock once it has seen the release through a two-flop synchronizer and the
+other end's handshake state through a second one. The table gives the latest
+edge for a reset of one domain, counted in rising edges from the first one
+after the release.
+
+==================  ===========================  ==========================  =======================
+reset held          every end open by            ``axi_rready`` and          AR of a waiting fill
+                                                 ``axi_bready`` high by
+==================  ===========================  ==========================  =======================
+8 ns or more        core edge 7, fabric edge 6   fabric edge 7               fabric edge 10
+5 ns                core edge 10, fabric edge 9  fabric edge 10              fabric edge 13
+==================  ===========================  ==========================  =======================
+
+After a reset of 8 ns or more the two ends have cleared each other before the
+release. Each end then sees the release at its second edge, leaves the cleared
+state at the third, and holds its ready state for two edges and until it has
+seen the other end ready. The other end is ready by its own third edge, that
+state takes two edges of this end's clock to cross, and the end opens at the
+next, so every end is open within 6.75 ns of the release. A shorter reset can
+be released while the ends are still clearing each other, which lasts until up
+to 8 ns after the assertion, and they then open up to three edges later. The
+figures for 5 ns are the latest seen in simulation with the assertion swept in
+50 ps steps across the alignments of the two clocks.
+
+``axi_rready`` and ``axi_bready`` come from flops behind the fabric ends of the
+fill and B completion FIFOs, so they rise one edge after those ends open.
+During a core reset both stay high, because the engine takes and drops R beats
+and B responses, and they may fall for a few edges after its release. A fill
+that waits in the core domain through a fabric reset is written into the
+command FIFO at the core edge after its end opens, its pointer crosses in two
+fabric edges and the engine loads AR at the third.
+
+A synchronizer that resolves a change one edge late delays the end behind it
+by one more edge. Two synchronizers lie on each end's path.

@@ -56,6 +56,7 @@ module axi_memory (
 `endif
   localparam int OUTSTANDING = BUFFER_BEATS / 2 > 1 ? BUFFER_BEATS / 2 : 1;
   localparam int CORE_RESET_GRACE = 4;  // fabric cycles for core_rst_n to pass the synchronizer
+  localparam int REOPEN_EDGES = 10;     // fabric edge after a release from which axi_bready is high
 
   typedef struct {
     logic [3:0] id;
@@ -89,7 +90,8 @@ module axi_memory (
 
   random_stream random;
   bit reset_acted = 1'b0;
-  int edges_out_of_reset = 0;
+  int edges_since_release = 0;          // fabric edges since either reset port was last sampled low
+  logic core_level = 1'b0;              // core_rst_n as the previous fabric edge sampled it
 
   // COUNTS
   int record_reads = 0;
@@ -108,7 +110,6 @@ module axi_memory (
   longint overflow_last [int];          // slot to tile of its last fill with expanded records
   bit replay_pending [longint];         // tiles whose write-back a fabric reset cut off
   longint core_reset_edge = -1000;      // fabric cycle of the last core reset assertion
-  longint core_reset_release = -1000;   // fabric cycle of the last core reset release
 
   // CHANNEL STATE
   int aw_offer_resets = 0;              // core resets counted when the pending AW was first offered
@@ -206,9 +207,6 @@ module axi_memory (
   end
 
   // CORE RESET
-  always @(posedge core_rst_n)
-    core_reset_release = fabric_cycle;
-
   always @(negedge core_rst_n) begin
     core_reset_edge = fabric_cycle;
     foreach (writes[i])
@@ -414,7 +412,7 @@ module axi_memory (
 
     if (!fabric_rst_n) begin
       reset_acted = 1'b1;
-      edges_out_of_reset = 0;
+      edges_since_release = 0;
       if (axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_arvalid !== 1'b0 || axi_rready !== 1'b0 ||
           axi_bready !== 1'b0)
         fail($sformatf("AXI valid or ready output high during fabric reset (aw %b w %b ar %b r %b b %b)",
@@ -422,10 +420,13 @@ module axi_memory (
     end else if (reset_acted) begin
       if ($isunknown({axi_awvalid, axi_wvalid, axi_arvalid, axi_rready, axi_bready}))
         fail("AXI valid or ready output unknown");
-      edges_out_of_reset++;
-      // The crossing FIFOs reopen a few cycles after either reset is released, and bready may dip
-      // then. While the core is in reset the engine drops B responses itself, so bready stays high.
-      if (edges_out_of_reset > 8 && fabric_cycle - core_reset_release > 8 && axi_bready !== 1'b1)
+      if (core_rst_n && !core_level)
+        edges_since_release = 0;
+      edges_since_release++;
+      // bready may dip until the done FIFO reopens after either release. This edge samples the
+      // value that the previous edge drove. While the core is in reset the engine drops B responses
+      // itself, so bready stays high.
+      if (edges_since_release > REOPEN_EDGES && axi_bready !== 1'b1)
         fail($sformatf("axi_bready low outside fabric reset%s", core_rst_n ? "" : ", with the core in reset"));
       check_constant_fields();
 
@@ -511,6 +512,7 @@ module axi_memory (
       w_last = {axi_wdata, axi_wstrb, axi_wlast};
       ar_last = {19'd0, axi_arid, axi_araddr, axi_arlen};
     end
+    core_level = core_rst_n;
 
     // next response on B
     if (b_index < 0) begin

@@ -793,6 +793,112 @@ module corinna_zc_tb;
       $display("CASE core_reset_from_idle done");
   endtask
 
+  // CROSSING REOPEN
+  // Fabric edges after a release are counted from the first rising edge. Each value is sampled just
+  // after its edge, so edge N is the first edge whose output already shows the reopened FIFO ends.
+  // Once a beat has been taken, a ready may also fall for a full buffer, so its later lows are not
+  // counted. The valid sampled here is the one that the edge just took.
+  task automatic watch_reopen(int edges, output int ready_low, output int request);
+    bit r_taken = 1'b0;
+    bit b_taken = 1'b0;
+    bit rready_before = 1'b0;
+    bit bready_before = 1'b0;
+
+    ready_low = 0;
+    request = 0;
+    for (int count = 1; count <= edges; count++) begin
+      @(posedge fabric_clk);
+      #(0.05ns);
+      if ((!r_taken && axi_rready !== 1'b1) || (!b_taken && axi_bready !== 1'b1))
+        ready_low = count;
+      if (request == 0 && axi_arvalid === 1'b1)
+        request = count;
+      r_taken |= axi_rvalid && rready_before;
+      b_taken |= axi_bvalid && bready_before;
+      rready_before = axi_rready === 1'b1;
+      bready_before = axi_bready === 1'b1;
+    end
+  endtask
+
+  // Time from the nearest rising edge of core_clk, which rises at odd half periods, negative before it.
+  function automatic real core_edge_offset(real time_ns);
+    real period = core_period / 1.0ns;
+    real offset = time_ns - 0.5 * period;
+    offset = offset - period * $floor(offset / period);
+    return offset < 0.5 * period ? offset : offset - period;
+  endfunction
+
+  // A reset of one domain of the minimum length and one of 8 ns, each asserted at 20 points across
+  // the 5 ns in which the two clocks return to the same alignment. axi_rready and axi_bready follow
+  // the fabric ends of the fill and done FIFOs. Behind a fabric reset a fill waits in the core domain,
+  // and its AR follows both ends of the command FIFO.
+  task automatic case_reset_reopen(bit fabric);
+    real lengths [2] = '{5.0, 8.0};
+    int ready_bounds [2] = '{10, 7};
+    int request_bounds [2] = '{13, 10};
+    string kind = "core";
+
+    if (fabric)
+      kind = "fabric";
+
+    for (int length = 0; length < 2; length++) begin
+      int ready_worst = 0;
+      int request_worst = 0;
+
+      for (int step = 0; step < 20; step++) begin
+        real offset;
+        real core_offset;
+        int ready_low;
+        int request;
+
+        set_memory_fast();
+        flush_and_check();
+        wait_cycles(20);
+
+        // Both ports change at least 60 ps away from every rising edge, where the order of the
+        // simulator's events would decide which edge sees the change first.
+        @(posedge fabric_clk);
+        offset = 0.125 + 0.25 * step;
+        core_offset = core_edge_offset(now_ns() + offset);
+        if (core_offset >= 0.0 && core_offset < 0.06)
+          offset += 0.06 - core_offset;
+        else if (core_offset < 0.0 && core_offset > -0.06)
+          offset -= 0.06 + core_offset;
+        #(offset * 1ns);
+        if (fabric) begin
+          fabric_rst_n = 1'b0;
+          #(2ns);
+          send(source.make_quad(fresh_tile(INIT_MIXED), 4'(random.below(16)), DEPTH_NEAR, COVER_FULL));
+          #(lengths[length] * 1ns - 2ns);
+          fabric_rst_n = 1'b1;
+        end else begin
+          core_rst_n = 1'b0;
+          #(lengths[length] * 1ns);
+          core_rst_n = 1'b1;
+          send(source.make_quad(fresh_tile(INIT_MIXED), 4'(random.below(16)), DEPTH_NEAR, COVER_FULL));
+        end
+        watch_reopen(24, ready_low, request);
+
+        if (ready_low >= ready_bounds[length])
+          fail($sformatf("%s reset of %0.1f ns: axi_rready or axi_bready low at fabric edge %0d after the release, high from edge %0d at the latest",
+                         kind, lengths[length], ready_low, ready_bounds[length]));
+        if (fabric && (request == 0 || request > request_bounds[length]))
+          fail($sformatf("fabric reset of %0.1f ns: AR of the waiting fill at fabric edge %0d after the release, by edge %0d at the latest",
+                         lengths[length], request, request_bounds[length]));
+        if (ready_low > ready_worst)
+          ready_worst = ready_low;
+        if (request > request_worst)
+          request_worst = request;
+        drain();
+      end
+      $display("%s reset of %0.1f ns: axi_rready and axi_bready high from fabric edge %0d (bound %0d), first AR by edge %0d%s",
+               kind, lengths[length], ready_worst + 1, ready_bounds[length], request_worst,
+               fabric ? $sformatf(" (bound %0d)", request_bounds[length]) : "");
+    end
+    flush_and_check();
+    $display("CASE %s_reset_reopen done", kind);
+  endtask
+
   function automatic bit write_waits_for_b(logic [29:0] tile);
     foreach (u_memory.writes[i])
       if (u_memory.writes[i].tile == tile && u_memory.writes[i].done)
@@ -1657,6 +1763,7 @@ module corinna_zc_tb;
     case_reset_with_reads_outstanding();
     case_reset_from_idle(1'b0);
     case_fill_behind_orphaned_writeback();
+    case_reset_reopen(1'b0);
   endtask
 
   // TEST: FABRIC RESET ALONE
@@ -1700,6 +1807,7 @@ module corinna_zc_tb;
     flush_and_check();
     case_replay_before_flush();
     case_reset_from_idle(1'b1);
+    case_reset_reopen(1'b1);
   endtask
 
   // TEST: RANDOM MIX
@@ -1738,6 +1846,8 @@ module corinna_zc_tb;
     case (name)
       "core_reset_from_idle": case_reset_from_idle(1'b0);
       "fabric_reset_from_idle": case_reset_from_idle(1'b1);
+      "core_reset_reopen": case_reset_reopen(1'b0);
+      "fabric_reset_reopen": case_reset_reopen(1'b1);
       "fill_behind_orphaned_writeback": case_fill_behind_orphaned_writeback();
       "clear_of_evicting_tile": case_clear_of_evicting_tile();
       "block_return_under_issue": case_block_return_under_issue();

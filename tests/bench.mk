@@ -20,12 +20,17 @@ BENCH_DEPTHS := 2 3 4 5
 
 .PHONY: bench bench-depths
 
-# Builds the bench in $(1) from the top file $(2) with extra flags $(3), then runs every entry.
-define bench_build_and_run
+# Builds the bench in $(1) from the top file $(2) with extra flags $(3).
+define bench_build
 	mkdir -p $(1)/logs
 	$(VERILATOR) $(BENCH_FLAGS) $(3) --Mdir $(1)/obj -o corinna_zc_tb \
 	  $(BENCH_MODELS) $(filter-out rtl/corinna_zc.sv $(BENCH_TOP),$(BENCH_RTL)) $(2) $(BENCH_FILES) > $(1)/build.log 2>&1 \
 	  || (tail -30 $(1)/build.log; exit 1)
+endef
+
+# Builds as above, then runs every entry.
+define bench_build_and_run
+	$(call bench_build,$(1),$(2),$(3))
 	failed=""; \
 	for run in $(BENCH_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(1)/logs/test=$$test,seed=$$seed.log; \
@@ -43,6 +48,23 @@ TOP_BUFFER_BEATS := $(shell sed -n 's/.*parameter int BUFFER_BEATS = \([0-9]*\).
 
 bench:
 	$(call bench_build_and_run,$(BENCH_DIR),$(BENCH_TOP),+define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS))
+
+# ONE DIRECTED CASE
+# make bench-case CASE=name runs one case alone, for trying it against a changed design.
+CASE ?=
+SEED ?= 1
+
+.PHONY: bench-case
+bench-case:
+	@test -n "$(CASE)" || { echo "bench-case needs CASE=name"; exit 1; }
+	$(call bench_build,$(BENCH_DIR)/case,$(BENCH_TOP),+define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS))
+	@log=$(BENCH_DIR)/case/logs/case=$(CASE),seed=$(SEED).log; \
+	$(BENCH_DIR)/case/obj/corinna_zc_tb +case=$(CASE) +seed=$(SEED) +period_ns=1 > $$log 2>&1; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  echo "pass  case=$(CASE) seed=$(SEED)"; \
+	else \
+	  echo "FAIL  case=$(CASE) seed=$(SEED)  ($$log)"; grep -m 3 "BENCH FAIL" $$log; exit 1; \
+	fi
 
 # The bench may not override parameters, so each depth gets a copy of the top with a new default.
 bench-depths:
