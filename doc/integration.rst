@@ -1,47 +1,161 @@
 Corinna-ZC integration notes
 ============================
 
-Corinna-ZC is delivered as one hard block, ``corinna_zc``, with GDS, LEF,
-Liberty, netlist, SPEF and SDC. The GPU places 32 of them, each owning a
-checkerboard of 8x8-pixel tiles. No two slices ever cache the same tile,
-and the block keeps no coherence with other slices or with other masters of
-L2. These notes list what the chip must provide around it. Ports and their
-behaviour are in ``interface.rst``.
+Corinna-ZC is delivered as one hard block, ``corinna_zc``. The GPU places 32
+of them, each owning a checkerboard of 8x8-pixel tiles. No two slices ever
+cache the same tile, and the block keeps no coherence with other slices or
+with other masters of L2. These notes give what the chip needs to place,
+connect, time and power the block. Ports and their behaviour are in the
+Corinna-ZC interface document.
+
+Unless a line says otherwise, every figure below comes from the whole
+sign-off run recorded in ``runs/008-outline-decap-and-views.rst`` and the
+views that ``make views`` built from the same layout.
+
+Views
+-----
+
+``make views`` builds every view from the final database into
+``build/views/``, and ``make signoff`` builds them after the sign-off run.
+None of them is committed. ``make views-compare`` then checks them against
+the block and writes ``build/views/compare.txt``.
+
+==============================  =================================================================
+file                            contents
+==============================  =================================================================
+``corinna_zc.gds``              the layout, with the register files as empty cells of their LEF
+``corinna_zc.lef``              abstract: die, signal pins, obstructions, supply pins on M9
+``corinna_zc_ss.lib``           timing model of functional mode at SS
+``corinna_zc_ff.lib``           timing model of functional mode at FF
+``corinna_zc_scan_shift_*.lib`` timing models of scan shift at SS and FF
+``corinna_zc.v``                final netlist without fillers, decap and taps
+``corinna_zc_pg.v``             the same with ``VDD`` and ``VSS`` ports and supply connections
+``corinna_zc_ss.spef``          extraction of the final layout for SS
+``corinna_zc_ff.spef``          extraction of the final layout for FF
+``corinna_zc_func.sdc``         functional mode constraints, standalone
+``corinna_zc_scan_shift.sdc``   scan shift constraints, standalone
+==============================  =================================================================
+
+The kit's extraction rules hold one RC model, so the two SPEF files are the
+same extraction and the corners differ only in their cell libraries. They
+come from the extractor that sign-off uses and equal sign-off's parasitics.
+
+The standalone SDC files need nothing from the sign-off install. Each port
+budget counts from one register of the block whose clock arrival lies
+within 0.1 ps of the mean arrival at the port registers, and that mean is
+written beside it. A chip that times the block's netlist flat must put the
+block's instance path in front of those register names. Every exception
+keeps its written reason.
+
+Each Liberty model was written in a session of its own with only its corner
+loaded, from constraints without driving cells. The comparison with flat
+timing of the same ports under the same budgets found, at SS in functional
+mode, setup figures of the model between 11.0 ps below and 0.2 ps above
+flat timing, and hold figures between 4.8 ps below and 9.1 ps above. The
+largest differences are on the long wires of ``rast_data[29:36]`` and
+``scan_in[12]``, whose wire the model folds into the pin capacitance. The
+worst ports agree within 1 ps:
+
+==============  =====  ===========  ===========================  ==========
+port            check  flat (ps)    flat without CRPR (ps)       model (ps)
+==============  =====  ===========  ===========================  ==========
+blend_data[1]   setup  42.4         33.1                         32.3
+rast_data[398]  hold   42.1         42.1                         41.9
+==============  =====  ===========  ===========================  ==========
+
+The chip must not take these from the models:
+
+- Cell and net delays in the models are nominal. The chip applies its own
+  5% early and late derate to the block. The setup and hold arcs already
+  hold the block's derates (5%, and 10% on the register files).
+- Clock uncertainty is not in the models.
+- The models cannot carry the clock reconvergence credit (up to 22.9 ps at
+  SS) that flat timing gives, so they read some ports more pessimistically.
+- The reset ports get setup arcs against both clocks, because the model
+  writer drops exceptions given with ``-to`` or ``-through``. The resets
+  are asynchronous and must be constrained so at the chip (1 ns bound).
+- ``scan_en`` has no arcs. Both modes hold it by case analysis, so the
+  change between shift and capture is untimed.
+- Every arc through a register file rests on the register files'
+  typical-only view (below).
+
+Outline and pins
+----------------
+
+The die is 143.532 x 96.660 um (13,873.8 um2), the core 141.372 x 94.500 um
+inside a 1.08 um margin. The outline is frozen; its derivation is in the
+Corinna-ZC specification, section Outline. The block holds 42,604 cells,
+2,280 taps, 19,209 decap cells and eight register-file macros, at 58.9%
+utilization of the core.
+
+=====  ======  ==============================================  =========
+edge   pins    ports                                           layers
+=====  ======  ==============================================  =========
+west   442     rasterizer link                                 M4, M5
+east   34      result to blending                              M4, M5
+south  708     AXI4 master, ``fabric_clk``, ``fabric_rst_n``   M4, M5
+north  35      ``core_clk``, ``core_rst_n``, scan              M4, M5
+=====  ======  ==============================================  =========
+
+The eight macros stand in four columns flush with the north edge, in
+back-to-back pairs centred at 0.3 and 0.7 of the width. Signals inside route
+on M2 to M7. The LEF blocks M1 to M8 over the whole die and M9 outside the
+supply pins, so the chip may route nothing over the block.
 
 Clocks
 ------
 
-==============  =========  ============  ================================================
-clock           func       scan_shift    pin
-==============  =========  ============  ================================================
-``core_clk``    1.0 GHz    100 MHz       north edge, centre
-``fabric_clk``  800 MHz    100 MHz       south edge, centre
-==============  =========  ============  ================================================
+The two clocks are asynchronous and need no phase or frequency relation.
+Every crossing is inside the block, bounded at 1.0 ns. Both clocks must run
+while either reset is asserted.
 
-The two clocks are asynchronous and need no phase or frequency relation. All
-crossings are inside the block, bounded at 1.0 ns. The port budgets of the
-block count from the mean clock arrival at its registers, so the chip must
-present each clock with a latency that it can balance against its own
-registers on the other side of each interface. Both clocks must run while
-either reset is asserted.
+==============  ========  ==========  ==============================  ===========================
+clock           func      scan_shift  insertion delay SS, TT, FF (ps)  port register skew SS (ps)
+==============  ========  ==========  ==============================  ===========================
+``core_clk``    1.0 GHz   100 MHz     198.7, 145.6, 116.6             10.6
+``fabric_clk``  800 MHz   100 MHz     183.8, 131.1, 102.0             4.4
+==============  ========  ==========  ==============================  ===========================
+
+The insertion delay is the mean clock arrival at the registers that the
+ports reach, and the skew is the widest spread of those registers around
+it. The chip balances its own registers on the other side of each interface
+against these arrivals. ``core_clk`` enters at the centre of the north edge
+and ``fabric_clk`` at the centre of the south edge.
+
+Port budgets
+------------
+
+Each budget is the share of the period that the block uses, counted from
+the mean clock arrival at its port registers. The chip keeps the rest.
+
+==================================================  ===========  ==========================
+ports                                               clock        block's share
+==================================================  ===========  ==========================
+``rast_valid``, ``rast_data`` in, ``rast_ready``    core_clk     400 ps of 1,000
+``blend_ready`` in, ``blend_valid``, ``blend_data`` core_clk     450 ps of 1,000
+AXI4 inputs and outputs                             fabric_clk   550 ps of 1,250
+``scan_en``, ``scan_in``, ``scan_out`` (shift)      each chain   4 ns of 10 ns
+==================================================  ===========  ==========================
+
+Inputs are driven by a ``BUFx4`` and outputs see 10 fF in the block's
+constraints. Every port meets a buffer before any logic.
 
 Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously
-and synchronized inside into both domains. A reset of one domain alone
-must be held for at least four cycles of each clock, 5 ns. At power-up both
-are asserted for at least 10 ns with the clocks running, because the crossing
+and synchronized inside into both domains. A reset of one domain alone must
+be held for at least four cycles of each clock, 5 ns. At power-up both are
+asserted for at least 10 ns with the clocks running, because the crossing
 FIFOs' reset handshakes settle from an unknown state only once both ends
 have been frozen together for a few cycles (the four-state reset check fails
 with a 5 ns power-up reset and passes from 7.5 ns). They may be released in
-either order. The block works once
-both are released, and ``rast_ready`` rises within four ``core_clk`` edges
-of the core release.
+either order. The block works once both are released, and ``rast_ready``
+rises within four ``core_clk`` edges of the core release.
 
 Either reset may also be asserted alone in mid-traffic, and the outcome at
-the ports and in L2 is given in ``interface.rst``. Two rules follow for the
-chip:
+the ports and in L2 is given in the interface document. Two rules follow for
+the chip:
 
 - The L2 port that the block talks to must be reset by ``fabric_rst_n``,
   together with the block's fabric side. An open write burst cannot be
@@ -71,12 +185,11 @@ ordering                       the block orders reads after writes of the same t
 responses                      ``axi_rresp`` and ``axi_bresp`` are not examined
 attributes                     lock 0, cache ``0011``, prot ``000``, qos 0
 strobes                        all ones, except beats sent during a core reset (all zero)
-timing                         550 ps of ``fabric_clk`` for inputs and outputs
 =============================  =============================================================
 
-L2 must keep the surface in the layout of ``interface.rst`` and hold records
-in canonical form. The surface base is 1 KB aligned, and the tile address
-wraps within the 40-bit space.
+L2 must keep the surface in the layout of the interface document and hold
+records in canonical form. The surface base is 1 KB aligned, and the tile
+address wraps within the 40-bit space.
 
 Rasterizer and blending
 -----------------------
@@ -84,71 +197,105 @@ Rasterizer and blending
 The rasterizer link and the result port are plain valid/ready interfaces on
 ``core_clk``. The rasterizer must hold ``rast_valid`` and ``rast_data``
 while ``rast_ready`` is low. Each slice only receives quads of tiles it
-owns. Blending must
-hold off a result with ``blend_ready`` as long as it needs. The budgets are
-400 ps for the link inputs and ``rast_ready``, and 450 ps for the blend
-outputs and ``blend_ready``.
+owns. Blending must hold off a result with ``blend_ready`` as long as it
+needs.
 
 Configuration is in-band. After a change of surface the block writes the old
 surface back by itself, but software that reads the depth buffer from L2
 must send ``FLUSH`` first and wait for its marker.
 
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at the kit's core voltage. M8
+and M9 carry only the grid inside the block. The LEF's supply pins are the
+M9 strap segments under the bump sites, 33 rectangles for VDD and 18 for
+VSS, on a 40 um grid for each rail with the two rails offset by half a pitch.
+They are the sites and not the whole straps, because the static drop was
+signed off with the supply fed only there. A pin on the whole strap would
+let the chip feed the block anywhere, and no tool would warn that the drop
+figure no longer holds. The chip must land a bump on every site; LEF cannot
+force that, so the chip's own drop check must confirm it.
+
+==========================================  ====================================
+item                                        value
+==========================================  ====================================
+full-load power at TT (workload)            90.6 mW, 76.2 mW of it register files
+leakage at TT                               1.04 mW
+static drop, VDD and VSS                    1.27% and 1.66% (limit 2%)
+feed points of the drop analysis            264 VDD, 216 VSS, 1.6 um squares
+assumed bump pad                            20 um, over three straps of its rail
+decap placed                                60 pF in 19,209 cells
+==========================================  ====================================
+
+The drop assumes a 20 um pad at each site with vias to the three straps of
+its rail under it. The chip's own share of the drop adds to the block's, so
+the chip must budget the two levels together. The decap covers part of the
+charge of each clock edge; the Corinna-ZC specification, section
+Decoupling, derives it and says what is left to the chip's decap and
+package. No dynamic drop analysis was run.
+
+Root clock gates in every unit keep the idle power of the standard cells at
+3.8% of full load with both clocks running, so the chip needs no
+clock gating of its own around the block.
+
+Register files
+--------------
+
+The eight register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``)
+have a typical-only Liberty view, which sign-off uses at every corner with a
+10% derate, and no drawn layout. Every timing figure on a path through them,
+the power and the drop are estimates on that view, and the GDS holds them as
+empty cells of their LEF. The chip must replace them with the production
+memories and their views, and time the block again.
+
 Scan
 ----
 
 Sixteen chains run from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the north
-edge, each in one clock domain, and ``scan_en`` selects shift. In
-``scan_shift`` both clocks run at 100 MHz with ``scan_en`` at 1, and the scan
-ports have 4 ns of the 10 ns period on each side. In functional mode
+edge, each in one clock domain, and ``scan_en`` selects shift. Each stage's
+``QN`` drives the next ``SI``, so every stage inverts.
+
+=========  ============  =========================
+chains     clock         flops a chain
+=========  ============  =========================
+0 to 11    ``core_clk``  520 (chain 1 holds 521)
+12 to 15   fabric_clk    515 (chain 12), 514
+=========  ============  =========================
+
+In ``scan_shift`` both clocks run at 100 MHz with ``scan_en`` at 1, and the
+scan ports have 4 ns of the 10 ns period on each side. In functional mode
 ``scan_en`` must be 0. The chip's test controller must pulse both clocks
-during capture, since chains are split by domain. With about 8,500 flops a
-chain holds about 530, an estimate until the first synthesis.
-
-Power
------
-
-The block has one supply pair, VDD and VSS, on the kit's core voltage. M8 and
-M9 carry only power inside the block, fed at bump sites on M9 on a 40 um grid
-for each rail, the two rails offset by half a pitch. The chip's grid must
-reach every site. The block keeps its static IR drop within 2% per rail with
-5 mW a record macro and 3 mW an overflow macro. The chip's own share of the
-drop adds to this, so the chip must budget the two levels together.
-
-Root clock gates in every unit keep the idle power of the standard cells
-under 15% of full load with both clocks running, so the chip needs no clock
-gating of its own around the block.
-
-Floorplan
----------
-
-The outline is a 1.5:1 rectangle, about 148 x 99 um, an estimate that the
-first synthesis replaces. Its edges carry:
-
-=====  ======  ============================================================
-edge   pins    ports
-=====  ======  ============================================================
-west   442     rasterizer link
-east   34      result to blending
-south  708     AXI4 master, ``fabric_clk``, ``fabric_rst_n``
-north  35      ``core_clk``, ``core_rst_n``, scan
-=====  ======  ============================================================
-
-The eight macros stand in four columns, 61.6 um deep, flush with the north
-edge, in back-to-back pairs centred at 0.3 and 0.7 of the width. Signals
-inside route on M1 to M7, so the chip may route only power over the block.
+during capture, since chains are split by domain. ``make check-scan`` shifts
+a pattern through every chain of the final netlist.
 
 What the chip must provide
 --------------------------
 
-- ``core_clk`` and ``fabric_clk`` at the rates above, running during reset
+- ``core_clk`` and ``fabric_clk`` at the rates above, running during reset,
+  balanced against the insertion delays above
 - ``core_rst_n`` and ``fabric_rst_n`` held for at least 10 ns together at
-  power-up and 5 ns alone, and the reset of
-  the L2 port by ``fabric_rst_n``
+  power-up and 5 ns alone, constrained as asynchronous, and the reset of the
+  L2 port by ``fabric_rst_n``
 - an AXI4 slave port with the properties above, whose memory holds the
-  surface in the layout of ``interface.rst``
-- a rasterizer and a blending port that follow the valid/ready rule, and a
-  tile assignment in which each tile belongs to one slice
+  surface in the layout of the interface document
+- a rasterizer and a blending port that follow the valid/ready rule within
+  the budgets above, and a tile assignment in which each tile belongs to one
+  slice
 - ``scan_en`` held at 0 in functional mode, and a test controller that runs
   both clocks in shift and capture
-- a power grid that reaches the block's M9 sites and a drop budget that
-  counts the block's 2%
+- a bump on every supply site of the LEF, and a drop budget that counts the
+  block's 1.66%
+- production views of the register files
+
+Open
+----
+
+- Paths through the register files, power and drop rest on their
+  typical-only view.
+- The drop rests on the assumed 20 um pads, and no dynamic drop analysis was
+  run.
+- The views were compared with the block only as above. The LEF has not been
+  used in a chip-level place and route, the power-aware netlist has not
+  been through LVS, and the models' minimum pulse widths and pin limits were
+  not compared.

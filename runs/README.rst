@@ -27,32 +27,37 @@ branch net renamed                 004        whole sign-off     +24.2       0  
 macro grid and bump pads           005        whole sign-off     +26.5       0    +14.7      0         0    7,804
 clean rebuild                      006        whole sign-off     +26.5       0    +14.7      0         0    7,804
 write-back and promise rules       007        whole sign-off     +26.2       0    +14.5      0         0    7,829
+decap 45 pF, trial                 008        ECO                +17.4       0    +12.7      0         0    not taken
+decap 60 pF                        008        whole sign-off     +26.2       0    +13.7      0         0    7,802
 =================================  =========  =================  ==========  ===  =========  ========  ===  ==========
 
 The route without the blockage shows its global-route figures, since the
-router's shorts stopped the extraction. The last run also has new RTL (clock
-gates on the crossing FIFOs' storage), which the layout took up unchanged.
+router's shorts stopped the extraction. The 45 pF trial of the decap shows
+the flow's own figures at the end of the ECO stage, since its sign-off run
+was stopped for the 60 pF layout.
 
 Last whole run
 --------------
 
-The last run (``007-write-back-and-promise-rules.rst``) gave SIGNOFF PASS,
-with 28 checks passed and none pending. It took 19 minutes 17 seconds, and
-its largest process held 5.4 GB. The layout flow from the netlist to the GDS
-takes about six minutes on four threads and peaks at 1.6 GB.
+The last run (``008-outline-decap-and-views.rst``) gave SIGNOFF PASS,
+with 28 checks passed and none pending. It took 13 minutes 6 seconds. Its
+memory was not measured (the run before it held 5.4 GB at most). The layout
+flow from the netlist to the GDS takes about six minutes on four threads
+and peaks at 1.6 GB.
 
 ==============================  ==========================================  ==============
 figure                          value                                       limit
 ==============================  ==========================================  ==============
 setup slack, SS                 +26.2 ps, lane 2 overflow file into S3      0
-hold slack, FF                  +14.5 ps, a shift path in the AXI engine    0
-hold slack, SS                  +41.0 ps                                    0
+hold slack, FF                  +13.7 ps, lane 2 S3 into its overflow file  0
+hold slack, SS                  +31.5 ps, a link input into the skid        0
 clock latency, skew             199 ps, 35.8 ps                             \-
 port register skew              10.6 ps                                     5% of period
 clock slew at TT                26.2 ps                                     60 ps
 router violations, DRC          0, 0                                        0
-standard cells                  43,059, with 2,280 taps and 8 macros        \-
-utilization                     59.1%                                       \-
+standard cells                  42,604, with 2,280 taps, 19,209 decap       \-
+                                cells and 8 macros
+utilization                     58.9%                                       \-
 SLVT share                      1.3% (census)                               35%
 power at TT, full load          90.6 mW, 76.2 mW of it register files       \-
 static drop                     VDD 1.27%, VSS 1.66%                        2%
