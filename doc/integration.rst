@@ -20,21 +20,21 @@ Views
 None of them is committed. ``make views-compare`` then checks them against
 the block and writes ``build/views/compare.txt``.
 
-==============================  =================================================================
-file                            contents
-==============================  =================================================================
-``corinna_zc.gds``              the layout, with the register files as empty cells of their LEF
-``corinna_zc.lef``              abstract: die, signal pins, obstructions, supply pins on M9
-``corinna_zc_ss.lib``           timing model of functional mode at SS
-``corinna_zc_ff.lib``           timing model of functional mode at FF
-``corinna_zc_scan_shift_*.lib`` timing models of scan shift at SS and FF
-``corinna_zc.v``                final netlist without fillers, decap and taps
-``corinna_zc_pg.v``             the same with ``VDD`` and ``VSS`` ports and supply connections
-``corinna_zc_ss.spef``          extraction of the final layout for SS
-``corinna_zc_ff.spef``          extraction of the final layout for FF
-``corinna_zc_func.sdc``         functional mode constraints, standalone
-``corinna_zc_scan_shift.sdc``   scan shift constraints, standalone
-==============================  =================================================================
+================================  =================================================================
+file                              contents
+================================  =================================================================
+``corinna_zc.gds``                the layout, with the register files as empty cells of their LEF
+``corinna_zc.lef``                abstract: die, signal pins, obstructions, supply pins on M9
+``corinna_zc_ss.lib``             timing model of functional mode at SS
+``corinna_zc_ff.lib``             timing model of functional mode at FF
+``corinna_zc_scan_shift_*.lib``   timing models of scan shift at SS and FF
+``corinna_zc.v``                  final netlist without fillers, decap and taps
+``corinna_zc_pg.v``               the same with ``VDD`` and ``VSS`` ports and supply connections
+``corinna_zc_ss.spef``            extraction of the final layout for SS
+``corinna_zc_ff.spef``            extraction of the final layout for FF
+``corinna_zc_func.sdc``           functional mode constraints, standalone
+``corinna_zc_scan_shift.sdc``     scan shift constraints, standalone
+================================  =================================================================
 
 The kit's extraction rules hold one RC model, so the two SPEF files are the
 same extraction and the corners differ only in their cell libraries. They
@@ -109,12 +109,12 @@ The two clocks are asynchronous and need no phase or frequency relation.
 Every crossing is inside the block, bounded at 1.0 ns. Both clocks must run
 while either reset is asserted.
 
-==============  ========  ==========  ==============================  ===========================
+==============  ========  ==========  ===============================  ===========================
 clock           func      scan_shift  insertion delay SS, TT, FF (ps)  port register skew SS (ps)
-==============  ========  ==========  ==============================  ===========================
-``core_clk``    1.0 GHz   100 MHz     198.7, 145.6, 116.6             10.6
-``fabric_clk``  800 MHz   100 MHz     183.8, 131.1, 102.0             4.4
-==============  ========  ==========  ==============================  ===========================
+==============  ========  ==========  ===============================  ===========================
+``core_clk``    1.0 GHz   100 MHz     198.7, 145.6, 116.6              10.6
+``fabric_clk``  800 MHz   100 MHz     183.8, 131.1, 102.0              4.4
+==============  ========  ==========  ===============================  ===========================
 
 The insertion delay is the mean clock arrival at the registers that the
 ports reach, and the skew is the widest spread of those registers around
@@ -128,14 +128,14 @@ Port budgets
 Each budget is the share of the period that the block uses, counted from
 the mean clock arrival at its port registers. The chip keeps the rest.
 
-==================================================  ===========  ==========================
-ports                                               clock        block's share
-==================================================  ===========  ==========================
-``rast_valid``, ``rast_data`` in, ``rast_ready``    core_clk     400 ps of 1,000
-``blend_ready`` in, ``blend_valid``, ``blend_data`` core_clk     450 ps of 1,000
-AXI4 inputs and outputs                             fabric_clk   550 ps of 1,250
-``scan_en``, ``scan_in``, ``scan_out`` (shift)      each chain   4 ns of 10 ns
-==================================================  ===========  ==========================
+=====================================================  ===========  ==========================
+ports                                                  clock        block's share
+=====================================================  ===========  ==========================
+``rast_valid``, ``rast_data`` in, ``rast_ready``       core_clk     400 ps of 1,000
+``blend_ready`` in, ``blend_valid``, ``blend_data``    core_clk     450 ps of 1,000
+AXI4 inputs and outputs                                fabric_clk   550 ps of 1,250
+``scan_en``, ``scan_in``, ``scan_out`` (shift)         each chain   4 ns of 10 ns
+=====================================================  ===========  ==========================
 
 Inputs are driven by a ``BUFx4`` and outputs see 10 fF in the block's
 constraints. Every port meets a buffer before any logic.

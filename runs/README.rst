@@ -29,6 +29,7 @@ clean rebuild                      006        whole sign-off     +26.5       0  
 write-back and promise rules       007        whole sign-off     +26.2       0    +14.5      0         0    7,829
 decap 45 pF, trial                 008        ECO                +17.4       0    +12.7      0         0    not taken
 decap 60 pF                        008        whole sign-off     +26.2       0    +13.7      0         0    7,802
+release 1.0, clean clone           009        release sign-off   +26.2       0    +13.7      0         0    7,802
 =================================  =========  =================  ==========  ===  =========  ========  ===  ==========
 
 The route without the blockage shows its global-route figures, since the
@@ -39,11 +40,15 @@ was stopped for the 60 pF layout.
 Last whole run
 --------------
 
-The last run (``008-outline-decap-and-views.rst``) gave SIGNOFF PASS,
-with 28 checks passed and none pending. It took 13 minutes 6 seconds. Its
+The last recording run (``008-outline-decap-and-views.rst``) gave SIGNOFF
+PASS, with 28 checks passed and none pending, and the release run of a clean
+clone (``009-release-1.0.rst``) gave the same figures with ``--release``.
+The recording run took 13 minutes 6 seconds. Its
 memory was not measured (the run before it held 5.4 GB at most). The layout
 flow from the netlist to the GDS takes about six minutes on four threads
-and peaks at 1.6 GB.
+and peaks at 1.6 GB. ``release/`` holds the table of every bench run, the
+report excerpts and the census of the release run, written by ``make
+release-records``.
 
 ==============================  ==========================================  ==============
 figure                          value                                       limit
