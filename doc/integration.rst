@@ -8,9 +8,9 @@ with other masters of L2. These notes give what the chip needs to place,
 connect, time and power the block. Ports and their behaviour are in the
 Corinna-ZC interface document.
 
-Unless a line says otherwise, every figure below comes from the whole
-sign-off run recorded in ``runs/008-outline-decap-and-views.rst`` and the
-views that ``make views`` built from the same layout.
+Unless a line says otherwise, every figure below comes from the release
+sign-off run of Release 1.0, recorded in ``runs/009-release-1.0.rst``, and
+the views that ``make views`` built from the same layout.
 
 Views
 -----
@@ -50,7 +50,7 @@ keeps its written reason.
 Each Liberty model was written in a session of its own with only its corner
 loaded, from constraints without driving cells. The comparison with flat
 timing of the same ports under the same budgets found, at SS in functional
-mode, setup figures of the model between 11.0 ps below and 0.2 ps above
+mode, setup figures of the model between 11.1 ps below and 0.2 ps above
 flat timing, and hold figures between 4.8 ps below and 9.1 ps above. The
 largest differences are on the long wires of ``rast_data[29:36]`` and
 ``scan_in[12]``, whose wire the model folds into the pin capacitance. The
@@ -60,7 +60,7 @@ worst ports agree within 1 ps:
 port            check  flat (ps)    flat without CRPR (ps)       model (ps)
 ==============  =====  ===========  ===========================  ==========
 blend_data[1]   setup  42.4         33.1                         32.3
-rast_data[398]  hold   42.1         42.1                         41.9
+rast_data[343]  hold   31.1         31.1                         31.0
 ==============  =====  ===========  ===========================  ==========
 
 The chip must not take these from the models:
@@ -69,7 +69,7 @@ The chip must not take these from the models:
   5% early and late derate to the block. The setup and hold arcs already
   hold the block's derates (5%, and 10% on the register files).
 - Clock uncertainty is not in the models.
-- The models cannot carry the clock reconvergence credit (up to 22.9 ps at
+- The models cannot carry the clock reconvergence credit (up to 28.7 ps at
   SS) that flat timing gives, so they read some ports more pessimistically.
 - The reset ports get setup arcs against both clocks, because the model
   writer drops exceptions given with ``-to`` or ``-through``. The resets

@@ -55,7 +55,30 @@ SLVT share, final netlist              <= 35%              1.3%
 =====================================  ==================  =====================
 
 The views took about 95 seconds of sessions, of which 27 s was the
-extraction and 6 s each Liberty model.
+extraction and 6 s each Liberty model. Their comparison with the block
+passed all 20 items: the LEF's 1,219 signal pins equal the final DEF's in
+name, direction, side, layer and shape, the SPEF equals sign-off's
+parasitics, and every port's setup and hold in each model lies within the
+tolerance of flat timing under the same budgets (2 ps, plus 0.6 ps a fF of
+pin capacitance on inputs, and never more than 2 ps optimistic on setup).
+The worst ports of functional mode, with slacks in ps:
+
+==============  ======  =====  =====  =====================  =====
+port            corner  check  flat   flat without CRPR      model
+==============  ======  =====  =====  =====================  =====
+blend_data[1]   SS      setup  42.4   33.1                   32.3
+rast_data[343]  SS      hold   31.1   31.1                   31.0
+rast_data[29]   SS      setup  332.9  332.9                  321.8
+rast_data[29]   SS      hold   91.0   91.0                   100.1
+blend_data[1]   FF      setup  283.4  281.2                  280.9
+axi_rdata[196]  FF      hold   15.7   15.7                   15.6
+rast_data[29]   FF      setup  444.5  444.5                  438.3
+rast_data[29]   FF      hold   47.3   47.3                   53.3
+==============  ======  =====  =====  =====================  =====
+
+The first two of each corner are the worst flat slacks, and the other two
+the largest difference between model and flat timing, on the longest input
+wire, which the model folds into the pin capacitance.
 
 Not checked
 -----------
