@@ -84,8 +84,8 @@ equiv: $(SYNTH_DIR)/equiv.yaml
 
 # PLACED NETLIST
 # The chains are stitched in layout, so the proof holds scan_en at 0 and compares neither design's scan_out.
-PLACED_NETLIST ?= $(BUILD)/layout/place/placed.v
-PLACED_EQUIV := $(BUILD)/equiv_placed
+PLACED_NETLIST ?= $(LAYOUT)/place/placed.v
+PLACED_EQUIV := $(BUILD)/equiv_placed$(SUFFIX)
 
 $(PLACED_EQUIV)/reference/corinna_zc.v: design.json $(SYNTH_RTL)
 	@mkdir -p $(@D)
@@ -131,4 +131,4 @@ equivalence-placed: $(PLACED_EQUIV)/equiv.yaml
 # The same proof on the routed netlist, with its fill, taps and repair buffers.
 .PHONY: equivalence-final
 equivalence-final:
-	$(MAKE) equivalence-placed PLACED_NETLIST=$(BUILD)/layout/final/corinna_zc.v PLACED_EQUIV=$(BUILD)/equiv_final
+	$(MAKE) equivalence-placed PLACED_NETLIST=$(LAYOUT)/final/corinna_zc.v PLACED_EQUIV=$(BUILD)/equiv_final$(SUFFIX)
