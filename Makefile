@@ -1,6 +1,22 @@
 BUILD ?= build
 DESIGN := corinna_zc
-CONFIG := signoff/$(DESIGN).toml
+
+# OUTLINES
+# base is the outline of release 1.0 and compact the smaller derivative. Both lay out the same netlist, and each
+# has its own settings, build folders and sign-off configuration, so that neither is judged on the other's layout.
+OUTLINE ?= base
+OUTLINES := base compact
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE is $(OUTLINE), not one of $(OUTLINES))
+endif
+SUFFIX_base :=
+SUFFIX_compact := _compact
+SUFFIX := $(SUFFIX_$(OUTLINE))
+SIGNOFF_NAME_base := corinna_zc
+SIGNOFF_NAME_compact := corinna_zc-compact
+SIGNOFF_NAME := $(SIGNOFF_NAME_$(OUTLINE))
+CONFIG := signoff/$(DESIGN)$(SUFFIX).toml
+LAYOUT := $(BUILD)/layout$(SUFFIX)
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
@@ -39,14 +55,14 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence-placed
-	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/layout/place/placed.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT)/place/placed.def --out $(BUILD)/signoff/early$(SUFFIX)
 	@echo "ci: 6 passed, 0 failed"
 
 # SIGN-OFF
 # From a clean checkout: synthesis and layout to the GDS, the whole sign-off run, then the project's own checks,
 # which read the parasitics that sign-off extracted.
 signoff: layout
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN)
-	$(MAKE) views-compare VIEWS_SIGNOFF_PARASITICS=$(BUILD)/signoff/$(DESIGN)/parasitics
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
+	$(MAKE) views-compare VIEWS_SIGNOFF_PARASITICS=$(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 	$(MAKE) equivalence-final
-	$(MAKE) -k checks POWER_SPEF=$(BUILD)/signoff/$(DESIGN)/parasitics/SS.spef
+	$(MAKE) -k checks POWER_SPEF=$(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef

@@ -26,10 +26,8 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is frozen, so that a netlist change moves nothing that chip integration plans around. Its derivation
-# is in the specification, section Floorplan, and this stage reports the utilization that it reaches.
-set die_width 143.532
-set die_height 96.660
+# The die of each outline is frozen, so that a netlist change moves nothing that chip integration plans around.
+# Both are derived in the specification, and this stage reports the utilization that each reaches.
 set margin 1.08
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]

@@ -1,5 +1,4 @@
 BUILD ?= build
-LAYOUT := $(BUILD)/layout
 LAYOUT_NETLIST ?= $(BUILD)/synth/corinna_zc.v
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_DONT_USE ?= $(BUILD)/cell_list/excluded.txt
@@ -21,7 +20,7 @@ $(LAYOUT)/stamps/%.sha: $$(subst __,/,$$*) FORCE
 	@sha256sum < $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-LAYOUT_COMMON := $(foreach file,flow/setup.tcl flow/libraries.tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE),$(call layout_stamp,$(file)))
+LAYOUT_COMMON := $(foreach file,flow/setup.tcl flow/libraries.tcl flow/outlines/$(OUTLINE).tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE),$(call layout_stamp,$(file)))
 
 # STAGES
 # layout_stage runs one flow script: $(1) is its name, $(2) the database it starts from and $(3) the one it writes.
@@ -29,7 +28,7 @@ LAYOUT_COMMON := $(foreach file,flow/setup.tcl flow/libraries.tcl $(LAYOUT_NETLI
 define layout_stage
 	@mkdir -p $(LAYOUT)/logs
 	@echo "layout: $(1)"
-	@LAYOUT_DIR=$(abspath $(LAYOUT)) LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+	@LAYOUT_DIR=$(abspath $(LAYOUT)) LAYOUT_OUTLINE=$(OUTLINE) LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
 	  LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE)) $(if $(2),LAYOUT_INPUT_DB=$(abspath $(2))) PYTHON_EXE=$(PYTHON_EXE) \
 	  $(PNR) flow/$(1).tcl > $(LAYOUT)/logs/$(1).log 2>&1 || { tail -n 20 $(LAYOUT)/logs/$(1).log; rm -f $(3); exit 1; }
 endef

@@ -37,8 +37,8 @@ set macro_width 8.36
 set overflow_y [expr {floor(($core_top - $record_height - $overflow_height - 0.032) / $track) * $track}]
 set record_y [expr {$overflow_y + ceil($overflow_height / $track) * $track}]
 
-# Lanes 0 and 2 face west (R0), lanes 1 and 3 face east (MY), back to back at 0.3 and 0.7 of the width.
-foreach {west_lane east_lane share} {0 1 0.3 2 3 0.7} {
+# Lanes 0 and 2 face west (R0), lanes 1 and 3 face east (MY), back to back at the outline's two seams.
+foreach {west_lane east_lane} {0 1 2 3} share $column_seams {
   set seam [expr {$core_left + round($share * $core_width / $site) * $site}]
   set west_x [expr {$seam - $macro_width}]
   place_macro -macro_name [$record($west_lane) getName] -location [list $west_x $record_y] -orientation R0 -exact

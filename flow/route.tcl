@@ -69,7 +69,6 @@ foreach line [split [string trim [read $feeds]] \n] {
 close $feeds
 close $sources
 analyze_power_grid -net VDD -corner slow -vsrc $route_dir/vdd_sources.csv
-set decap_target 60000
 insert_decap -target_cap $decap_target -net VDD -cells {
   DECAPx10_ASAP7_75t_R 6.20 DECAPx6_ASAP7_75t_R 3.72 DECAPx4_ASAP7_75t_R 2.48
   DECAPx2_ASAP7_75t_R 1.24 DECAPx1_ASAP7_75t_R 0.62

@@ -4,6 +4,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set layout_dir $::env(LAYOUT_DIR)
 
+# OUTLINE SETTINGS
+set outline $::env(LAYOUT_OUTLINE)
+source [file dirname [info script]]/outlines/$outline.tcl
+
 # LIBRARIES
 # Setup is repaired at SS and hold at FF, so both corners are loaded in every stage. The register files ship
 # a typical view only, which serves both corners and is derated 10% by the SDC.

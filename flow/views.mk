@@ -1,8 +1,7 @@
 BUILD ?= build
-LAYOUT ?= $(BUILD)/layout
 PYTHON ?= python3
 OPENROAD ?= openroad
-VIEWS := $(BUILD)/views
+VIEWS := $(BUILD)/views$(SUFFIX)
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_LOGS := $(VIEWS)/logs
 VIEWS_DB := $(LAYOUT)/final/corinna_zc.odb
@@ -82,7 +81,7 @@ $(VIEWS_CHIP): $(VIEWS_WORK)/chip_%.tsv: $(VIEWS_WORK)/flat_%.tsv $(VIEWS)/corin
 	$(call views_step,chip,chip_$*,VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*))
 
 # Sign-off's own parasitics are compared too where a whole sign-off run has left them.
-VIEWS_SIGNOFF_PARASITICS ?= $(wildcard $(BUILD)/signoff/corinna_zc/parasitics)
+VIEWS_SIGNOFF_PARASITICS ?= $(wildcard $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics)
 VIEWS_COMPARE_FLAGS = --lef $(VIEWS)/corinna_zc.lef --def $(LAYOUT)/final/corinna_zc.def --sources $(VIEWS_SOURCES) \
   --netlist $(VIEWS)/corinna_zc.v --pg-netlist $(VIEWS)/corinna_zc_pg.v --spef $(VIEWS_SPEF) \
   $(if $(VIEWS_SIGNOFF_PARASITICS),--signoff-parasitics $(VIEWS_SIGNOFF_PARASITICS)) \

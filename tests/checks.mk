@@ -1,23 +1,23 @@
 BUILD ?= build
 PYTHON ?= python3
 STA ?= sta
-CHECK_DIR ?= $(BUILD)/checks
+CHECK_DIR ?= $(BUILD)/checks$(SUFFIX)
 
 include tools/checks_sim.mk
 
 # NETLISTS
 # Scan and power take the final netlist once layout has written it, and the placed one until then.
 CHECK_SYNTH_NETLIST := $(BUILD)/synth/corinna_zc.v
-CHECK_PLACED_NETLIST := $(BUILD)/layout/place/placed.v
-CHECK_FINAL_NETLIST := $(BUILD)/layout/final/corinna_zc.v
+CHECK_PLACED_NETLIST := $(LAYOUT)/place/placed.v
+CHECK_FINAL_NETLIST := $(LAYOUT)/final/corinna_zc.v
 CHECK_LAYOUT_NETLIST := $(if $(wildcard $(CHECK_FINAL_NETLIST)),$(CHECK_FINAL_NETLIST),$(CHECK_PLACED_NETLIST))
 
 SCAN_NETLIST ?= $(CHECK_LAYOUT_NETLIST)
-SCAN_CHAINS ?= $(BUILD)/layout/scan/scan_chains.txt
+SCAN_CHAINS ?= $(LAYOUT)/scan/scan_chains.txt
 RESET_NETLIST ?= $(CHECK_SYNTH_NETLIST)
 POWER_NETLIST ?= $(CHECK_LAYOUT_NETLIST)
 # The kit has one set of RC rules, so the slow corner's extraction also serves the typical power run.
-POWER_SPEF ?= $(if $(filter $(CHECK_FINAL_NETLIST),$(POWER_NETLIST)),$(wildcard $(BUILD)/signoff/corinna_zc/parasitics/SS.spef))
+POWER_SPEF ?= $(if $(filter $(CHECK_FINAL_NETLIST),$(POWER_NETLIST)),$(wildcard $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef))
 
 CHECK_SCAN_DIR ?= $(CHECK_DIR)/scan
 CHECK_RESET_DIR ?= $(CHECK_DIR)/reset

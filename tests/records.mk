@@ -1,12 +1,12 @@
 BUILD ?= build
 PYTHON ?= python3
 
-RECORDS_SIGNOFF ?= $(BUILD)/signoff/corinna_zc
-RECORDS_DIR ?= runs/release
+RECORDS_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+RECORDS_DIR ?= runs/release$(subst _,-,$(SUFFIX))
 RECORDS_COMMIT ?= $(shell git rev-parse --short HEAD)
 RECORDS_SYNTH ?= $(BUILD)/synth/corinna_zc.v
-RECORDS_PLACED ?= $(BUILD)/layout/place/placed.v
-RECORDS_FINAL ?= $(BUILD)/layout/final/corinna_zc.v
+RECORDS_PLACED ?= $(LAYOUT)/place/placed.v
+RECORDS_FINAL ?= $(LAYOUT)/final/corinna_zc.v
 RECORDS_CELLS = --excluded $(BUILD)/cell_list/excluded.txt --kept $(BUILD)/cell_list/kept.txt
 RECORDS_BAD_DIR := $(BUILD)/records_bad
 
