@@ -6,9 +6,6 @@ set die_height 96.660
 # Share of the core width at which each back-to-back pair of lane columns meets.
 set column_seams {0.3 0.7}
 
-# PLACEMENT REGIONS
-set bridge_band {}
-
 # POWER GRID
 set top_strap_width 1.6
 set top_strap_pitch 8.0

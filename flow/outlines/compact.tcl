@@ -6,15 +6,14 @@ set die_height 88.560
 # MACROS
 set column_seams {0.3 0.7}
 
-# PLACEMENT REGIONS
-set bridge_band {}
-
 # POWER GRID
 set top_strap_width 2.0
 set top_strap_pitch 6.4
 set top_strap_first 10.0
 set supply_pins straps
-set bump_phase {10.0 10.0}
+# The worst phase of the chip's bump grids over this die, from the grid stage's estimate of every phase on a
+# 5 um step (pdn/drop_phases.txt).
+set bump_phase {30.0 10.0}
 set drop_phase_step 5.0
 set drop_macro_mw {fakeregfile_128x64 10.5 fakeregfile_64x64 8.5}
 set drop_cell_mw 14.4
@@ -23,4 +22,4 @@ set drop_cell_mw 14.4
 set spare_pitch {}
 
 # DECAP
-set decap_target 40000
+set decap_target 38000
