@@ -85,7 +85,8 @@ eco: $(LAYOUT)/eco/eco.def
 layout: $(LAYOUT)/final/corinna_zc.gds
 
 check-floorplan: $(LAYOUT)/place/placed.def $(LAYOUT)/scan/scan_chains.txt
-	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT)/place/placed.def --chains $(LAYOUT)/scan/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) --def $(LAYOUT)/place/placed.def \
+	  --chains $(LAYOUT)/scan/scan_chains.txt
 
 # The bad case must fail, and report each miss that it was built with.
 check-floorplan-bad:

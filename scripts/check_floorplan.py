@@ -8,12 +8,16 @@ from collections import defaultdict
 from pathlib import Path
 
 # TARGETS
-DIE_UM = (143.532, 96.660)         # frozen outline
-PLACED_UTILIZATION = (0.53, 0.62)  # repair buffers come on top of the frozen netlist's 54%
+# The compact netlist with its scan flops fills 63.7% of the core before placement. Its band leaves about as much
+# room above that as the base outline has, for repair, the clock tree and spare cells.
+OUTLINES = {                       # frozen die in um, and the band of placed utilization
+    "base": ((143.532, 96.660), (0.53, 0.62)),
+    "compact": ((132.840, 88.560), (0.63, 0.75)),
+}
 ASPECT = 1.5
 CHANNEL_MIN_UM = 14.0
 ROW_HEIGHT_UM = 0.27
-PAIR_SEAMS = {0: 0.3, 2: 0.7}      # west lane of each back-to-back pair, and its seam as a share of the width
+WEST_LANES = (0, 2)                # west lane of each back-to-back pair
 PIN_FACING = {0: "west", 1: "east", 2: "west", 3: "east"}
 CHAIN_COUNT = 16
 CLOCKS = ("core_clk", "fabric_clk")
@@ -151,11 +155,23 @@ def setting(flow, script, pattern):
     return found.group(1) if found else None
 
 
-def check_settings(report, flow):
-    width = setting(flow, "floorplan.tcl", r"^set die_width (\S+)")
-    height = setting(flow, "floorplan.tcl", r"^set die_height (\S+)")
-    frozen = width is not None and height is not None and (float(width), float(height)) == DIE_UM
-    report.item("settings.die", frozen, f"floorplan die {width} x {height} um, frozen {DIE_UM[0]} x {DIE_UM[1]} um")
+def outline_settings(flow, outline):
+    """The outline's numbers: a Tcl list becomes a list, an empty one None."""
+    values = {}
+    for name, value in re.findall(r"^set (\w+) (.+?)\s*$", (flow / "outlines" / f"{outline}.tcl").read_text(), re.M):
+        words = value.strip("{}").split()
+        try:
+            numbers = [float(word) for word in words]
+        except ValueError:
+            continue
+        values[name] = None if not numbers else numbers if value.startswith("{") else numbers[0]
+    return values
+
+
+def check_settings(report, flow, outline, die):
+    width, height = outline.get("die_width"), outline.get("die_height")
+    report.item("settings.die", (width, height) == die,
+                f"outline die {width} x {height} um, frozen {die[0]} x {die[1]} um")
     signal = re.search(r"set_routing_layers -signal M(\d+)-M(\d+)", (flow / "place.tcl").read_text())
     top = int(signal.group(2)) if signal else None
     report.item("settings.signal_layers", top is not None and top <= SIGNAL_TOP,
@@ -182,15 +198,15 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_outline(report, design, masters):
+def check_outline(report, design, masters, die_um, band):
     rows = design["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     width, height = core[2] - core[0], core[3] - core[1]
     die_width, die_height = design["die"][2] - design["die"][0], design["die"][3] - design["die"][1]
-    report.item("outline.die", abs(die_width - DIE_UM[0]) < 0.0005 and abs(die_height - DIE_UM[1]) < 0.0005
+    report.item("outline.die", abs(die_width - die_um[0]) < 0.0005 and abs(die_height - die_um[1]) < 0.0005
                 and design["die"][:2] == (0.0, 0.0),
                 f"die {die_width:.3f} x {die_height:.3f} um at ({design['die'][0]:.3f}, {design['die'][1]:.3f}), "
-                f"frozen {DIE_UM[0]:.3f} x {DIE_UM[1]:.3f} um")
+                f"frozen {die_um[0]:.3f} x {die_um[1]:.3f} um")
     report.item("outline.aspect", abs(width / height - ASPECT) <= 0.02 * ASPECT,
                 f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
     area = 0.0
@@ -200,9 +216,8 @@ def check_outline(report, design, masters):
             continue
         area += master["size"][0] * master["size"][1]
     share = area / (width * height)
-    report.item("outline.utilization", PLACED_UTILIZATION[0] <= share <= PLACED_UTILIZATION[1],
-                f"{100 * share:.1f}% of the core, band {100 * PLACED_UTILIZATION[0]:.0f}% to "
-                f"{100 * PLACED_UTILIZATION[1]:.0f}%")
+    report.item("outline.utilization", band[0] <= share <= band[1],
+                f"{100 * share:.1f}% of the core, band {100 * band[0]:.0f}% to {100 * band[1]:.0f}%")
     unplaced = [name for name, component in design["components"].items() if component["status"] == "UNPLACED"]
     report.item("outline.placed", not unplaced, f"{len(unplaced)} unplaced instances {unplaced[:3]}")
     return core
@@ -216,7 +231,7 @@ def pin_side(master, orient):
     return "west" if west else "east"
 
 
-def check_macros(report, design, masters, core, halo):
+def check_macros(report, design, masters, core, halo, seams):
     lanes = {}
     for name, component in design["components"].items():
         master = masters.get(component["master"])
@@ -245,7 +260,10 @@ def check_macros(report, design, masters, core, halo):
         report.item("macros.column", stacked and core[3] - record[3] < ROW_HEIGHT_UM,
                     f"lane {lane} record {record[1]:.3f}-{record[3]:.3f} over overflow "
                     f"{overflow[1]:.3f}-{overflow[3]:.3f} um, {core[3] - record[3]:.3f} um below the core edge")
-    for west_lane, seam_share in PAIR_SEAMS.items():
+    if not isinstance(seams, list) or len(seams) != len(WEST_LANES):
+        report.item("macros.pair", False, f"column seams {seams} in the outline, wants one a pair")
+        seams = []
+    for west_lane, seam_share in zip(WEST_LANES, seams):
         west, east = lanes[(west_lane, "record")][2], lanes[(west_lane + 1, "record")][2]
         seam = (west[2] - core[0]) / width
         report.item("macros.pair", abs(west[2] - east[0]) < 0.01 and abs(seam - seam_share) <= 0.02,
@@ -481,6 +499,7 @@ def check_chains(report, design, masters, chains_path):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan and scan targets.")
+    parser.add_argument("--outline", default="base", choices=sorted(OUTLINES))
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--chains", required=True, help="chain order written by the scan stage")
     parser.add_argument("--flow", default=str(Path(__file__).resolve().parent.parent / "flow"))
@@ -494,9 +513,11 @@ def main():
     design = read_def(args.def_file)
     report = Report()
 
-    halo = check_settings(report, Path(args.flow))
-    core = check_outline(report, design, masters)
-    lanes = check_macros(report, design, masters, core, halo)
+    die, band = OUTLINES[args.outline]
+    outline = outline_settings(Path(args.flow), args.outline)
+    halo = check_settings(report, Path(args.flow), outline, die)
+    core = check_outline(report, design, masters, die, band)
+    lanes = check_macros(report, design, masters, core, halo, outline.get("column_seams"))
     check_lane_logic(report, design, masters, lanes)
     check_pins(report, design)
     check_layers(report, design)
