@@ -56,7 +56,8 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence-placed
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT)/place/placed.def --out $(BUILD)/signoff/early$(SUFFIX)
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) OUTLINE=compact check-floorplan check-floorplan-spares-bad
+	@echo "ci: 7 passed, 0 failed"
 
 # SIGN-OFF
 # From a clean checkout: synthesis and layout to the GDS, the whole sign-off run, then the project's own checks,

@@ -121,6 +121,12 @@ dict for {lane_clock pins} $macro_pins {
 detailed_placement
 global_connect
 
+# SPARE FLOPS
+# A dont_touch flop stops the tree builder, so the spare flops are held only once their clock branches exist.
+if {[llength $spare_pitch]} {
+  set_dont_touch [get_cells spare_*_flop_*]
+}
+
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the registers' mean arrival, which exists only now.
 set ::clock_tree_built 1

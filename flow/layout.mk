@@ -57,9 +57,17 @@ $(LAYOUT)/place/placed.odb $(LAYOUT)/place/placed.def $(LAYOUT)/place/placed.v $
     $(LAYOUT_COMMON) $(call layout_stamp,flow/place.tcl) $(call layout_stamp,$(LAYOUT)/scan/scan.odb)
 	$(call layout_stage,place,$(LAYOUT)/scan/scan.odb,$(LAYOUT)/place/placed.odb)
 
+# An outline with spare cells adds their gates after placement, and the clock tree starts from that stage.
+$(LAYOUT)/spares/spares.odb $(LAYOUT)/spares/spares.def $(LAYOUT)/spares/spares.v $(LAYOUT)/spares/spares.txt &: \
+    $(LAYOUT_COMMON) $(call layout_stamp,flow/spares.tcl) $(call layout_stamp,$(LAYOUT)/place/placed.odb)
+	$(call layout_stage,spares,$(LAYOUT)/place/placed.odb,$(LAYOUT)/spares/spares.odb)
+
+SPARE_PITCH := $(shell sed -n 's/^set spare_pitch //p' flow/outlines/$(OUTLINE).tcl)
+PLACED_STAGE := $(if $(filter {},$(SPARE_PITCH)),place/placed,spares/spares)
+
 $(LAYOUT)/cts/cts.odb $(LAYOUT)/cts/cts.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/cts.tcl) \
-    $(call layout_stamp,$(LAYOUT)/place/placed.odb)
-	$(call layout_stage,cts,$(LAYOUT)/place/placed.odb,$(LAYOUT)/cts/cts.odb)
+    $(call layout_stamp,$(LAYOUT)/$(PLACED_STAGE).odb)
+	$(call layout_stage,cts,$(LAYOUT)/$(PLACED_STAGE).odb,$(LAYOUT)/cts/cts.odb)
 
 $(LAYOUT)/route/route.odb $(LAYOUT)/route/route.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/route.tcl) \
     $(call layout_stamp,$(LAYOUT)/cts/cts.odb)
@@ -76,16 +84,17 @@ $(LAYOUT)/final/corinna_zc.def $(LAYOUT)/final/corinna_zc.v $(LAYOUT)/final/cori
 	$(call layout_stage,finish,$(LAYOUT)/eco/eco.odb,$(LAYOUT)/final/corinna_zc.gds)
 
 # TARGETS AND CHECKS
-.PHONY: floorplan place cts route eco layout check-floorplan check-floorplan-bad
+.PHONY: floorplan place spares cts route eco layout check-floorplan check-floorplan-bad check-floorplan-spares-bad
 floorplan: $(LAYOUT)/pdn/pdn.def
 place: $(LAYOUT)/place/placed.def
+spares: $(LAYOUT)/spares/spares.def
 cts: $(LAYOUT)/cts/cts.def
 route: $(LAYOUT)/route/route.def
 eco: $(LAYOUT)/eco/eco.def
 layout: $(LAYOUT)/final/corinna_zc.gds
 
-check-floorplan: $(LAYOUT)/place/placed.def $(LAYOUT)/scan/scan_chains.txt
-	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) --def $(LAYOUT)/place/placed.def \
+check-floorplan: $(LAYOUT)/$(PLACED_STAGE).def $(LAYOUT)/scan/scan_chains.txt
+	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) --def $(LAYOUT)/$(PLACED_STAGE).def \
 	  --chains $(LAYOUT)/scan/scan_chains.txt
 
 # The bad case must fail, and report each miss that it was built with.
@@ -93,3 +102,11 @@ check-floorplan-bad:
 	$(call expect_misses,check-floorplan-bad,$(PYTHON) scripts/check_floorplan.py \
 	  --def tests/cases/floorplan_bad/placed.def --chains tests/cases/floorplan_bad/scan_chains.txt, \
 	  $(LAYOUT)/check_floorplan_bad.txt,tests/cases/floorplan_bad/expected_misses.txt)
+
+# A copy of the spares stage's DEF loses island x1y1, one gate input's tie and one spare flop's scan enable.
+check-floorplan-spares-bad: $(LAYOUT)/spares/spares.def $(LAYOUT)/scan/scan_chains.txt
+	$(PYTHON) scripts/def_fault.py $(LAYOUT)/spares/spares.def --out $(LAYOUT)/spares_bad/spares.def \
+	  --remove spare_x1y1_ --disconnect spare_x3y2_nand2_0 A --disconnect spare_x4y0_flop_1 SE
+	$(call expect_misses,check-floorplan-spares-bad,$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) \
+	  --def $(LAYOUT)/spares_bad/spares.def --chains $(LAYOUT)/scan/scan_chains.txt, \
+	  $(LAYOUT)/spares_bad/check_floorplan.txt,tests/cases/spares_bad/expected_misses.txt)

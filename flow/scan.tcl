@@ -41,6 +41,99 @@ puts "scan: $swapped flops swapped to SDFH"
 # FIRST PLACEMENT
 global_placement -density 0.65
 
+# SPARE FLOPS
+# An island goes on every grid point that a row holds, since the rows stop at each macro's halo. Its two flops go
+# in before the stitching, on the clock net of the nearest register, so that they hang behind the root gate of
+# the unit that they would serve. They carry no dont_touch until the tree is built.
+# Global placement moved PLACED spares up to 24 um off their points, so they stand FIRM on free sites. Repair
+# gave each load of a tie net a tie cell of its own, so the tie cell and its net are held.
+if {[llength $spare_pitch]} {
+  set registers {}
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend registers [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } elseif {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      lappend fixed $box
+    }
+  }
+  set spare_flop [$db findMaster SDFHx1_ASAP7_75t_R]
+  set spare_tie [$db findMaster TIELOx1_ASAP7_75t_R]
+  set flop_width [$spare_flop getWidth]
+  set span [expr {2 * $flop_width + [$spare_tie getWidth]}]
+  set core [$block getCoreArea]
+  set spare_flops 0
+  for {set i 0} {[set x [expr {round(($spare_first + $i * $spare_pitch) * $dbu)}]] < [$core xMax]} {incr i} {
+    for {set j 0} {[set y [expr {round(($spare_first + $j * $spare_pitch) * $dbu)}]] < [$core yMax]} {incr j} {
+      set row ""
+      foreach candidate [$block getRows] {
+        set box [$candidate getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { set row $candidate }
+      }
+      if {$row eq ""} continue
+
+      set row_box [$row getBBox]
+      set site [$row getSpacing]
+      set left [expr {min(max($x - $flop_width, [$row_box xMin]), [$row_box xMax] - $span)}]
+      set left [expr {[$row_box xMin] + ($left - [$row_box xMin]) / $site * $site}]
+      set free ""
+      for {set step 0} {$step < 100 && $free eq ""} {incr step} {
+        foreach candidate [list [expr {$left - $step * $site}] [expr {$left + $step * $site}]] {
+          if {$candidate < [$row_box xMin] || $candidate + $span > [$row_box xMax]} continue
+          set blocked 0
+          foreach box $fixed {
+            if {[$box xMin] < $candidate + $span && $candidate < [$box xMax] && [$box yMin] < [$row_box yMax] \
+                && [$row_box yMin] < [$box yMax]} { set blocked 1 }
+          }
+          if {!$blocked} {
+            set free $candidate
+            break
+          }
+        }
+      }
+      if {$free eq ""} {
+        error "scan: no free sites for the spare island at ($x, $y)"
+      }
+      set left $free
+
+      set nearest ""
+      set nearest_distance inf
+      foreach register $registers {
+        lassign $register inst register_x register_y
+        set distance [expr {hypot($register_x - $x, $register_y - $y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $inst
+          set nearest_distance $distance
+        }
+      }
+      set clock_net [[$nearest findITerm CLK] getNet]
+
+      set island spare_x${i}y${j}
+      set tie [odb::dbInst_create $block $spare_tie ${island}_tie]
+      set tie_net [odb::dbNet_create $block ${island}_low]
+      [$tie findITerm L] connect $tie_net
+      foreach index {0 1} {
+        set flop [odb::dbInst_create $block $spare_flop ${island}_flop_$index]
+        [$flop findITerm D] connect $tie_net
+        [$flop findITerm SE] connect $scan_enable
+        [$flop findITerm CLK] connect $clock_net
+        incr spare_flops
+      }
+      foreach inst [list [$block findInst ${island}_flop_0] $tie [$block findInst ${island}_flop_1]] {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left [$row_box yMin]
+        $inst setPlacementStatus FIRM
+        incr left [[$inst getMaster] getWidth]
+      }
+    }
+  }
+  set_dont_touch [get_cells spare_*_tie]
+  set_dont_touch [get_nets spare_*_low]
+  global_connect
+  puts "scan: $spare_flops spare flops added"
+}
+
 # CLOCK DOMAINS
 # A flop's domain is the clock port found by walking back from its clock pin through clock gates and buffers.
 proc clock_port {net} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -40,6 +41,17 @@ CENTRED_PORTS = ("core_clk", "core_rst_n", "fabric_clk", "fabric_rst_n")
 LANE_IN_PATH = re.compile(r"(?:^|\.)[^.]*lane[^.\d]*(\d+)[^.]*\.")
 MACRO_LANE = re.compile(r"lane\D*(\d)")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+
+SPARE_ISLAND = re.compile(r"^spare_x(\d+)y(\d+)_")
+SPARE_MIX = {
+    "NAND2x1_ASAP7_75t_R": 2, "NOR2x1_ASAP7_75t_R": 2, "INVx2_ASAP7_75t_R": 2, "AOI22x1_ASAP7_75t_R": 1,
+    "OAI22x1_ASAP7_75t_R": 1, "XOR2x1_ASAP7_75t_R": 1, "BUFx2_ASAP7_75t_R": 1, "TIELOx1_ASAP7_75t_R": 1,
+    "SDFHx1_ASAP7_75t_R": 2,
+}
+SPARE_TIE = "TIELOx1_ASAP7_75t_R"
+# An island is a row of three cells with a row of gates above and below. A tap cell or a row end can push it a
+# few sites aside, and legalization moves the gates, so its centre may stand this far from its grid point.
+ISLAND_TOLERANCE_UM = 2.0
 
 
 class Report:
@@ -321,6 +333,124 @@ def check_lane_logic(report, design, masters, lanes):
               f"{PIN_FACING[lane]} side of its column")
 
 
+# SPARE CELLS
+def island_grid(design, masters, core, halo, pitch, first):
+    """Grid points in the core, less those inside a macro or its halo."""
+    zones = [box_of(c, masters) for c in design["components"].values()
+             if masters.get(c["master"], {}).get("block") and c["status"] != "UNPLACED"]
+    zones = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in zones]
+    points = {}
+    for i in range(int((core[2] - first) // pitch) + 1):
+        for j in range(int((core[3] - first) // pitch) + 1):
+            x, y = first + i * pitch, first + j * pitch
+            if core[0] <= x < core[2] and core[1] <= y < core[3] and \
+                    not any(z[0] <= x <= z[2] and z[1] <= y <= z[3] for z in zones):
+                points[(i, j)] = (x, y)
+    return points
+
+
+def reach_of(points, rows):
+    """Largest distance from the rows, which stop at every macro's halo, to the nearest grid point."""
+    farthest = 0.0
+    for left, bottom, right, top in rows:
+        y = (bottom + top) / 2
+        steps = max(1, int((right - left) / 0.5))
+        for step in range(steps + 1):
+            x = left + (right - left) * step / steps
+            farthest = max(farthest, min(math.hypot(x - px, y - py) for px, py in points.values()))
+    return farthest
+
+
+def check_spares(report, design, masters, core, halo, outline):
+    spares = {name: c for name, c in design["components"].items() if name.startswith("spare_")}
+    pitch, first = outline.get("spare_pitch"), outline.get("spare_first")
+    if pitch is None:
+        report.item("spares.none", not spares, f"{len(spares)} spare cells on an outline without spares")
+        return
+    if first is None or halo is None:
+        report.item("spares.grid", False, f"spare_first {first} in the outline, halo {halo} in flow/macros.tcl")
+        return
+    points = island_grid(design, masters, core, halo, pitch, first)
+
+    islands = defaultdict(list)
+    for name, component in spares.items():
+        found = SPARE_ISLAND.match(name)
+        key = (int(found.group(1)), int(found.group(2))) if found else None
+        islands[key].append((name, component))
+    centres = {}
+    for key, members in islands.items():
+        boxes = [box_of(c, masters) for _, c in members if c["status"] != "UNPLACED" and c["master"] in masters]
+        if boxes:
+            centres[key] = (sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)),
+                            sum(b[1] + b[3] for b in boxes) / (2 * len(boxes)))
+
+    missing = [f"x{i}y{j}" for (i, j) in sorted(points) if (i, j) not in centres]
+    off = [f"x{i}y{j} {math.hypot(centres[(i, j)][0] - x, centres[(i, j)][1] - y):.1f} um"
+           for (i, j), (x, y) in sorted(points.items()) if (i, j) in centres
+           and math.hypot(centres[(i, j)][0] - x, centres[(i, j)][1] - y) > ISLAND_TOLERANCE_UM]
+    stray = [str(key) for key in islands if key not in points]
+    worst = max((math.hypot(centres[key][0] - x, centres[key][1] - y) for key, (x, y) in points.items()
+                 if key in centres), default=0.0)
+    report.item("spares.grid", not missing and not off and not stray,
+                f"{len(centres)} islands for {len(points)} grid points at {pitch:g} um from {first:g} um, "
+                f"farthest {worst:.2f} um from its point (limit {ISLAND_TOLERANCE_UM:g}), {len(missing)} missing "
+                f"{missing[:4]}, {len(off)} off the grid {off[:3]}, {len(stray)} stray {stray[:3]}")
+
+    short = []
+    for key, members in sorted(islands.items(), key=lambda item: str(item[0])):
+        mix = defaultdict(int)
+        for _, component in members:
+            mix[component["master"]] += 1
+        if dict(mix) != SPARE_MIX:
+            wrong = sorted(f"{master} {mix.get(master, 0)}/{count}" for master, count in SPARE_MIX.items()
+                           if mix.get(master, 0) != count)
+            extra = sorted(master for master in mix if master not in SPARE_MIX)
+            short.append(f"{key}: {wrong + extra}")
+    kinds = defaultdict(int)
+    for component in spares.values():
+        kinds[component["master"]] += 1
+    report.item("spares.mix", not short,
+                f"{len(spares)} spare cells ({', '.join(f'{kinds[m]} {m}' for m in sorted(kinds))}), "
+                f"{len(short)} islands without the full mix {short[:2]}")
+
+    # Every input of a gate, and the D of a flop, hangs on the tie net of its own island, and gate outputs stay
+    # open. The flops' other pins belong to the chains and the tree, which the chain items check.
+    pin_net = {member: net for net, members in design["nets"].items() for member in members}
+    loose, used = [], []
+    for name, component in spares.items():
+        pins = masters.get(component["master"], {"pins": {}})["pins"]
+        found = SPARE_ISLAND.match(name)
+        tie = f"spare_x{found.group(1)}y{found.group(2)}_tie" if found else None
+        if component["master"] == SPARE_TIE:
+            continue
+        is_flop = component["master"].startswith("SDFH")
+        for pin, info in pins.items():
+            if info["use"] in ("POWER", "GROUND"):
+                continue
+            net = pin_net.get((name, pin))
+            if info["direction"] == "INPUT" and (not is_flop or pin == "D"):
+                if net is None or (tie, "L") not in design["nets"].get(net, []):
+                    loose.append(f"{name}/{pin}")
+            elif info["direction"] == "OUTPUT" and not is_flop and net is not None \
+                    and len(design["nets"].get(net, [])) > 1:
+                used.append(f"{name}/{pin}")
+    report.item("spares.tied", not loose and not used,
+                f"{len(loose)} spare inputs off their island's tie cell {loose[:3]}, "
+                f"{len(used)} spare gate outputs in use {used[:3]}")
+
+    registers = [box_of(c, masters) for name, c in design["components"].items()
+                 if c["master"].startswith("SDFH") and not name.startswith("spare_") and c["status"] != "UNPLACED"]
+    bound = reach_of(points, design["rows"]) + ISLAND_TOLERANCE_UM if points else 0.0
+    farthest = 0.0
+    for box in registers:
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        nearest = min((math.hypot(x - cx, y - cy) for cx, cy in centres.values()), default=math.inf)
+        farthest = max(farthest, nearest)
+    report.item("spares.reach", bool(registers) and farthest <= bound,
+                f"{len(registers)} registers, the farthest {farthest:.2f} um from an island, bound {bound:.2f} um "
+                f"(the farthest point of the rows from the grid, plus {ISLAND_TOLERANCE_UM:g} um)")
+
+
 # PINS
 def check_pins(report, design):
     left, bottom, right, top = design["die"]
@@ -496,6 +626,14 @@ def check_chains(report, design, masters, chains_path):
                 f"{len(unreached)} scan flops off the scan_en tree {unreached[:3]}, widest net of the tree {widest} loads, "
                 f"limit {SCAN_ENABLE_FANOUT}")
 
+    # The two items above already hold the spare flops, which are scan flops like any other. This one counts them.
+    spare_flops = sorted(flop for flop in scan_flops if flop.startswith("spare_"))
+    if spare_flops:
+        chained = set(listed)
+        off = [flop for flop in spare_flops if flop not in chained or flop in unreached]
+        report.item("spares.scan", not off, f"{len(spare_flops)} spare flops, {len(off)} off a chain or the "
+                    f"scan_en tree {off[:3]}")
+
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan and scan targets.")
@@ -519,6 +657,7 @@ def main():
     core = check_outline(report, design, masters, die, band)
     lanes = check_macros(report, design, masters, core, halo, outline.get("column_seams"))
     check_lane_logic(report, design, masters, lanes)
+    check_spares(report, design, masters, core, halo, outline)
     check_pins(report, design)
     check_layers(report, design)
     check_chains(report, design, masters, args.chains)

@@ -19,7 +19,8 @@ set drop_macro_mw {fakeregfile_128x64 10.5 fakeregfile_64x64 8.5}
 set drop_cell_mw 14.4
 
 # SPARE CELLS
-set spare_pitch {}
+set spare_pitch 20.0
+set spare_first 10.0
 
 # DECAP
 set decap_target 38000
