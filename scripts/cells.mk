@@ -21,9 +21,12 @@ cell-list-case:
 census: $(CENSUS_NETLIST) $(CELL_LIST_DIR)/excluded.txt
 	$(PYTHON) scripts/census.py $(CENSUS_NETLIST) $(CENSUS_FLAGS)
 
-# The clean case must pass and the bad one must fail.
+# The clean case must pass and the bad one must fail, naming its excluded spare too.
 census-selftest: $(CELL_LIST_DIR)/excluded.txt
 	$(PYTHON) scripts/census.py tests/cases/census_clean.v $(CENSUS_FLAGS)
-	@if $(PYTHON) scripts/census.py tests/cases/census_bad.v $(CENSUS_FLAGS); then \
-	  echo "census-selftest: the bad netlist passed"; exit 1; fi
+	@if $(PYTHON) scripts/census.py tests/cases/census_bad.v $(CENSUS_FLAGS) > $(BUILD)/census_bad.txt; then \
+	  cat $(BUILD)/census_bad.txt; echo "census-selftest: the bad netlist passed"; exit 1; fi
+	@cat $(BUILD)/census_bad.txt
+	@grep -q "1 of them spares" $(BUILD)/census_bad.txt \
+	  || { echo "census-selftest: the excluded spare was not reported"; exit 1; }
 	@echo "census-selftest: the bad netlist failed as expected"

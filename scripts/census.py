@@ -50,13 +50,16 @@ def statements(text):
 
 
 def read_netlist(path):
+    """Cells of each module by master, and the spare cells (named spare_) among them."""
     modules = {}
+    spares = {}
     current = None
     for statement in statements(Path(path).read_text(errors="replace")):
         head = statement[0]
         if head == "module":
             current = statement[1]
             modules[current] = collections.Counter()
+            spares[current] = collections.Counter()
             continue
         if head == "endmodule":
             current = None
@@ -74,7 +77,9 @@ def read_netlist(path):
                     break
         if len(rest) >= 2 and rest[1] in ("(", "["):
             modules[current][head] += 1
-    return modules
+            if rest[0].startswith("spare_"):
+                spares[current][head] += 1
+    return modules, spares
 
 
 def flatten(modules, top):
@@ -126,7 +131,7 @@ def main():
     if not excluded or not kept:
         sys.exit("census: the cell list is empty; build it with scripts/cell_list.py")
 
-    modules = read_netlist(args.netlist)
+    modules, spare_cells = read_netlist(args.netlist)
     if not modules:
         sys.exit(f"census: {args.netlist} holds no module")
     top = top_module(modules, args.top)
@@ -140,11 +145,16 @@ def main():
     for master, number in library.items():
         by_threshold[threshold(master) or "other"] += number
     found = {master: number for master, number in library.items() if master in excluded}
+    # Layout netlists are flat, so the spares are counted in the top module alone.
+    spares = spare_cells[top]
+    spares_found = sum(number for master, number in spares.items() if master in excluded)
     slvt_share = 100.0 * by_threshold["SLVT"] / cells if cells else 0.0
 
     print(f"census of {args.netlist} (top {top})")
     print(f"  standard cells  {cells:8d}")
     print(f"  other cells     {sum(other.values()):8d}")
+    print(f"  spare cells     {sum(spares.values()):8d}" +
+          (f"  ({', '.join(f'{number} {master}' for master, number in sorted(spares.items()))})" if spares else ""))
     print()
     print("  threshold    cells   share")
     for name in ("LVT", "RVT", "SLVT", "SRAM", "other"):
@@ -164,7 +174,8 @@ def main():
     if found:
         for master, number in sorted(found.items()):
             print(f"  EXCLUDED {master} x {number}")
-        failures.append(f"{sum(found.values())} excluded cells of {len(found)} masters")
+        failures.append(f"{sum(found.values())} excluded cells of {len(found)} masters"
+                        + (f", {spares_found} of them spares" if spares_found else ""))
     if slvt_share > args.slvt_limit:
         failures.append(f"SLVT share {slvt_share:.1f}% over {args.slvt_limit:.0f}%")
     if not cells:

@@ -409,6 +409,7 @@ def census(path, excluded, kept):
         (re.compile(r"census of (\S+) \(top (\S+)\)$"), lambda match: found.update(top=match[2])),
         (re.compile(r"  standard cells +(\d+)$"), lambda match: found.update(cells=int(match[1]))),
         (re.compile(r"  other cells +(\d+)$"), lambda match: found.update(other_cells=int(match[1]))),
+        (re.compile(r"  spare cells +(\d+)(  \(.*\))?$"), lambda match: found.update(spare_cells=int(match[1]))),
         (re.compile(r"  threshold +cells +share$"), None),
         (re.compile(r"  master +cells$"), None),
         (re.compile(r"  (\S+) +(\d+) +([\d.]+)%$"),

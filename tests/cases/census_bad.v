@@ -8,4 +8,5 @@ module census_bad (clk, a, b, y);
   INVx2_ASAP7_75t_SL u_inv (.A(n2), .Y(n3));
   BUFx2_ASAP7_75t_SL u_buf (.A(n3), .Y(n4));
   DFFHQNx1_ASAP7_75t_SL \u_state[0] (.CLK(clk), .D(n4), .QN(y));
+  NOR2xp33_ASAP7_75t_R spare_x0y0_nor2_0 (.A(a), .B(a), .Y());
 endmodule
