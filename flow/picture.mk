@@ -12,9 +12,10 @@ define layout_picture
 	@head -n 1 $(4)
 endef
 
-$(LAYOUT)/place/layout.png: $(call layout_stamp,$(LAYOUT)/place/placed.def) \
+# An outline with spares is drawn after its spares stage, so that the islands show.
+$(LAYOUT)/place/layout.png: $(call layout_stamp,$(LAYOUT)/$(PLACED_STAGE).def) \
     $(call layout_stamp,scripts/layout_picture.py)
-	$(call layout_picture,$(LAYOUT)/place/placed.def,$@,1920,$(LAYOUT)/logs/picture.log)
+	$(call layout_picture,$(LAYOUT)/$(PLACED_STAGE).def,$@,1920,$(LAYOUT)/logs/picture.log)
 
 $(LAYOUT)/final/layout.png: $(call layout_stamp,$(LAYOUT)/final/corinna_zc.def) \
     $(call layout_stamp,scripts/layout_picture.py)

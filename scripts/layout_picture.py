@@ -35,6 +35,9 @@ PORTS = [                       # drawn in the colour of the unit they serve
     ("axi_", "axi"),
     ("", None),                 # clocks, resets and scan
 ]
+SPARE = ("spare", "#e7298a", "spare cells")  # drawn only where a layout has them
+SPARE_ISLAND = re.compile(r"^spare_x\d+y\d+_")
+SPARE_MARK = "#7a0f4a"
 PORT_OTHER = "#000000"
 BACKGROUND = "#ffffff"
 DIE_LINE = "#000000"
@@ -47,6 +50,7 @@ TEXT = "#202020"
 # DRAWING SIZES IN MICRONS
 MARGIN = 2.0
 PORT_MARK = (0.4, 1.6)         # along the edge, and across it with half outside the die
+ISLAND_MARK = 4.0
 MACRO_PIN_DEPTH = 0.7
 MACRO_PIN_JOIN = 0.5
 LABEL_SIZE = 1.6
@@ -184,6 +188,10 @@ def attribute(design, masters):
         if kind == "WELLTAP":
             groups[name] = "tap"
             origin[name] = "master"
+            continue
+        if SPARE_ISLAND.match(unescape(name)):
+            groups[name] = SPARE[0]
+            origin[name] = "name"
             continue
         unit = unit_of(unescape(name))
         if unit:
@@ -323,6 +331,23 @@ def draw(design, masters, groups, out, pixels, legend):
     for key, fill in [(unit[0], unit[2]) for unit in UNITS] + [(other[0], other[1]) for other in OTHER]:
         top.shapes(layer(fill, fill)).insert(regions[key].merged())
 
+    # SPARE ISLANDS
+    # The cells take their own colour, and a square is drawn round the centre of each island.
+    spares = SPARE[0] in groups.values()
+    if spares:
+        top.shapes(layer(SPARE[1], SPARE[1])).insert(regions[SPARE[0]].merged())
+        islands = defaultdict(list)
+        for name, master_name, x, y, _ in design["components"]:
+            if groups.get(name) == SPARE[0]:
+                width, height = masters[master_name]["size"]
+                islands[SPARE_ISLAND.match(unescape(name)).group()].append(
+                    (x * dbu + width / 2, y * dbu + height / 2))
+        mark_layer = layer(BACKGROUND, SPARE_MARK, hollow=True, width=2)
+        for points in islands.values():
+            centre = db.DPoint(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+            mark = db.DBox(centre, centre).enlarged(ISLAND_MARK / 2, ISLAND_MARK / 2)
+            top.shapes(mark_layer).insert(mark.to_itype(dbu))
+
     # MACROS
     # KLayout marks a text's origin with a dot in the frame colour, so each text layer takes its ground's colour.
     macro_layer = layer(MACRO_FILL, MACRO_LINE)
@@ -361,6 +386,8 @@ def draw(design, masters, groups, out, pixels, legend):
     # LEGEND
     if legend:
         entries = [(unit[2], unit[3]) for unit in UNITS] + [(other[1], other[2]) for other in OTHER if other[2]]
+        if spares:
+            entries.append(SPARE[1:])
         columns = 6
         column = (view_box.width() - 2 * MARGIN) / columns
         swatch = LEGEND_ROW * 0.4
@@ -437,7 +464,8 @@ def main():
     print(f"layout_picture: {args.out}, {args.pixels} x {height} pixels, {cells} cells, "
           f"{len(design['ports'])} ports, {rounds} rounds, {time.monotonic() - start:.1f} s")
     print(f"{'group':12} {'cells':>7} {'by name':>8} {'by net':>7} {'by port':>8} {'added':>7}")
-    for key in [unit[0] for unit in UNITS] + [other[0] for other in OTHER]:
+    shown = [unit[0] for unit in UNITS] + [other[0] for other in OTHER]
+    for key in shown + [SPARE[0]] * (SPARE[0] in groups.values()):
         total = sum(count for (group, way), count in ways.items() if group == key and way != "macro")
         print(f"{key:12} {total:7} {ways[(key, 'name')]:8} {ways[(key, 'net')]:7} {ways[(key, 'port')]:8} "
               f"{added[key]:7}")
