@@ -38,7 +38,12 @@ foreach inst [$block getInsts] {
 # in the earlier stages because the wires are now extracted. Sign-off's extraction read slews up to 1% above
 # this one, so 3% of each slew limit is kept in hand.
 global_route -start_incremental
+# Repair leaves the nets that the case analysis holds constant alone, and setup repair in the earlier stages
+# can rebuild a branch of the scan enable tree into one net of 46 loads (0.39 ns at SS on the compact
+# outline). The case analysis on scan_en is lifted for this slew repair.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 3
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_cell_moves
 repair_timing -hold -hold_margin 10 -skip_cell_moves
 
