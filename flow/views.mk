@@ -21,7 +21,7 @@ define views_run
 	@echo "views: $(2)"
 	@start=$$(date +%s%N); \
 	  VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DEF=$(abspath $(LAYOUT)/final/corinna_zc.def) \
-	  VIEWS_POWER_SOURCES=$(abspath $(VIEWS_SOURCES)) $(3) $(1) > $(VIEWS_LOGS)/$(2).log 2>&1 \
+	  VIEWS_POWER_SOURCES=$(abspath $(VIEWS_SOURCES)) LAYOUT_OUTLINE=$(OUTLINE) $(3) $(1) > $(VIEWS_LOGS)/$(2).log 2>&1 \
 	  || { tail -n 20 $(VIEWS_LOGS)/$(2).log; exit 1; }; \
 	  echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $(VIEWS_LOGS)/$(2).ms
 endef
@@ -49,7 +49,7 @@ $(VIEWS_SPEF) &: $(LAYOUT)/final/corinna_zc.def flow/views_extract.tcl flow/libr
 $(VIEWS)/corinna_zc.v $(VIEWS)/corinna_zc_pg.v $(VIEWS_WORK)/chip_wrapper.v &: $(VIEWS_DB) $(VIEWS_SCRIPTS)
 	$(call views_step,netlist,netlist)
 
-$(VIEWS)/corinna_zc.lef: $(VIEWS_DB) $(VIEWS_SOURCES) $(VIEWS_SCRIPTS)
+$(VIEWS)/corinna_zc.lef: $(VIEWS_DB) $(VIEWS_SOURCES) $(VIEWS_SCRIPTS) flow/outlines/$(OUTLINE).tcl
 	$(call views_step,abstract,abstract)
 
 # Each mode's SDC also leaves the model's SDC, the chip top's and the cut of unclocked inputs in the work folder.

@@ -7,6 +7,9 @@ set work_dir $views_dir/work
 set step $::env(VIEWS_STEP)
 file mkdir $work_dir
 
+# OUTLINE SETTINGS
+source [file dirname [info script]]/outlines/$::env(LAYOUT_OUTLINE).tcl
+
 # LIBRARIES
 # The sign-off corners as the layout loads them, one corner a session where a view depends on it.
 source [file dirname [info script]]/libraries.tcl
@@ -95,41 +98,7 @@ switch $step {
     set die [$block getDieArea]
     set m9 [$tech findLayer M9]
 
-    # BUMP SITES
-    # The supply pins are the M9 straps under the 20 um bump pads, exactly where the sign-off drop analysis
-    # feeds the grid. Each strap's run of feed points, 1.6 um squares, becomes one pin rectangle.
-    set point_half [expr {round(0.8 * $dbu)}]
-    set sources [read_text $::env(VIEWS_POWER_SOURCES)]
-    set pins {}
-    foreach net {VDD VSS} {
-      if {![regexp -line "^sources\\.$net = (.*)\$" $sources -> points]} {
-        error "views: no feed points for $net in $::env(VIEWS_POWER_SOURCES)"
-      }
-      set columns {}
-      foreach {-> layer x y} [regexp -all -inline {\["(\w+)", ([0-9.]+), ([0-9.]+)\]} $points] {
-        if {$layer ne "M9"} {
-          error "views: feed point of $net on $layer, where the pins are drawn on M9"
-        }
-        dict lappend columns [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      }
-      dict for {x ys} $columns {
-        set ys [lsort -integer $ys]
-        set first [lindex $ys 0]
-        set last $first
-        foreach y [concat [lrange $ys 1 end] {{}}] {
-          if {$y ne "" && $y - $last == 2 * $point_half} {
-            set last $y
-            continue
-          }
-          lappend pins $net [list [expr {$x - $point_half}] [expr {$first - $point_half}] \
-            [expr {$x + $point_half}] [expr {$last + $point_half}]]
-          set first $y
-          set last $y
-        }
-      }
-    }
-
-    # Every pin must lie on an M9 strap of its own net in the final database.
+    # M9 STRAPS
     foreach net {VDD VSS} {
       set straps($net) {}
       foreach swire [[$block findNet $net] getSWires] {
@@ -140,6 +109,61 @@ switch $step {
         }
       }
     }
+
+    set pins {}
+    switch $supply_pins {
+
+      straps {
+        # The chip may place the die at any phase of its bump grids, so every M9 strap segment is a pin, drawn
+        # exactly as in the final database.
+        foreach net {VDD VSS} {
+          foreach strap $straps($net) {
+            lappend pins $net $strap
+          }
+        }
+      }
+
+      bumps {
+        # BUMP SITES
+        # The supply pins are the M9 straps under the 20 um bump pads, exactly where the sign-off drop analysis
+        # feeds the grid. Each strap's run of feed points, 1.6 um squares, becomes one pin rectangle.
+        set point_half [expr {round(0.8 * $dbu)}]
+        set sources [read_text $::env(VIEWS_POWER_SOURCES)]
+        foreach net {VDD VSS} {
+          if {![regexp -line "^sources\\.$net = (.*)\$" $sources -> points]} {
+            error "views: no feed points for $net in $::env(VIEWS_POWER_SOURCES)"
+          }
+          set columns {}
+          foreach {-> layer x y} [regexp -all -inline {\["(\w+)", ([0-9.]+), ([0-9.]+)\]} $points] {
+            if {$layer ne "M9"} {
+              error "views: feed point of $net on $layer, where the pins are drawn on M9"
+            }
+            dict lappend columns [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+          }
+          dict for {x ys} $columns {
+            set ys [lsort -integer $ys]
+            set first [lindex $ys 0]
+            set last $first
+            foreach y [concat [lrange $ys 1 end] {{}}] {
+              if {$y ne "" && $y - $last == 2 * $point_half} {
+                set last $y
+                continue
+              }
+              lappend pins $net [list [expr {$x - $point_half}] [expr {$first - $point_half}] \
+                [expr {$x + $point_half}] [expr {$last + $point_half}]]
+              set first $y
+              set last $y
+            }
+          }
+        }
+      }
+
+      default {
+        error "views: supply_pins is $supply_pins, not straps or bumps"
+      }
+    }
+
+    # Every pin must lie on an M9 strap of its own net in the final database.
     foreach {net rect} $pins {
       lassign $rect x0 y0 x1 y1
       set found 0
@@ -157,8 +181,8 @@ switch $step {
 
     # SUPPLY PINS
     # The abstract writer turns every supply wire into pin shapes, so this session's copy of the grid is
-    # removed (nothing is written back) and the pins are drawn at the bump sites alone. M8 is blocked whole,
-    # since it carries the grid and the chip may not route there.
+    # removed (nothing is written back) and only the pins above are drawn. M8 is blocked whole, since it carries
+    # the grid and the chip may not route there.
     foreach net {VDD VSS} {
       set net_object [$block findNet $net]
       foreach swire [$net_object getSWires] {
