@@ -85,7 +85,8 @@ VIEWS_SIGNOFF_PARASITICS ?= $(wildcard $(BUILD)/signoff/$(SIGNOFF_NAME)/parasiti
 VIEWS_COMPARE_FLAGS = --lef $(VIEWS)/corinna_zc.lef --def $(LAYOUT)/final/corinna_zc.def --sources $(VIEWS_SOURCES) \
   --netlist $(VIEWS)/corinna_zc.v --pg-netlist $(VIEWS)/corinna_zc_pg.v --spef $(VIEWS_SPEF) \
   $(if $(VIEWS_SIGNOFF_PARASITICS),--signoff-parasitics $(VIEWS_SIGNOFF_PARASITICS)) \
-  --timing $(VIEWS_WORK) --libraries $(VIEWS) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS)
+  --timing $(VIEWS_WORK) --libraries $(VIEWS) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
+  --outline $(OUTLINE)
 
 views_times = for log in $(VIEWS_LOGS)/*.ms; do \
 	  awk -v step=$$(basename $$log .ms) '{ printf "%-24s %6.1f s\n", step, $$1 / 1000 }' $$log; \
@@ -100,8 +101,13 @@ views-compare: views $(VIEWS_CHIP) $(LAYOUT)/final/corinna_zc.def scripts/compar
 	$(PYTHON) scripts/compare_views.py $(VIEWS_COMPARE_FLAGS) --out $(VIEWS)/compare.txt
 	@$(views_times)
 
-# The bad case has one pin moved against its DEF. It must fail, and report each miss listed with it.
+# BAD CASES
+# The first has one signal pin moved against its DEF, and the second, on the compact outline, one supply pin
+# beside its strap. Each must fail, and report each miss listed with it.
 views-compare-bad:
 	$(call expect_misses,views-compare-bad,$(PYTHON) scripts/compare_views.py \
 	  --lef tests/cases/views_bad/corinna_zc.lef --def tests/cases/views_bad/corinna_zc.def, \
 	  $(VIEWS)/compare_bad.txt,tests/cases/views_bad/expected_misses.txt)
+	$(call expect_misses,views-compare-bad,$(PYTHON) scripts/compare_views.py --outline compact \
+	  --lef tests/cases/views_straps_bad/corinna_zc.lef --def tests/cases/views_straps_bad/corinna_zc.def, \
+	  $(VIEWS)/compare_straps_bad.txt,tests/cases/views_straps_bad/expected_misses.txt)

@@ -263,6 +263,25 @@ def read_sources(path):
     return sources
 
 
+def check_strap_pins(report, abstract, layout):
+    straps = {net: Counter(layout["straps"][net]) for net in SUPPLIES}
+    for net, use in SUPPLIES.items():
+        pin = abstract["pins"].get(net)
+        if pin is None:
+            report.item(f"supply.{net}", False, "no pin in the LEF")
+            continue
+        pins = Counter(rect for layer, rect in pin["shapes"] if layer == SUPPLY_LAYER)
+        misses = [f"{net} pin on {layer}" for layer, _ in pin["shapes"] if layer != SUPPLY_LAYER]
+        for rect in sorted((pins - straps[net]).elements()):
+            owner = next((other for other in SUPPLIES if other != net and rect in straps[other]), None)
+            misses.append(f"{net} pin {rect_text(rect)} is no {SUPPLY_LAYER} strap of {net}"
+                          + (f", but a strap of {owner}" if owner else ""))
+        misses += [f"{net} strap {rect_text(rect)} is no pin" for rect in sorted((straps[net] - pins).elements())]
+        report.item(f"supply.{net}", pin["use"] == use and not misses,
+                    f"USE {pin['use']}, {sum(pins.values())} rectangles against the DEF's "
+                    f"{sum(straps[net].values())} {net} straps of {SUPPLY_LAYER}, each strap a pin", misses[:10])
+
+
 def check_supplies(report, abstract, layout, sources):
     for net, use in SUPPLIES.items():
         pin = abstract["pins"].get(net)
@@ -284,6 +303,14 @@ def check_supplies(report, abstract, layout, sources):
         fed = f", {len(points)} feed points of the drop analysis inside them" if sources is not None else ""
         report.item(f"supply.{net}", pin["use"] == use and not misses,
                     f"USE {pin['use']}, {len(rects)} rectangles on the {net} straps of {SUPPLY_LAYER}{fed}", misses)
+
+
+def outline_setting(outline, name):
+    path = Path(__file__).resolve().parent.parent / "flow" / "outlines" / f"{outline}.tcl"
+    found = re.search(rf"^set {name} (\S+)$", path.read_text(), re.M)
+    if not found:
+        sys.exit(f"compare_views: no {name} in {path}")
+    return found.group(1)
 
 
 # NETLISTS AND PARASITICS
@@ -467,15 +494,22 @@ def main():
     parser.add_argument("--corners", nargs="+", default=[])
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
+    parser.add_argument("--outline", default="base", help="outline whose settings say what the supply pins are")
     parser.add_argument("--out", help="report file, beside the printed report")
     args = parser.parse_args()
+    supply_pins = outline_setting(args.outline, "supply_pins")
+    if supply_pins not in ("bumps", "straps"):
+        sys.exit(f"compare_views: supply_pins of {args.outline} is {supply_pins}, not bumps or straps")
 
     abstract = read_abstract(args.lef)
     layout = read_layout(args.def_file)
     report = Report()
     report.text(f"VIEWS {Path(args.lef).name} against {Path(args.def_file).name}")
     check_pins(report, abstract, layout)
-    if args.sources:
+    if supply_pins == "straps":
+        check_obstructions(report, abstract)
+        check_strap_pins(report, abstract, layout)
+    elif args.sources:
         check_obstructions(report, abstract)
         check_supplies(report, abstract, layout, read_sources(args.sources))
     if args.netlist and args.pg_netlist:
