@@ -92,7 +92,7 @@ views_times = for log in $(VIEWS_LOGS)/*.ms; do \
 	  awk -v step=$$(basename $$log .ms) '{ printf "%-24s %6.1f s\n", step, $$1 / 1000 }' $$log; \
 	done > $(VIEWS)/times.txt
 
-.PHONY: views views-compare views-compare-bad
+.PHONY: views views-compare views-compare-bad views-hold-margins
 views: $(VIEWS_FILES)
 	@$(views_times)
 	@echo "views: written to $(VIEWS), session times in $(VIEWS)/times.txt"
@@ -100,6 +100,12 @@ views: $(VIEWS_FILES)
 views-compare: views $(VIEWS_CHIP) $(LAYOUT)/final/corinna_zc.def scripts/compare_views.py
 	$(PYTHON) scripts/compare_views.py $(VIEWS_COMPARE_FLAGS) --out $(VIEWS)/compare.txt
 	@$(views_times)
+
+# HOLD MARGINS
+# The hold margin that the chip keeps at each port group when it times the block with the models. It reads the
+# flat and model figures that views-compare leaves in the work folder.
+views-hold-margins:
+	$(PYTHON) scripts/hold_margins.py --views $(VIEWS) --out $(VIEWS)/hold_margins.txt
 
 # BAD CASES
 # The first has one signal pin moved against its DEF, and the second, on the compact outline, one supply pin
