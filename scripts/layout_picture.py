@@ -158,6 +158,17 @@ def read_def(path):
     return design
 
 
+def read_layout(def_file, lef_files, program):
+    masters = read_lef(lef_files)
+    design = read_def(def_file)
+    if not design["components"] or not design["rows"]:
+        sys.exit(f"{program}: no rows or placed components in {def_file}")
+    missing = sorted({master for _, master, _, _, _ in design["components"] if master not in masters})
+    if missing:
+        sys.exit(f"{program}: {len(missing)} masters not in the LEF files, first {missing[0]}")
+    return masters, design
+
+
 def placement(master, x, y, orient):
     width, height = master["size"]
     turn = ORIENTS[orient]
@@ -166,8 +177,8 @@ def placement(master, x, y, orient):
 
 
 # ATTRIBUTION
-def unit_of(name):
-    for key, prefix, _, _ in UNITS:
+def unit_of(name, units=UNITS):
+    for key, prefix, *_ in units:
         if name.startswith(prefix):
             return key
     return "glue" if "." in name else None
@@ -177,7 +188,7 @@ def port_unit(name):
     return next(unit for prefix, unit in PORTS if name.startswith(prefix))
 
 
-def attribute(design, masters):
+def attribute(design, masters, units=UNITS):
     groups = {}
     origin = {}
     logic = []
@@ -193,7 +204,7 @@ def attribute(design, masters):
             groups[name] = SPARE[0]
             origin[name] = "name"
             continue
-        unit = unit_of(unescape(name))
+        unit = unit_of(unescape(name), units)
         if unit:
             groups[name] = unit
             origin[name] = "macro" if kind == "BLOCK" else "name"
@@ -229,7 +240,7 @@ def attribute(design, masters):
     # LABELS BY NEIGHBOURS
     # Each round gives a cell the unit most common among its labelled neighbours, the cells it drives counting twice,
     # so logic follows the registers it feeds. Ties go to the unit listed first, to keep the picture repeatable.
-    order = {key: index for index, key in enumerate([unit[0] for unit in UNITS] + ["glue"])}
+    order = {key: index for index, key in enumerate([unit[0] for unit in units] + ["glue"])}
 
     def spread(waiting):
         rounds = 0
@@ -434,13 +445,7 @@ def main():
     args = parser.parse_args()
     start = time.monotonic()
 
-    masters = read_lef(args.lef)
-    design = read_def(args.def_file)
-    if not design["components"] or not design["rows"]:
-        sys.exit(f"layout_picture: no rows or placed components in {args.def_file}")
-    missing = sorted({master for _, master, _, _, _ in design["components"] if master not in masters})
-    if missing:
-        sys.exit(f"layout_picture: {len(missing)} masters not in the LEF files, first {missing[0]}")
+    masters, design = read_layout(args.def_file, args.lef, "layout_picture")
 
     # A unit with no cell found by its name means the instance names no longer match the table above, and the
     # picture would show it as glue.
