@@ -41,6 +41,7 @@ include scripts/cells.mk
 include tests/bench.mk
 include flow/layout.mk
 include flow/picture.mk
+include scripts/unit_area.mk
 include flow/views.mk
 include model/model.mk
 include tests/checks.mk
