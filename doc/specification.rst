@@ -10,9 +10,11 @@ of the 1.0 GHz core clock. Depth is 24 bits a sample and stencil 8 bits a
 pixel, the formats of the Neon slides (What is Unified Memory?).
 
 The block is one flat sign-off level, ``corinna_zc``, on ASAP7 with the
-restricted cell list. Ports, packets, codes, record and L2 formats and the
-timing seen at the ports are in ``interface.rst``. This note covers how the
-block is built and why it is sized as it is.
+restricted cell list. Release 1.1 adds ``corinna_zc-compact``, the same
+netlist on a smaller outline (section Compact outline). Ports, packets,
+codes, record and L2 formats and the timing seen at the ports are in
+``interface.rst``. This note covers how the block is built and why it is
+sized as it is.
 
 Units
 -----
@@ -351,6 +353,10 @@ the sustained hit workload, on the same netlist and parasitics.
 Floorplan
 ---------
 
+This is the floorplan of the 1.0 outline. The compact outline keeps the
+columns, orientations and pin edges, and gives its band and grid their own
+sizes (section Compact outline).
+
 ::
 
                          north  (core_clk, core_rst_n, scan)
@@ -595,6 +601,271 @@ them), and every SLVT flop, latch and clock gate. Flops and clock gates are
 LVT or RVT. At most 35% of instances are SLVT, spent on the S3 loop and the
 macro read path. A census of every netlist counts excluded cells and cells by
 threshold voltage.
+
+Compact outline
+---------------
+
+Release 1.1 adds a derivative, ``corinna_zc-compact``, that lays out the
+same netlist on a die 15% smaller than that of release 1.0. Its clocks,
+modes, port names and port budgets are those of ``corinna_zc``, and it is
+built by ``make OUTLINE=compact`` and signed off under its own name beside
+the 1.0 outline. The floorplan, pin positions, power grid and decap follow
+the outline. Everything else in this note holds for both.
+
+::
+
+                         north  (core_clk, core_rst_n, scan)
+  +----------------------------------------------------------+
+  |  input stage, |R0|R1|  lanes 1 and 2, |R2|R3|  lane 3,   |
+  W  lane 0,      |  |  |  S1 and S2      |  |  |  result    E
+  W  tag unit     |O0|O1|  registers      |O2|O3|  stage,    E
+  |               |  |  |                 |  |  |  fill and  |
+  |               +--+--+                 +--+--+  evict     |
+  |  crossing buffers, AXI engine, rest of the fabric bridge |
+  +----------------------------------------------------------+
+                   south  (AXI, fabric_clk, fabric_rst_n)
+
+- The columns are those of 1.0, flush with the north edge of the core and
+  centred at 0.3 and 0.7 of its width, with the same orientations.
+- The band below the columns is 24.7 um high instead of 32.9 um. It is
+  budgeted to the crossing buffers and the AXI engine, and the S1 and S2
+  registers and the result stage go in the channels.
+- The pins keep their edges and their order along each edge.
+
+Die
+~~~
+
+The 1.0 outline was sized on the netlist at 54%, before any layout existed.
+The derivative is sized on the 1.0 layout instead. With its clock tree,
+repair cells and taps, that layout holds 7,869 um2 of cells and macros, 58.9%
+of its 13,359.7 um2 core (``runs/009-release-1.0.rst``). A core that holds it
+at about 70% still leaves room for the repair of later stages and for decap.
+
+===================================================  =======================
+item                                                 size
+===================================================  =======================
+cells and macros of the 1.0 layout                   7,869 um2
+core at 70%                                          11,241 um2
+die at 1.5:1 with a 1.08 um margin                   132.6 x 88.4 um
+area goal, about 15% below 13,873.8 um2              at most 11,800 um2
+largest core within the goal, whole rows and sites   320 rows, 2,420 sites
+core                                                 130.680 x 86.400 um
+die                                                  132.840 x 88.560 um
+die area                                             11,764.3 um2
+the 1.0 layout's cells and macros in this core       69.7%
+===================================================  =======================
+
+The die is exactly 1.5:1, and its core is a whole number of 0.27 um rows and
+0.054 um sites. The area goal is fixed in the derivative's sign-off
+configuration, and the locked limit of 13,880 um2 holds for both outlines.
+The floorplan stage reads 63.7% on the frozen netlist (7,194.7 um2), and the
+first compact layout ended its ECO stage at 7,953 um2, 70.4% of the core,
+with 43,313 standard cells besides taps, decap and fill against 42,604 in 1.0
+(``runs/011-compact-floorplan.rst``).
+
+Columns and channels
+~~~~~~~~~~~~~~~~~~~~
+
+The columns keep their 8.36 x 61.6 um size and stand flush with the north
+edge of the 86.4 um core, which leaves a 24.7 um band below them. Centred at
+0.3 and 0.7 of the 130.68 um core width, the pairs span 31.9 to 48.6 um and
+84.2 to 100.9 um:
+
+==============================  =========  ==================================
+channel                         width      holds
+==============================  =========  ==================================
+west edge to first pair         30.8 um    input stage, lane 0, tag unit
+between the pairs               35.6 um    lanes 1 and 2, S1 and S2 registers
+second pair to east edge        30.8 um    lane 3, result stage, fill and
+                                           evict, tag unit
+==============================  =========  ==================================
+
+Every channel is wider than the 14 um minimum.
+
+Area by unit
+~~~~~~~~~~~~
+
+``make unit-area`` sums the cell area of a placement by unit. Registers,
+clock gates and macros keep their unit in their names, and other logic takes
+the unit of the registers it connects to, as in the placement picture. Cells
+that repair added, whose names carry no unit, are counted apart. In the
+placement of release 1.0 (the layout of ``runs/009-release-1.0.rst``):
+
+===========================  ===========  =================
+unit                         area (um2)   in the 1.0 band
+===========================  ===========  =================
+input stage                  428          35%
+tag unit                     725          24%
+lanes 0 to 3                 1,580        12%
+result stage                 166          0%
+fill and evict               124          0%
+crossing buffers             1,640        78%
+AXI engine                   219          92%
+rest of the fabric bridge    287          97%
+resets and top level         4            57%
+repair, no unit              268          51%
+taps                         67           24%
+===========================  ===========  =================
+
+The last column is the share of each unit that lies in the 32.9 um band
+below the 1.0 columns. The crossing buffers are the fill and evict buffers,
+820 um2 each with the logic that their registers take. Section Crossing
+buffer depth estimated 230 um2 a beat of depth, 1,380 um2 for both at six
+beats. The 1.0 placer put all of the fill buffer in the band, since it loads
+from the AXI read data, and about half of the evict buffer, whose core side
+lies beside the lanes that it reads.
+
+Regions
+~~~~~~~
+
+==============================  ==========  ===========
+region                          rows (um2)  70% (um2)
+==============================  ==========  ===========
+band below the columns          3,086       2,160
+west edge to first pair         1,867       1,307
+between the pairs               2,094       1,466
+second pair to east edge        1,867       1,307
+==============================  ==========  ===========
+
+The band's rows end 1.08 um below the overflow macros, where the rows are
+cut around them, and the channels run from there to the north edge of the
+core. The crossing
+buffers, the AXI engine and the rest of the bridge come to 2,146 um2, which
+fills the band at 70%. The S1 and S2 registers and the result stage, which
+the 1.0 floorplan drew above the bridge, therefore go in the channels. The
+units that the channels take come to 3,295 um2 at placement, 57% of their
+rows, with the input stage and lane 0 west (827 um2), lanes 1 and 2 between
+the pairs (791 um2), lane 3, the result stage and the fill and evict unit
+east (679 um2), and the tag unit and the repair cells (993 um2) in the room
+that is left in each. The other 13% of the channel rows up to 70% is kept for
+the clock tree and later repair, which added 302 um2 in the 1.0 layout.
+
+The first compact placement keeps this split without a fence
+(``runs/011-compact-floorplan.rst``). Its band holds 2,049 um2 of cells, 66%
+of its rows. That is 74% of the bridge, with all of the fill buffer, 99% of
+the rest of the bridge, 78% of the AXI engine and 39% of the evict buffer,
+and beside it 196 um2 of the tag unit and 83 um2 of the input stage.
+
+No fence over the band
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two floorplans held the bridge in the band with an inclusive region from
+1.08 to 131.76 um in x and 1.08 to 24.744 um in y. Both failed at global
+route (``runs/011-compact-floorplan.rst``):
+
+===============================================  =====  ===============  ===============
+region holds                                     cells  nets across top  tracks across
+===============================================  =====  ===============  ===============
+every cell of the fabric bridge                  4,147  8,653            4,982
+the four crossing FIFOs and the AXI engine       3,878  8,082            4,982
+===============================================  =====  ===============  ===============
+
+A region pulls the core-side ends of the crossing buffers into the band
+with the rest, so every lane and tag signal that they take or give must cross
+the band's top edge, against 4,982 tracks. Without a region the placer puts
+most of the bridge in the band by itself and leaves the core-side ends next
+to the lanes. That layout routed with no overflow and met timing at the
+flow's own extraction (setup +10.8 ps, hold +12.3 ps). The compact outline
+therefore has no fence, and ``make unit-area`` reports the share of each unit
+in the band, to compare with the budget above.
+
+Pin edges
+~~~~~~~~~
+
+=====  ====================================================  ======  =========  ============
+edge   ports                                                 pins    length     M4/M5 tracks
+=====  ====================================================  ======  =========  ============
+west   ``rast_valid``, ``rast_data``, ``rast_ready``         442     88.6 um    1,845
+east   ``blend_valid``, ``blend_data``, ``blend_ready``      34      88.6 um    1,845
+south  AXI (AW 71, W 291, B 8, AR 71, R 265), ``fabric_*``   708     132.8 um   2,767
+north  ``core_*``, ``scan_en``, ``scan_in``, ``scan_out``    35      132.8 um   2,767
+=====  ====================================================  ======  =========  ============
+
+The 442 link pins take one track in 4.2 on the west edge, and the 706 AXI
+pins one in 3.9 on the south edge, at 48 nm. One layer a side still
+suffices, and the pins stay on M4 on the west and east edges and on M5 on the
+south and north edges.
+
+Supply pins and grid
+~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 LEF gives the bump sites of each rail's 40 um grid as the supply
+pins, so the chip can step 1.0 slices only by whole bump pitches. On that
+grid the smaller die would save no chip area, because 143.5 x 96.7 um and
+132.8 x 88.6 um both take a 160 x 120 um slot. The derivative's supply pins
+are therefore its whole M9 straps, and the chip may place it at any phase of
+its two bump grids. Its static drop is judged at the worst phase.
+
+The M1 and M2 rails, the M5 to M7 straps and the macro grid are those of
+1.0. Only the M8 (horizontal) and M9 (vertical) straps change:
+
+==================  ===================  ===================
+M8 and M9 straps    1.0 outline          compact outline
+==================  ===================  ===================
+width               1.6 um               2.0 um
+pitch per rail      8.0 um               6.4 um
+gap between rails   2.4 um               1.2 um
+first VDD strap     10.0 um from corner  10.0 um from corner
+==================  ===================  ===================
+
+The rails sit half a pitch apart. The tech LEF allows at most 2.0 um on M8
+and M9 and asks for 1.0 um of spacing beside a wire over 1 um wide with a
+parallel run over 1.8 um, so 2.0 um straps could go down to a 6.0 um pitch.
+We keep 6.4 um, a 1.2 um gap, because 6.0 um gained only 0.12 points in the
+estimate below and would leave the gaps at the bare minimum.
+
+The grid stage estimates the static drop of each rail at every phase of the
+bump grids on a 5 um step (64 phases), before any cell is placed. It gives the
+register files 10.5 mW (record) and 8.5 mW (overflow), spreads 14.4 mW of
+standard-cell power over the tap cells, and feeds each bump as a 20 um pad on
+the M9 straps of its rail under it, as sign-off does. The estimates of the
+worst phase (``runs/011-compact-floorplan.rst``):
+
+==========================================  ==========================
+compact die, grid                           worst phase
+==========================================  ==========================
+1.6 um at 8.0 um, the 1.0 straps            2.98% (VDD, phase 30, 10)
+2.0 um at 6.0 um                            2.12%
+2.0 um at 6.4 um (kept)                     2.24% (VDD, phase 30, 10)
+2.0 um at 6.4 um, M7 core straps at 5.4 um  2.19%
+==========================================  ==========================
+
+A phase is the position of the first VDD bump from the die's lower left
+corner, in x and y. On the kept grid the phases range from 1.80% to 2.24%,
+and the worst VSS phase reads 2.05%. Denser M7 straps gained 0.05 points and
+would take signal tracks on M7, so they were left out.
+
+The estimate reads high. On the 1.0 grid and outline, at its own phase of
+(10, 10), it gives VDD 2.23% and VSS 2.56% (``runs/011-compact-floorplan.rst``),
+against sign-off's 1.27% and 1.66% in release 1.0
+(``runs/009-release-1.0.rst``), so it reads 1.5 to 1.75 times sign-off. At the lower
+ratio the kept grid's worst phase comes to at most about 1.5% at sign-off,
+within the 2% limit, where the 1.0 straps would have come to 2.0% with no
+margin left. This is the judgment at the grid stage. The grid stage writes
+the feed points of the worst phase for sign-off, and one file for each
+other phase. Sign-off's drop on the compact layout, at the worst phase and
+at the others, is recorded in ``runs/013-compact-signoff.rst``. All of these
+figures rest on the register files' typical-only view and are estimates.
+
+Decap
+~~~~~
+
+The derivative has the netlist and clocks of 1.0, so we take the charge of a
+clock edge from section Decoupling: 11.5 pC from the capacitance near the
+flops, which at 70 mV of droop asks for 164 pF. The smaller core holds less
+decap. After the ECO stage of the first compact layout the core has
+11,290.8 um2 less 7,953 um2 of cells and macros, about 3,340 um2 free, which
+would hold about 64 pF of ``DECAPx10`` if every gap were filled. We place
+38 pF, about 60% of that as in 1.0, and keep the rest for repair and ECO
+cells. The first compact layout placed it in 15,294 cells of 2,233 um2
+(``runs/011-compact-floorplan.rst``).
+
+At 70 mV the 38 pF holds 2.7 pC of the 11.5 pC. The other 8.8 pC, about
+126 pF, must come from capacitance that the estimate does not count (quiet
+logic nodes, the wires and the register files' arrays) and from the chip's
+decap and package. For the 1.0 outline that share is 7.3 pC, about 104 pF, so
+the derivative asks 1.5 pC more of the chip on every core clock edge. No
+dynamic drop analysis is run, so this is an estimate.
 
 Protocol models
 ---------------
