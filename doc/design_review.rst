@@ -5,8 +5,11 @@ These are the faults found in the plan, each with the case that shows it.
 R1 to R12 were found before design work. R13 to R18 came from a second
 reading of the plan once the design was built, and for four of them the
 design already held, which its directed case shows. R19 to R21 came from a
-review of the layout for hand-off. Every fix is carried by
-``specification.rst``.
+review of the layout for hand-off. C1 to C4 came from the plan for release
+1.1 and its compact outline, and R22 to R24 from a review of the release
+that holds for both outlines. Every fix is carried by
+``specification.rst``, except those of R22 to R24, which lie in the
+sign-off runs, the constraints and the integration notes.
 
 Findings
 --------
@@ -208,6 +211,124 @@ Findings
      - Sign-off includes the grid stage's file of feed points, and every run
        starts after that stage.
      - runs/008, ``signoff validate``
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1 adds ``corinna_zc-compact``, the same netlist on a
+smaller outline. Reading it against the 1.0 layout gave four faults, C1 to
+C4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 10 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The 1.0 grid puts VDD bumps at 10 + 40i um. On a die 88.6 um high
+       the row at y = 90 um falls off, VDD keeps 8 of its 12 bumps, and the
+       tops of the record macros lie 38 to 44 um from the nearest VDD bump.
+       The review estimated 2.5 to 4.5% of VDD drop against the 2% limit.
+     - serious
+     - The grid is redesigned for the smaller die, and its drop is judged at
+       the grid stage before placement, at the worst bump phase.
+     - sign-off's drop check on the derivative and the runs of the other
+       phases, ``runs/013-compact-signoff.rst``
+   * - C2
+     - Spare flops with tied inputs sit on no scan chain and get no SE, so
+       the floorplan check's full-scan items fail, or a metal-only fix that
+       uses one adds a register that scan cannot reach.
+     - serious
+     - Spare flops are ``SDFH`` flops inserted in the scan stage after its
+       first global placement and before stitching. They are stitched by
+       location with SE on the ``scan_en`` tree and only D tied, and get no
+       dont_touch until the tree is built.
+     - the floorplan check's scan items and the scan shift simulation of
+       the derivative, ``runs/012-compact-spares.rst``
+   * - C3
+     - The 1.0 LEF gives the bump sites of each rail's 40 um grid as the
+       supply pins, so the chip steps slices by whole bump pitches. Then
+       143.5 x 96.7 um and 133 x 88.7 um both take a 160 x 120 um slot, and
+       the smaller die saves no chip area.
+     - serious
+     - The derivative's supply pins are its whole M9 straps. Its drop is
+       signed off at the worst phase of the chip's bump grids over the die,
+       and the other phases are run and recorded.
+     - the phase runs of the drop check, and the comparison of the
+       derivative's LEF with its layout (``make OUTLINE=compact
+       views-compare``)
+   * - C4
+     - The 11,800 um2 goal of the derivative lived in the project's
+       configuration rather than the locked limits, so it could be moved to
+       meet a miss.
+     - serious
+     - The goal is fixed at 11,800 um2 in
+       ``signoff/corinna_zc_compact.toml``. A miss after three well-founded floorplans becomes a
+       pending row keyed ``corinna_zc-compact:goals:die_area_um2`` with the
+       best figure and its limit, and the README gives the sign-off status
+       of each configuration. The locked limits keep 13,880 um2 for both.
+     - sign-off's goals check on the derivative,
+       ``runs/013-compact-signoff.rst``
+
+Lesser notes from the same reading:
+
+- The band below the columns is about 25 um high on the derivative, against
+  32.9 um in 1.0, and the crossing buffers alone hold about 1,640 um2 of
+  cells. The specification budgets each unit from the 1.0 placement, gives
+  the band to the crossing buffers and the AXI engine, and moves the S1 and
+  S2 registers and the result stage into the channels.
+- Each configuration needs its own build folder, feed-point file and release
+  records, so that neither outline is judged on the other's layout. The
+  outline's make variable now selects all three.
+- The derivative should start from the size of the 1.0 placement rather than
+  from the netlist at 54%. The specification sizes it from the 1.0 layout at
+  about 70%.
+
+Release review
+--------------
+
+A review of the release found three faults that hold for both outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 10 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22
+     - The sign-off DRC deck ran on 36 of the 1.0 die's 150 windows, and no
+       other seed was run, so most of the decap and fill was never checked.
+     - serious for sign-off
+     - The deck is run with ``--seed N`` until every window of each
+       release layout has been checked once, and the seeds and the coverage
+       are recorded.
+     - ``runs/010-release-review-1.0.rst`` (1.0),
+       ``runs/013-compact-signoff.rst`` (compact)
+   * - R23
+     - Both modes held ``scan_en`` by case analysis, so its paths to every
+       SE pin and clock-gate test enable were never timed, and the
+       integration notes called the change between shift and capture
+       untimed.
+     - serious
+     - ``scan_en`` is a timed input in scan shift, at the shift clock with
+       its 4 ns port budget.
+     - sign-off's slack check in ``scan_shift`` mode,
+       ``runs/010-release-review-1.0.rst``
+   * - R24
+     - The Liberty models read hold up to 9.1 ps above flat timing at some
+       ports, so a chip that times with them can pass a hold miss.
+     - serious for integration
+     - The integration notes give the hold margin to keep at each port
+       group for each outline.
+     - ``make views-compare`` on each outline, and the table in the
+       integration notes, section Views
 
 Budgets checked without a fault
 -------------------------------
