@@ -841,9 +841,9 @@ against sign-off's 1.27% and 1.66% in release 1.0
 (``runs/009-release-1.0.rst``), so it reads 1.5 to 1.75 times sign-off. At the lower
 ratio the kept grid's worst phase comes to at most about 1.5% at sign-off,
 within the 2% limit, where the 1.0 straps would have come to 2.0% with no
-margin left. This is the judgment at the grid stage. The grid stage writes
-the feed points of the worst phase for sign-off, and one file for each
-other phase. Sign-off's drop on the compact layout, at the worst phase and
+margin left. This is the judgment at the grid stage. The outline's settings
+feed sign-off at the worst phase, (30, 10), and the grid stage writes a
+feed-point file for each other phase. Sign-off's drop on the compact layout, at the worst phase and
 at the others, is recorded in ``runs/013-compact-signoff.rst``. All of these
 figures rest on the register files' typical-only view and are estimates.
 
