@@ -867,6 +867,58 @@ decap and package. For the 1.0 outline that share is 7.3 pC, about 104 pF, so
 the derivative asks 1.5 pC more of the chip on every core clock edge. No
 dynamic drop analysis is run, so this is an estimate.
 
+Spare cells
+-----------
+
+The compact outline carries spare cells, so that a late fix can be made in
+metal alone. The 1.0 outline keeps its release netlist and has none.
+
+Spares stand in islands. An island is placed at every point
+(10 + 20 i, 10 + 20 j) um from the die's lower left corner that a row holds,
+which gives 25 islands on the compact die, because the rows stop 1.08 um from
+the register files and three points fall in the lane 2 and 3 column. Each
+island holds the cells below, all from the restricted list and at RVT, where
+their leakage is lowest:
+
+==========================  =====  ==========================================
+master                      count  use
+==========================  =====  ==========================================
+``NAND2x1_ASAP7_75t_R``     2      any logic, with the NOR2 and inverters
+``NOR2x1_ASAP7_75t_R``      2
+``INVx2_ASAP7_75t_R``       2
+``AOI22x1_ASAP7_75t_R``     1      a two-input select or an and-or term
+``OAI22x1_ASAP7_75t_R``     1
+``XOR2x1_ASAP7_75t_R``      1      a compare or a polarity fix
+``BUFx2_ASAP7_75t_R``       1      drive, or delay for a hold fix
+``SDFHx1_ASAP7_75t_R``      2      a missed state bit, on a scan chain
+``TIELOx1_ASAP7_75t_R``     1      ties every spare input of the island low
+==========================  =====  ==========================================
+
+That is 325 cells in all (250 gates, 50 flops, 25 tie cells) and 44.5 um2,
+about 0.75% of the placed instances and 0.4% of the core. We sized it for
+one or two small fixes in each region of the block, each of a few gates and
+at most two flops. A larger change needs new masks anyway.
+
+- Every register lies within 19.7 um of an island (``u_result.entry[128]``
+  is the farthest). The floorplan check holds this to 23.7 um, half the
+  diagonal of a 20 um cell plus the rows beside the dropped islands and the
+  2 um that an island may stand off its point.
+- Every spare input is tied to the island's ``TIELOx1``, and every spare
+  output is left open. Only D of a spare flop is tied.
+- The spare flops are ``SDFH`` flops. They go in during the scan stage,
+  after its first global placement and before the stitching, so they are on
+  the chains by location, with SE on the ``scan_en`` tree. A spare flop is
+  clocked from the net of the nearest register, so it hangs on the tree of the
+  domain that it would serve, behind that unit's root clock gate. It gets
+  ``dont_touch`` only once the clock tree is built, because the tree builder
+  stops at a held flop.
+- The gates go in by a stage of their own after placement, and keep
+  ``dont_touch`` so that repair leaves them alone.
+- Every spare instance and tie net is named ``spare_x<i>y<j>_...`` (for
+  example ``spare_x2y1_nand2_0`` and its tie net ``spare_x2y1_low``), so that
+  the census and a later ECO find them by that prefix. The census counts them
+  on a line of their own.
+
 Protocol models
 ---------------
 

@@ -43,8 +43,8 @@ global_placement -density 0.65
 
 # SPARE FLOPS
 # An island goes on every grid point that a row holds, since the rows stop at each macro's halo. Its two flops go
-# in before the stitching, on the clock net of the nearest register, so that they hang behind the root gate of
-# the unit that they would serve. They carry no dont_touch until the tree is built.
+# in before the stitching, behind the root gate of the nearest register's unit, the unit that they would serve.
+# They carry no dont_touch until the tree is built.
 # Global placement moved PLACED spares up to 24 um off their points, so they stand FIRM on free sites. Repair
 # gave each load of a tie net a tie cell of its own, so the tie cell and its net are held.
 if {[llength $spare_pitch]} {
@@ -58,6 +58,20 @@ if {[llength $spare_pitch]} {
       lappend fixed $box
     }
   }
+  # A leaf gate belongs to one bank of registers (a FIFO word, a skid register) and opens only on its load,
+  # so a spare flop is clocked from above it: the net of the unit's root gate, or the clock port's net.
+  proc unit_clock {net} {
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} { return $net }
+      if {[regexp {\.u_(clock_)?gate\.u_icg$} [$driver getName]]} { return $net }
+      set net [[$driver findITerm CLK] getNet]
+    }
+  }
+
   set spare_flop [$db findMaster SDFHx1_ASAP7_75t_R]
   set spare_tie [$db findMaster TIELOx1_ASAP7_75t_R]
   set flop_width [$spare_flop getWidth]
@@ -107,7 +121,7 @@ if {[llength $spare_pitch]} {
           set nearest_distance $distance
         }
       }
-      set clock_net [[$nearest findITerm CLK] getNet]
+      set clock_net [unit_clock [[$nearest findITerm CLK] getNet]]
 
       set island spare_x${i}y${j}
       set tie [odb::dbInst_create $block $spare_tie ${island}_tie]
