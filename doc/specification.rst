@@ -907,9 +907,11 @@ at most two flops. A larger change needs new masks anyway.
   output is left open. Only D of a spare flop is tied.
 - The spare flops are ``SDFH`` flops. They go in during the scan stage,
   after its first global placement and before the stitching, so they are on
-  the chains by location, with SE on the ``scan_en`` tree. A spare flop is
-  clocked from the net of the nearest register, so it hangs on the tree of the
-  domain that it would serve, behind that unit's root clock gate. It gets
+  the chains by location, with SE on the ``scan_en`` tree. A spare flop takes
+  the clock of the nearest register's unit, from above any leaf gate: the
+  output of the unit's root clock gate, or the clock port's net where the
+  unit has no root gate (the input stage). So it hangs on the tree of the
+  domain that it would serve, and stays quiet when that unit idles. It gets
   ``dont_touch`` only once the clock tree is built, because the tree builder
   stops at a held flop.
 - The gates go in by a stage of their own after placement, and keep

@@ -34,8 +34,9 @@ named ``spare_x<i>y<j>_...``, for example ``spare_x2y1_nand2_0`` and
 
 The flops and the tie cell go in during the scan stage, after its first
 global placement and before the stitching, so the chains take them in by
-location. A spare flop's clock is the net of the nearest register, which puts
-it behind the root gate of the unit that it would serve. The gates go in by
+location. A spare flop's clock was first the net of the nearest register, which put
+it behind the root gate of the unit that it would serve, but also behind any
+leaf gate of that register (see below). The gates go in by
 the spares stage (``make OUTLINE=compact spares``) after placement, and the
 clock tree starts from that stage's database. The spare flops get
 ``dont_touch`` only after the tree is built, because the tree builder stops
@@ -100,6 +101,37 @@ setup after tree     +15.6 ps         +11.3 ps
 hold after tree      +15.0 ps         +15.0 ps
 placed utilization   66.4%            66.7%
 ===================  ===============  ===============
+
+Spare flops behind a leaf gate
+------------------------------
+
+The first whole sign-off run of the compact layout failed its equivalence
+check on the twelve spare flops of the south row of islands::
+
+    ERROR equiv        5 of 6 items passed, 147 s
+        error registers: 12 of 8341 registers' next states are undecided: spare_x0y0_flop_0,
+        spare_x0y0_flop_1, spare_x1y0_flop_0, spare_x1y0_flop_1, spare_x2y0_flop_0 and 7 more
+
+Their nearest registers were words of the fill buffer, so they were clocked
+by ``u_bridge.u_fill_fifo.u_storage_gate``, a leaf gate that opens only when
+the buffer takes a beat. A spare flop there would be no use to a fix, whose
+register wants its unit's clock, not the buffer's write. The scan stage now
+walks back from the nearest register's clock net through leaf gates to the
+unit's root gate, or to the clock port's net where the unit has none. The
+check then passed on a trial layout of the change::
+
+    PASS  equiv        6 of 6 items passed, 70 s
+
+==================================  ==========================  ==========================
+spare flop clocks                   nearest register's net      unit's root clock
+==================================  ==========================  ==========================
+behind a leaf gate                  12                          0
+on a root gate's tree               38                          46
+on the free-running core clock      0                           4 (input stage islands)
+sign-off equivalence                12 undecided                passed
+setup, flow, SS (end of ECO)        +28.9 ps                    +19.7 ps
+hold, flow, FF (end of ECO)         +10.9 ps                    +12.6 ps
+==================================  ==========================  ==========================
 
 Open
 ----
