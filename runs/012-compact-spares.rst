@@ -112,9 +112,11 @@ check on the twelve spare flops of the south row of islands::
         error registers: 12 of 8341 registers' next states are undecided: spare_x0y0_flop_0,
         spare_x0y0_flop_1, spare_x1y0_flop_0, spare_x1y0_flop_1, spare_x2y0_flop_0 and 7 more
 
-Their nearest registers were words of the fill buffer, so they were clocked
-by ``u_bridge.u_fill_fifo.u_storage_gate``, a leaf gate that opens only when
-the buffer takes a beat. A spare flop there would be no use to a fix, whose
+Their nearest registers were words of the fill buffer (ten flops) and of
+the command FIFO (two), so they were clocked by the leaf gates
+``u_bridge.u_fill_fifo.u_storage_gate`` and
+``u_bridge.u_command_fifo.u_storage_gate``, which open only when the buffer
+takes a word. A spare flop there would be no use to a fix, whose
 register wants its unit's clock, not the buffer's write. The scan stage now
 walks back from the nearest register's clock net through leaf gates to the
 unit's root gate, or to the clock port's net where the unit has none. The
@@ -126,8 +128,8 @@ check then passed on a trial layout of the change::
 spare flop clocks                   nearest register's net      unit's root clock
 ==================================  ==========================  ==========================
 behind a leaf gate                  12                          0
-on a root gate's tree               38                          46
-on the free-running core clock      0                           4 (input stage islands)
+on a root gate's tree               36                          46
+on the free-running core clock      2                           4 (input stage islands)
 sign-off equivalence                12 undecided                passed
 setup, flow, SS (end of ECO)        +28.9 ps                    +19.7 ps
 hold, flow, FF (end of ECO)         +10.9 ps                    +12.6 ps
