@@ -6,8 +6,6 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
-# Shift mode holds scan_en high, which also opens every root clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
 # The tester holds both resets inactive while it shifts. A reset that fell here would reach the ready and
 # valid outputs through their AND gates, and a 4 ns output budget leaves no room for the 1 ns reset bound.
 set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
@@ -36,6 +34,8 @@ set_output_delay {*}$fabric_edge -max 4000 $axi_outputs
 set_output_delay {*}$fabric_edge -min 0 $axi_outputs
 
 # Scan
+# scan_en is left free and timed like the other scan inputs, so that its change between shift and capture is
+# checked at every SE pin and at the test enable of every root clock gate.
 set_input_delay {*}$core_edge -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric_edge -max 4000 -add_delay [get_ports scan_en]
