@@ -38,14 +38,32 @@ foreach inst [$block getInsts] {
 # in the earlier stages because the wires are now extracted. Sign-off's extraction read slews up to 1% above
 # this one, so 3% of each slew limit is kept in hand.
 global_route -start_incremental
-# Repair leaves the nets that the case analysis holds constant alone, and setup repair in the earlier stages
-# can rebuild a branch of the scan enable tree into one net of 46 loads (0.39 ns at SS on the compact
-# outline). The case analysis on scan_en is lifted for this slew repair.
+
+# SCAN ENABLE
+# Functional mode holds scan_en at 0, so repair never sees its tree, but in scan shift it switches. Its port
+# then needs a buffer, and the hold at every SE pin is that of scan shift, since both modes give it the same
+# minimum delay from the registers' mean clock arrival. The case analysis is lifted for the buffer, the slew
+# repair and the hold repair. Setup repair in the earlier stages can rebuild a branch of the tree into one net
+# of 46 loads (0.39 ns at SS on the compact outline), and leave an SE pin on the port's own net.
 unset_case_analysis [get_ports scan_en]
+set scan_enable_port [$block findBTerm scan_en]
+insert_buffer -net [get_nets scan_en] -buffer_cell [get_lib_cells */BUFx4_ASAP7_75t_R] \
+  -buffer_name scan_enable_port_buffer -net_name scan_enable_port
+set port_loads [[$scan_enable_port getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  error "eco: scan_en drives [llength $port_loads] pins after its port buffer went in"
+}
+set port_buffer [[lindex $port_loads 0] getInst]
+set port_box [$scan_enable_port getBBox]
+$port_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+  [expr {[[$block getCoreArea] yMax] - round(0.54 * [$block getDbUnitsPerMicron])}]
+$port_buffer setPlacementStatus PLACED
 repair_design -slew_margin 3
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_cell_moves
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -skip_cell_moves
+set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZE NEW AND RESIZED CELLS
 set changed 0

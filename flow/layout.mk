@@ -45,7 +45,8 @@ $(LAYOUT)/macros/macros.odb $(LAYOUT)/macros/macros.def &: $(LAYOUT_COMMON) $(ca
     $(call layout_stamp,$(LAYOUT)/pins/pins.odb)
 	$(call layout_stage,macros,$(LAYOUT)/pins/pins.odb,$(LAYOUT)/macros/macros.odb)
 
-$(LAYOUT)/pdn/pdn.odb $(LAYOUT)/pdn/pdn.def $(LAYOUT)/pdn/power_sources.toml &: $(LAYOUT_COMMON) \
+$(LAYOUT)/pdn/pdn.odb $(LAYOUT)/pdn/pdn.def $(LAYOUT)/pdn/power_sources.toml \
+    $(LAYOUT)/pdn/feed_points_VDD.csv &: $(LAYOUT_COMMON) \
     $(call layout_stamp,flow/pdn.tcl) $(call layout_stamp,$(LAYOUT)/macros/macros.odb)
 	$(call layout_stage,pdn,$(LAYOUT)/macros/macros.odb,$(LAYOUT)/pdn/pdn.odb)
 
@@ -70,7 +71,7 @@ $(LAYOUT)/cts/cts.odb $(LAYOUT)/cts/cts.def &: $(LAYOUT_COMMON) $(call layout_st
 	$(call layout_stage,cts,$(LAYOUT)/$(PLACED_STAGE).odb,$(LAYOUT)/cts/cts.odb)
 
 $(LAYOUT)/route/route.odb $(LAYOUT)/route/route.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/route.tcl) \
-    $(call layout_stamp,$(LAYOUT)/cts/cts.odb)
+    $(call layout_stamp,$(LAYOUT)/cts/cts.odb) $(call layout_stamp,$(LAYOUT)/pdn/feed_points_VDD.csv)
 	$(call layout_stage,route,$(LAYOUT)/cts/cts.odb,$(LAYOUT)/route/route.odb)
 
 $(LAYOUT)/eco/eco.odb $(LAYOUT)/eco/eco.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/eco.tcl) \
