@@ -74,8 +74,9 @@ The chip must not take these from the models:
 - The reset ports get setup arcs against both clocks, because the model
   writer drops exceptions given with ``-to`` or ``-through``. The resets
   are asynchronous and must be constrained so at the chip (1 ns bound).
-- ``scan_en`` has no arcs. Both modes hold it by case analysis, so the
-  change between shift and capture is untimed.
+- The functional models have no arcs on ``scan_en``, which functional mode
+  holds at 0 by case analysis. The scan shift models carry its setup and
+  hold arcs, with the hold miss given under Scan.
 - Every arc through a register file rests on the register files'
   typical-only view (below).
 
@@ -263,11 +264,37 @@ chains     clock         flops a chain
 12 to 15   fabric_clk    515 (chain 12), 514
 =========  ============  =========================
 
-In ``scan_shift`` both clocks run at 100 MHz with ``scan_en`` at 1, and the
-scan ports have 4 ns of the 10 ns period on each side. In functional mode
-``scan_en`` must be 0. The chip's test controller must pulse both clocks
-during capture, since chains are split by domain. ``make check-scan`` shifts
-a pattern through every chain of the final netlist.
+In ``scan_shift`` both clocks run at 100 MHz, ``scan_en`` is 1 while the
+chains shift, and the scan ports have 4 ns of the 10 ns period on each side.
+In functional mode ``scan_en`` must be 0. The chip's test controller must
+pulse both clocks during capture, since chains are split by domain. ``make
+check-scan`` shifts a pattern through every chain of the final netlist.
+
+The scan shift constraints leave ``scan_en`` free, so its change between
+shift and capture is timed against both clocks with the 4 ns port budget, at
+the scan enables of 8,298 flops and the test enables of 16 clock gates.
+Sign-off's timing groups gave these worst slacks on the 1.0 layout with the
+constraints of commit 049bab2 (run ``h1-timing`` of the release review of
+1.0):
+
+=======================  ======  ==========  =========
+endpoints                corner  setup (ns)  hold (ps)
+=======================  ======  ==========  =========
+flop scan enables        SS      5.130       -75.9
+flop scan enables        FF      5.544       -54.9
+clock gate test enables  SS      5.084       +374.2
+clock gate test enables  FF      5.505       +189.7
+=======================  ======  ==========  =========
+
+Hold misses at one flop at SS and six at FF, all in lane 1. The scan enable
+of ``g_lane[1].u_lane.s3_slot[2]`` hangs on the port's own net, and five
+``s4_record`` flops are reached through only two inverters of the tree. The
+layout is repaired in functional mode, where ``scan_en`` is constant, so no
+hold delay was added there. For the same reason ``scan_en`` has no port
+buffer, which sign-off's electrical check fails now that the port switches
+in scan shift. Since hold slack grows one for one with the input's minimum
+delay, the chip must change ``scan_en`` no earlier than 80 ps after each
+clock edge at the block's port registers until the layout is repaired.
 
 What the chip must provide
 --------------------------
@@ -283,7 +310,8 @@ What the chip must provide
   the budgets above, and a tile assignment in which each tile belongs to one
   slice
 - ``scan_en`` held at 0 in functional mode, and a test controller that runs
-  both clocks in shift and capture
+  both clocks in shift and capture and changes ``scan_en`` no earlier than
+  80 ps after a clock edge
 - a bump on every supply site of the LEF, and a drop budget that counts the
   block's 1.66%
 - production views of the register files
@@ -291,6 +319,8 @@ What the chip must provide
 Open
 ----
 
+- Hold on ``scan_en`` misses by 75.9 ps in scan shift, and ``scan_en`` has
+  no port buffer. Both need a change of the layout (section Scan).
 - Paths through the register files, power and drop rest on their
   typical-only view.
 - The drop rests on the assumed 20 um pads, and no dynamic drop analysis was

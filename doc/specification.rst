@@ -332,7 +332,10 @@ Test and power
 Full scan uses ``SDFH`` flops, 16 chains stitched by placement, each within
 one clock domain and none ending on the first stage of a synchronizer.
 ``scan_en`` drives a buffer tree. In ``scan_shift`` both clocks run at
-100 MHz with ``scan_en`` at 1.
+100 MHz with ``scan_en`` at 1 while the chains shift. The scan shift
+constraints time ``scan_en`` against both clocks with the 4 ns port budget,
+so its change between shift and capture is checked at every scan enable and
+clock gate test enable.
 
 Each of the tag unit, the four lanes, the fill and evict unit, the result
 stage and the fabric side has one root clock gate (``clock_gate`` around
