@@ -63,6 +63,32 @@ blend_data[1]   setup  42.4         33.1                         32.3
 rast_data[343]  hold   31.1         31.1                         31.0
 ==============  =====  ===========  ===========================  ==========
 
+A chip that times the block with the models must therefore keep a hold
+margin at the inputs. ``make views-hold-margins`` writes it into
+``build/views/hold_margins.txt``. For each port group, mode and corner it
+takes the largest amount by which the model's hold slack exceeds flat timing
+with the clock reconvergence credit, rounded up to the next 0.5 ps. The
+figures below come from the views of the 1.0 layout at commit 9a79597,
+compared against sign-off's parasitics of run ``h1-slack`` of the release
+review of 1.0. Every output reads hold at least 2.1 ps pessimistic in every
+model, so the outputs need no margin.
+
+=============================  =======  =======  =============  =============
+ports                          func SS  func FF  scan shift SS  scan shift FF
+=============================  =======  =======  =============  =============
+``rast_valid``, ``rast_data``  9.5      6.0      9.5            6.0
+``blend_ready``                0        0.5      0              0.5
+AXI4 inputs                    3.0      3.0      3.0            3.0
+``scan_in``                    7.5      5.5      7.5            5.5
+``scan_en``                    \-       \-       0.5            0.5
+every output                   0        0        0              0
+=============================  =======  =======  =============  =============
+
+The margins are in ps. The largest lie on the long input wires named above.
+Functional mode holds ``scan_en`` by case analysis, so it has no figure
+there, and in scan shift its margin comes on top of its hold miss in flat
+timing (section Scan).
+
 The chip must not take these from the models:
 
 - Cell and net delays in the models are nominal. The chip applies its own
