@@ -25,7 +25,7 @@ PYTHON ?= python3
 all: place
 
 help:
-	@echo "make bench | bench-four-state | bench-depths | synth | place | layout | views | views-compare | checks | equiv | model | ci | signoff"
+	@echo "make [OUTLINE=base|compact] bench | bench-four-state | bench-depths | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | equiv | model | ci | signoff [SIGNOFF_FLAGS=--record]"
 
 # $(call expect_misses,NAME,COMMAND,OUTPUT,MISSES) runs a bad case that must fail and report each listed miss.
 define expect_misses
@@ -58,13 +58,17 @@ ci:
 	$(MAKE) equivalence-placed
 	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT)/place/placed.def --out $(BUILD)/signoff/early$(SUFFIX)
 	$(MAKE) OUTLINE=compact check-floorplan check-floorplan-spares-bad
-	@echo "ci: 7 passed, 0 failed"
+	$(SIGNOFF) run signoff/$(DESIGN)_compact.toml --early $(BUILD)/layout_compact/spares/spares.def \
+	  --out $(BUILD)/signoff/early_compact
+	@echo "ci: 8 passed, 0 failed"
 
 # SIGN-OFF
 # From a clean checkout: synthesis and layout to the GDS, the whole sign-off run, then the project's own checks,
 # which read the parasitics that sign-off extracted.
+SIGNOFF_FLAGS ?=
+
 signoff: layout
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 	$(MAKE) views-compare VIEWS_SIGNOFF_PARASITICS=$(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 	$(MAKE) equivalence-final
 	$(MAKE) -k checks POWER_SPEF=$(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
