@@ -2,10 +2,12 @@ include = ["signoff/corinna_zc.limits.toml", "signoff/corinna_zc.common.toml",
            "build/layout_compact/pdn/$feed_points.toml"]
 name = "corinna_zc-compact"
 
-# The feed points are the worst phase of the chip's bump grids over the die, which the grid stage writes as
-# power_sources.toml. Every other phase is run with -D feed_points=phases/phase_X_Y.
+# The feed points are the worst phase of the chip's bump grids over the die: the first VDD bump at (20, 30) um
+# from the die's corner, where sign-off's drop runs at every phase on a 10 um step read the highest drop of
+# either rail. The grid stage writes a file for each phase, and every other phase is run with
+# -D feed_points=phases/phase_X_Y.
 [vars]
-feed_points = "power_sources"
+feed_points = "phases/phase_20_30"
 
 [files]
 synth = "build/synth/corinna_zc.v"

@@ -11,8 +11,8 @@ set top_strap_width 2.0
 set top_strap_pitch 6.4
 set top_strap_first 10.0
 set supply_pins straps
-# The worst phase of the chip's bump grids over this die, from the grid stage's estimate of every phase on a
-# 5 um step (pdn/drop_phases.txt).
+# The worst phase of the grid stage's estimate of every phase on a 5 um step (pdn/drop_phases.txt). Its VDD
+# feed points steer the decap, and sign-off's configuration names the worst phase of its own runs.
 set bump_phase {30.0 10.0}
 set drop_phase_step 5.0
 set drop_macro_mw {fakeregfile_128x64 10.5 fakeregfile_64x64 8.5}
