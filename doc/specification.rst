@@ -844,11 +844,18 @@ against sign-off's 1.27% and 1.66% in release 1.0
 (``runs/009-release-1.0.rst``), so it reads 1.5 to 1.75 times sign-off. At the lower
 ratio the kept grid's worst phase comes to at most about 1.5% at sign-off,
 within the 2% limit, where the 1.0 straps would have come to 2.0% with no
-margin left. This is the judgment at the grid stage. The outline's settings
-feed sign-off at the worst phase, (30, 10), and the grid stage writes a
-feed-point file for each other phase. Sign-off's drop on the compact layout, at the worst phase and
-at the others, is recorded in ``runs/013-compact-signoff.rst``. All of these
-figures rest on the register files' typical-only view and are estimates.
+margin left. This is the judgment at the grid stage, and the decap is
+steered by the feed points of its worst phase, (30, 10).
+
+The grid stage writes a feed-point file for every phase, and sign-off's drop
+check ran at each phase on a 10 um step and at 5 um around the worst
+(``runs/013-compact-signoff.rst``). Every phase passed. The worst is
+(20, 30), where VSS reads 1.724%, because the VSS bumps at x = 0 have no
+strap wholly under their pads and only three columns feed the rail. VDD is
+worst at (30, 10), 1.705%. The sign-off configuration is fed at (20, 30). On
+this grid the estimate reads 1.3 to 1.5 times sign-off, and it ranked the
+VDD phases as sign-off does but not the VSS phases. All of these figures
+rest on the register files' typical-only view and are estimates.
 
 Decap
 ~~~~~
