@@ -30,12 +30,17 @@ write-back and promise rules       007        whole sign-off     +26.2       0  
 decap 45 pF, trial                 008        ECO                +17.4       0    +12.7      0         0    not taken
 decap 60 pF                        008        whole sign-off     +26.2       0    +13.7      0         0    7,802
 release 1.0, clean clone           009        release sign-off   +26.2       0    +13.7      0         0    7,802
+scan_en timed in scan shift        010        timing groups      +26.2       0    -54.9      0         0    7,802
+DRC windows, seeds 1 to 33         010        drc                \-          \-   \-         0         0    7,802
 =================================  =========  =================  ==========  ===  =========  ========  ===  ==========
 
 The route without the blockage shows its global-route figures, since the
 router's shorts stopped the extraction. The 45 pF trial of the decap shows
 the flow's own figures at the end of the ECO stage, since its sign-off run
 was stopped for the 60 pF layout.
+The two rows of the release review read the unchanged 1.0 layout, so they
+repeat its overflow, router violations and area. The hold of the first is
+the ``scan_en`` miss in scan shift at FF, and the DRC runs time nothing.
 
 Last whole run
 --------------
