@@ -35,7 +35,7 @@ nothing left unrun::
 Its record check held all 24 recorded figures to ``runs/signoff.csv``, each
 equal to the recorded value. ``make release-records`` wrote the table of
 every bench run, the report excerpts and the census of that run into
-``runs/release/``.
+``runs/release-1.0/``.
 
 =====================================  ==================  =====================
 figure                                 limit               release

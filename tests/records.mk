@@ -2,7 +2,8 @@ BUILD ?= build
 PYTHON ?= python3
 
 RECORDS_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
-RECORDS_DIR ?= runs/release$(subst _,-,$(SUFFIX))
+RELEASE ?= 1.1
+RECORDS_DIR ?= runs/release-$(RELEASE)$(subst _,-,$(SUFFIX))
 RECORDS_COMMIT ?= $(shell git rev-parse --short HEAD)
 RECORDS_SYNTH ?= $(BUILD)/synth/corinna_zc.v
 RECORDS_PLACED ?= $(LAYOUT)/place/placed.v
