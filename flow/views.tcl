@@ -324,10 +324,13 @@ switch $step {
     read_sdc constraints/$mode.sdc
     # A load set after the parasitics is timed wrongly until they are read again.
     read_spef -corner $corner $spef
-    # Every driver must have parasitics, except the unread inputs, whose nets have no wire to extract.
+    # Every driver must have parasitics, except the unread inputs, whose nets have no wire to extract, and the
+    # open outputs of spare gates, which drive no net at all.
     with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
     set bare {}
     foreach {-> name} [regexp -all -inline -line {^\s+(\S+)\s*$} $annotation] {
+      set inst [[ord::get_db_block] findInst [file dirname $name]]
+      if {$inst ne "NULL" && [[$inst findITerm [file tail $name]] getNet] eq "NULL"} continue
       set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports -quiet $name]]]
       if {[llength [get_ports -quiet $name]] == 0 || [llength $loads]} {
         lappend bare $name
