@@ -1,7 +1,10 @@
 Corinna-ZC integration notes
 ============================
 
-Corinna-ZC is delivered as one hard block, ``corinna_zc``. The GPU places 32
+Corinna-ZC is delivered as one hard block on either of two outlines: the
+143.532 x 96.660 um outline of release 1.0 (``corinna_zc``) and a compact
+derivative of 132.840 x 88.560 um with spare cells (``corinna_zc-compact``).
+Both hold the same netlist, ports and budgets. The GPU places 32
 of them, each owning a checkerboard of 8x8-pixel tiles. No two slices ever
 cache the same tile, and the block keeps no coherence with other slices or
 with other masters of L2. These notes give what the chip needs to place,
@@ -9,14 +12,17 @@ connect, time and power the block. Ports and their behaviour are in the
 Corinna-ZC interface document.
 
 Unless a line says otherwise, every figure below comes from the release
-sign-off run of Release 1.0, recorded in ``runs/009-release-1.0.rst``, and
-the views that ``make views`` built from the same layout.
+sign-off runs of Release 1.1 on each outline, recorded in
+``runs/014-release-1.1.rst``, and the views that ``make views`` built from
+the same layouts. Where the outlines differ, the figures are given for both.
 
 Views
 -----
 
 ``make views`` builds every view from the final database into
-``build/views/``, and ``make signoff`` builds them after the sign-off run.
+``build/views/`` (``make OUTLINE=compact views`` into
+``build/views_compact/``), and ``make signoff`` builds them after the
+sign-off run.
 None of them is committed. ``make views-compare`` then checks them against
 the block and writes ``build/views/compare.txt``.
 
@@ -48,9 +54,9 @@ block's instance path in front of those register names. Every exception
 keeps its written reason.
 
 Each Liberty model was written in a session of its own with only its corner
-loaded, from constraints without driving cells. The comparison with flat
-timing of the same ports under the same budgets found, at SS in functional
-mode, setup figures of the model between 11.1 ps below and 0.2 ps above
+loaded, from constraints without driving cells. In release 1.0 the
+comparison with flat timing of the same ports under the same budgets found,
+at SS in functional mode, setup figures of the model between 11.1 ps below and 0.2 ps above
 flat timing, and hold figures between 4.8 ps below and 9.1 ps above. The
 largest differences are on the long wires of ``rast_data[29:36]`` and
 ``scan_in[12]``, whose wire the model folds into the pin capacitance. The
@@ -64,30 +70,28 @@ rast_data[343]  hold   31.1         31.1                         31.0
 ==============  =====  ===========  ===========================  ==========
 
 A chip that times the block with the models must therefore keep a hold
-margin at the inputs. ``make views-hold-margins`` writes it into
-``build/views/hold_margins.txt``. For each port group, mode and corner it
-takes the largest amount by which the model's hold slack exceeds flat timing
-with the clock reconvergence credit, rounded up to the next 0.5 ps. The
-figures below come from the views of the 1.0 layout at commit 9a79597,
-compared against sign-off's parasitics of run ``h1-slack`` of the release
-review of 1.0. Every output reads hold at least 2.1 ps pessimistic in every
-model, so the outputs need no margin.
+margin at the inputs. ``make views-hold-margins`` writes it into the views
+folder (``hold_margins.txt``). For each port group, mode and corner it takes
+the largest amount by which the model's hold slack exceeds flat timing
+without the clock reconvergence credit, and rounds it up to the next 0.5 ps.
+Functional mode and scan shift gave the same margins, in ps:
 
-=============================  =======  =======  =============  =============
-ports                          func SS  func FF  scan shift SS  scan shift FF
-=============================  =======  =======  =============  =============
-``rast_valid``, ``rast_data``  9.5      6.0      9.5            6.0
-``blend_ready``                0        0.5      0              0.5
-AXI4 inputs                    3.0      3.0      3.0            3.0
-``scan_in``                    7.5      5.5      7.5            5.5
-``scan_en``                    \-       \-       0.5            0.5
-every output                   0        0        0              0
-=============================  =======  =======  =============  =============
+=============================  ===============  ===============
+ports                          1.0 outline      compact outline
+                               SS, FF           SS, FF
+=============================  ===============  ===============
+``rast_valid``, ``rast_data``  9.5, 6.0         8.5, 5.5
+``blend_ready``                0, 0.5           0.5, 0.5
+AXI4 inputs                    3.0, 3.0         0.5, 0.5
+``scan_in``                    7.5, 5.5         6.5, 5.0
+``scan_en`` (scan shift)       0, 0             0, 0
+every output                   0.5, 0.5         0.5, 0.5
+=============================  ===============  ===============
 
-The margins are in ps. The largest lie on the long input wires named above.
-Functional mode holds ``scan_en`` by case analysis, so it has no figure
-there, and in scan shift its margin comes on top of its hold miss in flat
-timing (section Scan).
+The largest lie on the long input wires named above (``rast_data[29]`` and
+``scan_in[12]`` on the 1.0 outline, ``rast_data[3]`` and ``scan_in[0]`` on
+the compact one). Functional mode holds ``scan_en`` by case analysis, so it
+has no figure there.
 
 The chip must not take these from the models:
 
@@ -102,18 +106,27 @@ The chip must not take these from the models:
   are asynchronous and must be constrained so at the chip (1 ns bound).
 - The functional models have no arcs on ``scan_en``, which functional mode
   holds at 0 by case analysis. The scan shift models carry its setup and
-  hold arcs, with the hold miss given under Scan.
+  hold arcs.
 - Every arc through a register file rests on the register files'
   typical-only view (below).
 
 Outline and pins
 ----------------
 
-The die is 143.532 x 96.660 um (13,873.8 um2), the core 141.372 x 94.500 um
-inside a 1.08 um margin. The outline is frozen; its derivation is in the
-Corinna-ZC specification, section Outline. The block holds 42,604 cells,
-2,280 taps, 19,209 decap cells and eight register-file macros, at 58.9%
-utilization of the core.
+Both outlines are frozen, and their derivations are in the Corinna-ZC
+specification, sections Outline and Compact outline. The core lies inside a
+1.08 um margin.
+
+==========================  ==============================  ==============================
+item                        1.0 outline                     compact outline
+==========================  ==============================  ==============================
+die                         143.532 x 96.660 um, 13,873.8   132.840 x 88.560 um, 11,764.3
+                            um2                             um2
+core                        141.372 x 94.500 um             130.680 x 86.400 um
+placed cells                42,590                          43,170, 325 of them spares
+taps and decap cells        2,280 and 19,209                2,145 and 14,243
+utilization of the core     58.9%                           70.3%
+==========================  ==============================  ==============================
 
 =====  ======  ==============================================  =========
 edge   pins    ports                                           layers
@@ -124,8 +137,9 @@ south  708     AXI4 master, ``fabric_clk``, ``fabric_rst_n``   M4, M5
 north  35      ``core_clk``, ``core_rst_n``, scan              M4, M5
 =====  ======  ==============================================  =========
 
-The eight macros stand in four columns flush with the north edge, in
-back-to-back pairs centred at 0.3 and 0.7 of the width. Signals inside route
+On both outlines the eight macros stand in four columns flush with the
+north edge, in back-to-back pairs centred at 0.3 and 0.7 of the width, and
+the pins keep their edges and order. Signals inside route
 on M2 to M7. The LEF blocks M1 to M8 over the whole die and M9 outside the
 supply pins, so the chip may route nothing over the block.
 
@@ -136,12 +150,14 @@ The two clocks are asynchronous and need no phase or frequency relation.
 Every crossing is inside the block, bounded at 1.0 ns. Both clocks must run
 while either reset is asserted.
 
-==============  ========  ==========  ===============================  ===========================
-clock           func      scan_shift  insertion delay SS, TT, FF (ps)  port register skew SS (ps)
-==============  ========  ==========  ===============================  ===========================
-``core_clk``    1.0 GHz   100 MHz     198.7, 145.6, 116.6              10.6
-``fabric_clk``  800 MHz   100 MHz     183.8, 131.1, 102.0              4.4
-==============  ========  ==========  ===============================  ===========================
+==============  ========  ==========  =======================  ===============================  =============================
+clock           func      scan_shift  outline                  insertion delay SS, TT, FF (ps)  port register skew SS (ps)
+==============  ========  ==========  =======================  ===============================  =============================
+``core_clk``    1.0 GHz   100 MHz     1.0                      198.7, 145.6, 116.6              10.6
+\                                     compact                  196.4, 143.5, 114.6              10.3
+``fabric_clk``  800 MHz   100 MHz     1.0                      183.8, 131.1, 102.0              4.4
+\                                     compact                  195.6, 141.4, 111.6              7.5
+==============  ========  ==========  =======================  ===============================  =============================
 
 The insertion delay is the mean clock arrival at the registers that the
 ports reach, and the skew is the widest spread of those registers around
@@ -235,35 +251,38 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, at the kit's core voltage. M8
-and M9 carry only the grid inside the block. The LEF's supply pins are the
-M9 strap segments under the bump sites, 33 rectangles for VDD and 18 for
-VSS, on a 40 um grid for each rail with the two rails offset by half a pitch.
-They are the sites and not the whole straps, because the static drop was
-signed off with the supply fed only there. A pin on the whole strap would
-let the chip feed the block anywhere, and no tool would warn that the drop
-figure no longer holds. The chip must land a bump on every site; LEF cannot
-force that, so the chip's own drop check must confirm it.
+and M9 carry only the grid inside the block. On the 1.0 outline the LEF's
+supply pins are the M9 strap segments under the bump sites, 33 rectangles
+for VDD and 18 for VSS, on a 40 um grid for each rail with the two rails
+offset by half a pitch. They are the sites and not the whole straps,
+because that static drop was signed off with the supply fed only there. The
+chip must land a bump on every site, and LEF cannot force that, so the
+chip's own drop check must confirm it. On the compact outline the supply
+pins are the whole M9 straps, because its drop was signed off at every
+phase of the bump grids (section Compact outline).
 
-==========================================  ====================================
-item                                        value
-==========================================  ====================================
-full-load power at TT (workload)            90.6 mW, 76.2 mW of it register files
-leakage at TT                               1.04 mW
-static drop, VDD and VSS                    1.27% and 1.66% (limit 2%)
-feed points of the drop analysis            264 VDD, 216 VSS, 1.6 um squares
-assumed bump pad                            20 um, over three straps of its rail
-decap placed                                60 pF in 19,209 cells
-==========================================  ====================================
+==========================================  ======================================  ======================================
+item                                        1.0 outline                             compact outline
+==========================================  ======================================  ======================================
+full-load power at TT (workload)            90.6 mW, 76.2 mW of it register files   90.3 mW, 76.2 mW of it register files
+leakage at TT                               1.04 mW                                 1.05 mW
+static drop, VDD and VSS                    1.27% and 1.66% (limit 2%)              1.41% and 1.72% at the worst phase
+feed points of the drop analysis            264 VDD, 216 VSS, 1.6 um squares        192 VDD, 128 VSS at phase (20, 30)
+assumed bump pad                            20 um, over three straps of its rail    20 um, over every strap of its rail
+                                                                                    wholly under it
+decap placed                                60 pF in 19,209 cells                   38 pF in 14,243 cells
+idle standard-cell power / full load        3.8%                                    3.9%
+==========================================  ======================================  ======================================
 
-The drop assumes a 20 um pad at each site with vias to the three straps of
-its rail under it. The chip's own share of the drop adds to the block's, so
-the chip must budget the two levels together. The decap covers part of the
-charge of each clock edge; the Corinna-ZC specification, section
-Decoupling, derives it and says what is left to the chip's decap and
-package. No dynamic drop analysis was run.
+The chip's own share of the drop adds to the block's, so the chip must
+budget the two levels together. The decap covers part of the charge of each
+clock edge; the Corinna-ZC specification, sections Decoupling and Compact
+outline, derives it and says what is left to the chip's decap and package.
+The compact outline holds 22 pF less, so it asks about 1.5 pC more of the
+chip on every core clock edge. No dynamic drop analysis was run.
 
 Root clock gates in every unit keep the idle power of the standard cells at
-3.8% of full load with both clocks running, so the chip needs no
+a few percent of full load with both clocks running (table above), so the chip needs no
 clock gating of its own around the block.
 
 Register files
@@ -290,6 +309,9 @@ chains     clock         flops a chain
 12 to 15   fabric_clk    515 (chain 12), 514
 =========  ============  =========================
 
+On the compact outline the 50 spare flops are on the chains too, which then
+hold 517 to 524 flops each.
+
 In ``scan_shift`` both clocks run at 100 MHz, ``scan_en`` is 1 while the
 chains shift, and the scan ports have 4 ns of the 10 ns period on each side.
 In functional mode ``scan_en`` must be 0. The chip's test controller must
@@ -298,29 +320,23 @@ check-scan`` shifts a pattern through every chain of the final netlist.
 
 The scan shift constraints leave ``scan_en`` free, so its change between
 shift and capture is timed against both clocks with the 4 ns port budget, at
-the scan enables of 8,298 flops and the test enables of 16 clock gates.
-Sign-off's timing groups gave these worst slacks on the 1.0 layout with the
-constraints of commit 049bab2 (run ``h1-timing`` of the release review of
-1.0):
+the scan enables of every flop and the test enables of the 16 clock
+gates. Functional mode holds it at 0. The port has a buffer, and the ECO
+stage repairs the hold of its tree, because the functional repairs never see
+it. Worst slacks of the ``scan_en`` paths in the release runs of 1.1
+(``runs/014-release-1.1.rst``):
 
-=======================  ======  ==========  =========
-endpoints                corner  setup (ns)  hold (ps)
-=======================  ======  ==========  =========
-flop scan enables        SS      5.130       -75.9
-flop scan enables        FF      5.544       -54.9
-clock gate test enables  SS      5.084       +374.2
-clock gate test enables  FF      5.505       +189.7
-=======================  ======  ==========  =========
+=======================  ======  ==================  ==================
+endpoints                corner  1.0 outline         compact outline
+=======================  ======  ==================  ==================
+flop scan enables        SS      5.097 ns, +37.8 ps  4.725 ns, +31.4 ps
+flop scan enables        FF      5.526 ns, +4.8 ps   5.372 ns, +5.7 ps
+clock gate test enables  SS      5.052 ns, +408 ps   4.703 ns, +406 ps
+clock gate test enables  FF      5.487 ns, +206 ps   5.353 ns, +204 ps
+=======================  ======  ==================  ==================
 
-Hold misses at one flop at SS and six at FF, all in lane 1. The scan enable
-of ``g_lane[1].u_lane.s3_slot[2]`` hangs on the port's own net, and five
-``s4_record`` flops are reached through only two inverters of the tree. The
-layout is repaired in functional mode, where ``scan_en`` is constant, so no
-hold delay was added there. For the same reason ``scan_en`` has no port
-buffer, which sign-off's electrical check fails now that the port switches
-in scan shift. Since hold slack grows one for one with the input's minimum
-delay, the chip must change ``scan_en`` no earlier than 80 ps after each
-clock edge at the block's port registers until the layout is repaired.
+Each cell gives setup, then hold. The chip may change ``scan_en`` at any
+time within the port budget.
 
 Compact outline
 ---------------
@@ -330,7 +346,7 @@ The compact derivative holds the same netlist as Release 1.0 on a
 6.4 um for each rail, vertical on M9 and horizontal on M8. The first VDD
 strap is centred 10.0 um from the die's lower-left corner in x (M9) and in y
 (M8), and the VSS straps lie half a pitch, 3.2 um, beyond the VDD straps.
-The figures below come from the compact layout of commit 847386f and the
+The figures below come from the compact layout of the 1.1 release and the
 views that ``make OUTLINE=compact views`` built from it.
 
 Every M9 strap of the compact die is a supply pin of its LEF, drawn exactly
@@ -348,9 +364,11 @@ covers fewer, because the straps end short of the top and bottom edges and
 the pitch breaks at the seam (in x, 11.24 um between the last VDD strap of
 one slice and the first of the next, and 17.64 um for VSS). The drop of the
 derivative is judged with the grid fed in exactly this way, counting every
-bump whose centre lies over the die on the strap lengths under its pad, at
-the phase that the power grid stage's estimate on a 5 um step finds worst
-(first VDD bump at 30.0, 10.0 um).
+bump whose centre lies over the die on the strap lengths under its pad.
+Sign-off's drop check ran at every phase on a 10 um step and at 5 um around
+the worst, and every phase passed. The worst is the first VDD bump at
+(20, 30) um, where VSS reads 1.72%, and the sign-off configuration is fed
+there (``runs/013-compact-signoff.rst``).
 
 Slices of the compact outline may be stepped by the die size. The 1.0 LEF
 pins only the straps under the bump sites, so a slice of either outline
@@ -373,6 +391,13 @@ The drop analysis assumes these pads, so the chip must give each bump a
 20 um pad with vias to every strap of its rail wholly under it. Its own drop
 check must count the block's share, as on the 1.0 outline.
 
+The compact layout also carries 325 spare cells in 25 islands on a 20 um
+grid, so that a late fix can be made in metal alone: NAND2, NOR2, INV,
+AOI22, OAI22, XOR2 and BUF gates with their inputs tied low, and two
+``SDFH`` flops an island on the scan chains. Every spare instance and tie
+net is named ``spare_x<i>y<j>_...``, and the specification, section Spare
+cells, gives the mix and the reach. The 1.0 outline has none.
+
 What the chip must provide
 --------------------------
 
@@ -387,17 +412,20 @@ What the chip must provide
   the budgets above, and a tile assignment in which each tile belongs to one
   slice
 - ``scan_en`` held at 0 in functional mode, and a test controller that runs
-  both clocks in shift and capture and changes ``scan_en`` no earlier than
-  80 ps after a clock edge
-- a bump on every supply site of the LEF, and a drop budget that counts the
-  block's 1.66%
+  both clocks in shift and capture
+- on the 1.0 outline, a bump on every supply site of the LEF, and a drop
+  budget that counts the block's 1.66%
+- on the compact outline, 20 um bump pads on its M9 straps at any phase of
+  the two 40 um bump grids, and a drop budget that counts the block's 1.72%
 - production views of the register files
 
 Open
 ----
 
-- Hold on ``scan_en`` misses by 75.9 ps in scan shift, and ``scan_en`` has
-  no port buffer. Both need a change of the layout (section Scan).
+- The compact outline's drop was run at phases on a 10 um step and at 5 um
+  around the worst, not between them (``runs/013-compact-signoff.rst``).
+- The spare cells of the compact outline have not been used in a fix, so no
+  metal-only change has been routed or signed off on them.
 - Paths through the register files, power and drop rest on their
   typical-only view.
 - The drop rests on the assumed 20 um pads, and no dynamic drop analysis was

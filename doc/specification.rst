@@ -662,9 +662,10 @@ The die is exactly 1.5:1, and its core is a whole number of 0.27 um rows and
 0.054 um sites. The area goal is fixed in the derivative's sign-off
 configuration, and the locked limit of 13,880 um2 holds for both outlines.
 The floorplan stage reads 63.7% on the frozen netlist (7,194.7 um2), and the
-first compact layout ended its ECO stage at 7,953 um2, 70.4% of the core,
-with 43,313 standard cells besides taps, decap and fill against 42,604 in 1.0
-(``runs/011-compact-floorplan.rst``).
+first compact layout ended its ECO stage at 7,953 um2, 70.4% of the core
+(``runs/011-compact-floorplan.rst``). The released layout, with its spare
+cells, places 43,170 cells at 70.3%, against 42,590 at 58.9% on the 1.0
+outline (``runs/014-release-1.1.rst``).
 
 Columns and channels
 ~~~~~~~~~~~~~~~~~~~~
@@ -867,8 +868,8 @@ decap. After the ECO stage of the first compact layout the core has
 11,290.8 um2 less 7,953 um2 of cells and macros, about 3,340 um2 free, which
 would hold about 64 pF of ``DECAPx10`` if every gap were filled. We place
 38 pF, about 60% of that as in 1.0, and keep the rest for repair and ECO
-cells. The first compact layout placed it in 15,294 cells of 2,233 um2
-(``runs/011-compact-floorplan.rst``).
+cells. The released layout holds it in 14,243 cells of 2,203 um2
+(``runs/014-release-1.1.rst``).
 
 At 70 mV the 38 pF holds 2.7 pC of the 11.5 pC. The other 8.8 pC, about
 126 pF, must come from capacitance that the estimate does not count (quiet

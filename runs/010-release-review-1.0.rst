@@ -74,8 +74,11 @@ constant, and leaves ``scan_en`` out of the port buffers, so neither hold
 delay nor a port buffer was ever asked for there.
 
 The fix is in the flow: a port buffer on ``scan_en`` and hold repair of its
-tree under the scan shift constraints. That changes the layout, which was
-outside this review, so it is left open. Hold slack grows one for one with
+tree. That changes the layout, which was outside this review, so it was
+left open here. It followed in commit 5294285, whose ECO stage buffers the
+port and repairs the tree's hold with the case analysis on ``scan_en``
+lifted, and the release runs of 1.1 met hold there on both outlines
+(``runs/014-release-1.1.rst``), so the 80 ps bound below no longer applies. Hold slack grows one for one with
 the minimum input delay, so the layout as it is holds if the chip changes
 ``scan_en`` no earlier than 80 ps after each clock edge at the port
 registers. That bound is derived and was not run, because the locked limits
@@ -241,8 +244,12 @@ for them was up.
 Not checked
 -----------
 
-- The layout was not repaired for the ``scan_en`` hold miss or its port
-  buffer, and the 80 ps bound for the chip was derived, not run.
+- The layout of this review was not repaired for the ``scan_en`` hold miss
+  or its port buffer (the repair came later, see above), and the 80 ps
+  bound for the chip was derived, not run.
+- The DRC seeds above ran on the layout of this review, which the later
+  ECO of ``scan_en`` changed. The seeds were run again on the released
+  layout (``runs/014-release-1.1.rst``).
 - No whole sign-off run was made, so the record check and every group
   other than those named above were not run on the new constraints.
 - The hold margins rest on the flat timing of the views' own sessions,
