@@ -7,9 +7,9 @@ reading of the plan once the design was built, and for four of them the
 design already held, which its directed case shows. R19 to R21 came from a
 review of the layout for hand-off. C1 to C4 came from the plan for release
 1.1 and its compact outline, and R22 to R24 from a review of the release
-that holds for both outlines. Every fix is carried by
-``specification.rst``, except those of R22 to R24, which lie in the
-sign-off runs, the constraints and the integration notes.
+that holds for both outlines. Every fix is carried by the Corinna-ZC
+specification, except those of R22 to R24, which lie in the sign-off runs,
+the constraints, the ECO stage and the integration notes.
 
 Findings
 --------
@@ -306,11 +306,12 @@ A review of the release found three faults that hold for both outlines.
      - The sign-off DRC deck ran on 36 of the 1.0 die's 150 windows, and no
        other seed was run, so most of the decap and fill was never checked.
      - serious for sign-off
-     - The deck is run with ``--seed N`` until every window of each
-       release layout has been checked once, and the seeds and the coverage
-       are recorded.
-     - ``runs/010-release-review-1.0.rst`` (1.0),
-       ``runs/013-compact-signoff.rst`` (compact)
+     - The deck is run with ``--seed N`` on each release layout, and the
+       seeds and the coverage are recorded. Its draw favours windows with
+       logic, and it reached 136 of 150 windows (1.0) and 110 of 126
+       (compact). The rest lie over the register-file columns, which have
+       no drawn layout, or at the die's north edge.
+     - ``runs/010-release-review-1.0.rst``, ``runs/014-release-1.1.rst``
    * - R23
      - Both modes held ``scan_en`` by case analysis, so its paths to every
        SE pin and clock-gate test enable were never timed, and the
@@ -318,9 +319,10 @@ A review of the release found three faults that hold for both outlines.
        untimed.
      - serious
      - ``scan_en`` is a timed input in scan shift, at the shift clock with
-       its 4 ns port budget.
-     - sign-off's slack check in ``scan_shift`` mode,
-       ``runs/010-release-review-1.0.rst``
+       its 4 ns port budget. That found its hold missed by 75.9 ps, so the
+       ECO stage now buffers the port and repairs the hold of its tree.
+     - sign-off's slack and electrical checks in ``scan_shift`` mode,
+       ``runs/010-release-review-1.0.rst``, ``runs/014-release-1.1.rst``
    * - R24
      - The Liberty models read hold up to 9.1 ps above flat timing at some
        ports, so a chip that times with them can pass a hold miss.
@@ -338,7 +340,8 @@ on about 3,080 tracks), the hit latency of 5 cycles, the setup of the root
 gate enables and the 1.0 ns crossing bounds closed by hand. The S3 loop came
 to about 750 ps and the macro read path to about 890 ps of the 970 ps
 available, so the read path is the one to watch. Placed timing at SS in the
-first netlist covers both. The figures are derived in ``specification.rst``.
+first netlist covers both. The figures are derived in the Corinna-ZC
+specification, section Sizes and margins.
 
 Model counterexamples
 ---------------------
@@ -350,7 +353,8 @@ sequence of the run named, which prints ``CASE name done`` when it has
 run. For ``fill_block_at_allocation`` the held beat is released over a sweep
 of 0 to 12 fabric cycles, and for ``owner_drop_at_issue`` gaps of 0 to 7
 cycles are swept; the ports cannot show which offset met the same edge, so
-for those two the case rests on the sweep (``tb/README.rst``).
+for those two the case rests on the sweep (the testbench notes, section
+Directed cases).
 
 .. list-table::
    :header-rows: 1

@@ -12,8 +12,8 @@ pixel, the formats of the Neon slides (What is Unified Memory?).
 The block is one flat sign-off level, ``corinna_zc``, on ASAP7 with the
 restricted cell list. Release 1.1 adds ``corinna_zc-compact``, the same
 netlist on a smaller outline (section Compact outline). Ports, packets,
-codes, record and L2 formats and the timing seen at the ports are in
-``interface.rst``. This note covers how the block is built and why it is
+codes, record and L2 formats and the timing seen at the ports are in the
+Corinna-ZC interface document. This note covers how the block is built and why it is
 sized as it is.
 
 Units
@@ -317,7 +317,8 @@ root gate, which is forced on while either reset is seen in the fabric domain
 and while any FIFO end is not open. The fill and evict unit's root gate is
 also forced on by a fabric reset seen in the core. A reset of one domain from
 idle, with every root gate closed, so clears both ends. What a reset of one
-domain does at the ports and in L2 is given in ``interface.rst``. In short:
+domain does at the ports and in L2 is given in the interface document,
+section Resets. In short:
 
 - a core reset empties the cache without writing back, and the fabric engine
   finishes the bursts in flight with ``axi_wstrb`` at zero and drops the R
@@ -1098,7 +1099,7 @@ dirty tiles are no longer written back while no packet waits.
 Verification plan
 -----------------
 
-The testbench is written from this note and ``interface.rst`` by someone
+The testbench is written from this note and the interface document by someone
 other than the RTL's author. It drives the link and an AXI memory model,
 checks every result and the final L2 content against a reference model, and
 prints ``FIGURE hit_quads_per_kcycle N`` (quads accepted in 1,000 cycles of
@@ -1132,7 +1133,7 @@ Sign-off runs the design as it stands, with ``BUFFER_BEATS`` at 6. Every run
 is repeated at 2, 3, 4 and 5 by ``make bench-depths``, which builds the
 testbench against copies of the top outside sign-off.
 The model counterexamples become directed cases in these runs, as listed in
-``design_review.rst``. Placed timing at SS covers the S3 loop and the read
+the Corinna-ZC design review. Placed timing at SS covers the S3 loop and the read
 path, and sign-off timing covers the reset-to-output paths. Gate-level
 simulation from random starts and the four-state simulation after reset
 cover the root clock gates.
