@@ -32,46 +32,62 @@ decap 60 pF                        008        whole sign-off     +26.2       0  
 release 1.0, clean clone           009        release sign-off   +26.2       0    +13.7      0         0    7,802
 scan_en timed in scan shift        010        timing groups      +26.2       0    -54.9      0         0    7,802
 DRC windows, seeds 1 to 33         010        drc                \-          \-   \-         0         0    7,802
+compact, first layout              011        ECO                +10.8       0    +12.3      0         0    7,949
+compact, fence over whole bridge   011        global route       -49.0       \-   \-         yes       \-   not taken
+compact, fence, FIFOs and AXI      011        global route       -8.2        \-   \-         yes       \-   not taken
+compact, drop and timing read      011        ir, slack          met         0    met        0         0    not taken
+compact, spares at placement       012        clock trees        +11.3       0    +15.0      \-        \-   not taken
+compact, spares, first sign-off    012        whole sign-off     +33.3       0    +11.9      0         0    7,863
+scan_en repair, both outlines      014        slack, electrical  met         0    met        0         0    not taken
+compact, drop at 24 bump phases    013        ir                 \-          \-   \-         \-        \-   7,872
+1.0 outline, record, clean clone   014        whole sign-off     +26.2       0    +4.8       0         0    7,802
+compact, record, clean clone       014        whole sign-off     +11.2       0    +5.7       0         0    7,872
+1.0 outline, release 1.1           014        release sign-off   +26.2       0    +4.8       0         0    7,802
+compact, release 1.1               014        release sign-off   +11.2       0    +5.7       0         0    7,872
 =================================  =========  =================  ==========  ===  =========  ========  ===  ==========
 
 The route without the blockage shows its global-route figures, since the
-router's shorts stopped the extraction. The 45 pF trial of the decap shows
+router's shorts stopped the extraction. The fence trials of the compact
+outline show their placed setup, since they stopped at global route, and
+the spares at placement show the flow's figures after the clock trees. The 45 pF trial of the decap shows
 the flow's own figures at the end of the ECO stage, since its sign-off run
 was stopped for the 60 pF layout.
 The two rows of the release review read the unchanged 1.0 layout, so they
 repeat its overflow, router violations and area. The hold of the first is
 the ``scan_en`` miss in scan shift at FF, and the DRC runs time nothing.
 
-Last whole run
---------------
+Last whole runs
+---------------
 
-The last recording run (``008-outline-decap-and-views.rst``) gave SIGNOFF
-PASS, with 28 checks passed and none pending, and the release run of a clean
-clone (``009-release-1.0.rst``) gave the same figures with ``--release``.
-The recording run took 13 minutes 6 seconds. Its
-memory was not measured (the run before it held 5.4 GB at most). The layout
-flow from the netlist to the GDS takes about six minutes on four threads
-and peaks at 1.6 GB. ``release/`` holds the table of every bench run, the
-report excerpts and the census of the release run, written by ``make
-release-records``.
+The release runs of 1.1 (``014-release-1.1.rst``) gave SIGNOFF PASS with
+``--release`` on both outlines, each on a clean clone's build, and equal the
+recording runs of the same build, whose figures are in ``signoff.csv``. The
+layout flow from the netlist to the GDS takes about 80 s on four threads.
+From a clean clone, ``make signoff`` took 36 minutes on the 1.0 outline and
+60 on the compact outline while DRC seed runs shared the machine. Release
+1.0's whole run took 13 minutes alone. Memory was not measured. ``release-1.1/`` and
+``release-1.1-compact/`` hold the table of every bench run, the report
+excerpts and the census of each release run, written by ``make
+release-records``, and ``release-1.0/`` those of release 1.0.
 
-==============================  ==========================================  ==============
-figure                          value                                       limit
-==============================  ==========================================  ==============
-setup slack, SS                 +26.2 ps, lane 2 overflow file into S3      0
-hold slack, FF                  +13.7 ps, lane 2 S3 into its overflow file  0
-hold slack, SS                  +31.5 ps, a link input into the skid        0
-clock latency, skew             199 ps, 35.8 ps                             \-
-port register skew              10.6 ps                                     5% of period
-clock slew at TT                26.2 ps                                     60 ps
-router violations, DRC          0, 0                                        0
-standard cells                  42,604, with 2,280 taps, 19,209 decap       \-
-                                cells and 8 macros
-utilization                     58.9%                                       \-
-SLVT share                      1.3% (census)                               35%
-power at TT, full load          90.6 mW, 76.2 mW of it register files       \-
-static drop                     VDD 1.27%, VSS 1.66%                        2%
-==============================  ==========================================  ==============
+==============================  ===================================  ===================================  ==============
+figure                          1.0 outline                          compact outline                      limit
+==============================  ===================================  ===================================  ==============
+setup slack, SS                 +26.2 ps, lane 2 overflow file       +11.2 ps, ``rast_data[13]`` into     0
+                                into S3                              the tag lookup
+hold slack, FF, functional      +13.8 ps                             +12.1 ps                             0
+hold slack, FF, scan shift      +4.8 ps, ``scan_en`` to lane 1       +5.7 ps, ``scan_en`` to the evict    0
+                                                                     buffer
+clock latency, skew             199 ps, 35.8 ps                      196 ps, 22.5 ps                      \-
+port register skew, func        10.6 ps                              13.2 ps                              5% of period
+clock slew at TT                26.2 ps                              33.3 ps                              60 ps
+router violations, DRC          0, 0                                 0, 0                                 0
+placed cells                    42,590                               43,170, with 325 spares              \-
+utilization                     58.9%                                70.3%                                \-
+SLVT share, final netlist       1.3%                                 2.0%                                 35%
+power at TT, full load          90.6 mW                              90.3 mW                              \-
+static drop                     VDD 1.27%, VSS 1.66%                 VDD 1.41%, VSS 1.72%, worst phase    2%
+==============================  ===================================  ===================================  ==============
 
 Not checked
 -----------
@@ -80,4 +96,5 @@ Not checked
   typical-only Liberty view, derated 10%, so it is an estimate. So are power
   and drop, which count the specification's 5 mW and 3 mW a register file.
 - The static drop assumes 20 um bump pads (``005-ir-drop.rst``).
-- The DRC deck ran on 36 of the die's 150 windows of 10 um.
+- The DRC deck's draw favours windows with logic, so some windows of each
+  die were never drawn (``014-release-1.1.rst``).
