@@ -191,5 +191,6 @@ Not checked
   routed or signed off.
 - Every figure on a path through the register files, and power and drop,
   rests on their typical-only view.
-- ``make ci`` was run from a clean clone of the documents' commit, not of
-  1d47ef3 (``README.rst``, Building and testing).
+- ``.ci/run`` was run from a clean clone of commit 167ce31, which differs
+  from 1d47ef3 in documents and records only, with an empty HOME, and passed
+  in 490 s (``ci: 8 passed, 0 failed``). It was not run on 1d47ef3 itself.
