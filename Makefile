@@ -1,22 +1,48 @@
 BUILD ?= build
 DESIGN := corinna_zc
 
-# OUTLINES
-# base is the outline of release 1.0 and compact the smaller derivative. Both lay out the same netlist, and each
-# has its own settings, build folders and sign-off configuration, so that neither is judged on the other's layout.
+# CONFIGURATIONS
+# base is the outline of release 1.0 and compact the smaller derivative. Both lay out the same netlist. The fast
+# grade (GRADE=fast) closes the core clock at 909 ps on the base outline, from a synthesis of its own. Each
+# configuration has its own settings, build folders and sign-off configuration, so that none is judged on another's
+# layout.
 OUTLINE ?= base
 OUTLINES := base compact
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE is $(OUTLINE), not one of $(OUTLINES))
 endif
+GRADE ?= standard
+GRADES := standard fast
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+ifeq ($(GRADE),fast)
+ifneq ($(OUTLINE),base)
+$(error the fast grade is laid out on the base outline only)
+endif
+VARIANT := fast
+else
+VARIANT := $(OUTLINE)
+endif
 SUFFIX_base :=
 SUFFIX_compact := _compact
-SUFFIX := $(SUFFIX_$(OUTLINE))
+SUFFIX_fast := _fast
+SUFFIX := $(SUFFIX_$(VARIANT))
 SIGNOFF_NAME_base := corinna_zc
 SIGNOFF_NAME_compact := corinna_zc-compact
-SIGNOFF_NAME := $(SIGNOFF_NAME_$(OUTLINE))
+SIGNOFF_NAME_fast := corinna_zc-fast
+SIGNOFF_NAME := $(SIGNOFF_NAME_$(VARIANT))
 CONFIG := signoff/$(DESIGN)$(SUFFIX).toml
 LAYOUT := $(BUILD)/layout$(SUFFIX)
+
+# CLOCK OF THE GRADE
+# The constraints read the core period and the crossing bound from the environment.
+SYNTH_SUFFIX := $(if $(filter fast,$(GRADE)),_fast)
+DESIGN_FILE := design$(SYNTH_SUFFIX).json
+CORE_PERIOD_NS := $(if $(filter fast,$(GRADE)),0.909,1)
+CORE_PERIOD_PS := $(if $(filter fast,$(GRADE)),909,1000)
+CROSSING_BOUND_PS := $(if $(filter fast,$(GRADE)),900,1000)
+export CORE_PERIOD_PS CROSSING_BOUND_PS
 SIGNOFF ?= signoff
 PYTHON ?= python3
 
@@ -25,7 +51,7 @@ PYTHON ?= python3
 all: place
 
 help:
-	@echo "make [OUTLINE=base|compact] bench | bench-four-state | bench-depths | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | equiv | model | ci | signoff [SIGNOFF_FLAGS=--record]"
+	@echo "make [OUTLINE=base|compact] [GRADE=standard|fast] bench | bench-four-state | bench-depths | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | equiv | model | ci | signoff [SIGNOFF_FLAGS=--record]"
 
 # $(call expect_misses,NAME,COMMAND,OUTPUT,MISSES) runs a bad case that must fail and report each listed miss.
 define expect_misses

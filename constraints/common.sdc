@@ -9,12 +9,20 @@ set register_files [get_lib_cells */fakeregfile_*]
 set_timing_derate -early 0.90 -cell_delay $register_files
 set_timing_derate -late 1.10 -cell_delay $register_files
 
+# BOUNDS
+# Crossings and reset ports are bounded to one core period, rounded down to 100 ps: 1000 ps in the 1.0
+# configurations and 900 ps in the fast grade. The environment gives the bound, as it gives the period.
+if {![info exists ::env(CROSSING_BOUND_PS)]} {
+  error "common.sdc: CROSSING_BOUND_PS is not set"
+}
+set crossing_bound $::env(CROSSING_BOUND_PS)
+
 # RESETS
 # Both reset ports are asserted asynchronously. They reach only the first stages of the reset synchronizers
 # and the AND gates that pull the ready and valid outputs low behind their flops, so every path from them is
 # bounded to one core period instead of being timed to either clock.
 set reset_ports [get_ports {core_rst_n fabric_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 # The synchronizers resample the release, so the ports have no hold requirement.
 set_false_path -hold -from $reset_ports
 
@@ -23,7 +31,7 @@ set_false_path -hold -from $reset_ports
 # resets) comes from the other domain or from a reset port. Its path to the first stage is bounded so that the
 # bits of a pointer arrive within one core period of each other.
 set first_stages [get_pins -hierarchical *first_stage*/D]
-set_max_delay 1000 -ignore_clock_latency -to $first_stages
+set_max_delay $crossing_bound -ignore_clock_latency -to $first_stages
 # The first stage may go metastable by design, so hold is not checked on its data pin.
 set_false_path -hold -to $first_stages
 
@@ -32,8 +40,8 @@ set_false_path -hold -to $first_stages
 # like the pointer. The bound ends at the reader's clock, which leaves the word's own hold loop timed.
 set core_words [get_cells -hierarchical {*u_command_fifo.storage* *u_evict_fifo.storage*}]
 set fabric_words [get_cells -hierarchical {*u_fill_fifo.storage* *u_done_fifo.storage*}]
-set_max_delay 1000 -ignore_clock_latency -from $core_words -to [get_clocks fabric_clk]
-set_max_delay 1000 -ignore_clock_latency -from $fabric_words -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_words -to [get_clocks fabric_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $fabric_words -to [get_clocks core_clk]
 # The word stands for at least two reader cycles before it is read, so hold is not checked across.
 set_false_path -hold -from $core_words -to [get_clocks fabric_clk]
 set_false_path -hold -from $fabric_words -to [get_clocks core_clk]

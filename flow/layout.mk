@@ -1,5 +1,7 @@
 BUILD ?= build
-LAYOUT_NETLIST ?= $(BUILD)/synth/corinna_zc.v
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/corinna_zc.v
+# A configuration's settings may source the base outline's, which then count as its inputs too.
+LAYOUT_SETTINGS := $(if $(filter fast,$(VARIANT)),flow/outlines/base.tcl) flow/outlines/$(VARIANT).tcl
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_DONT_USE ?= $(BUILD)/cell_list/excluded.txt
 OPENROAD ?= openroad
@@ -20,7 +22,7 @@ $(LAYOUT)/stamps/%.sha: $$(subst __,/,$$*) FORCE
 	@sha256sum < $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-LAYOUT_COMMON := $(foreach file,flow/setup.tcl flow/libraries.tcl flow/outlines/$(OUTLINE).tcl $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE),$(call layout_stamp,$(file)))
+LAYOUT_COMMON := $(foreach file,flow/setup.tcl flow/libraries.tcl $(LAYOUT_SETTINGS) $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE),$(call layout_stamp,$(file)))
 
 # STAGES
 # layout_stage runs one flow script: $(1) is its name, $(2) the database it starts from and $(3) the one it writes.
@@ -28,7 +30,7 @@ LAYOUT_COMMON := $(foreach file,flow/setup.tcl flow/libraries.tcl flow/outlines/
 define layout_stage
 	@mkdir -p $(LAYOUT)/logs
 	@echo "layout: $(1)"
-	@LAYOUT_DIR=$(abspath $(LAYOUT)) LAYOUT_OUTLINE=$(OUTLINE) LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+	@LAYOUT_DIR=$(abspath $(LAYOUT)) LAYOUT_OUTLINE=$(VARIANT) LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
 	  LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE)) $(if $(2),LAYOUT_INPUT_DB=$(abspath $(2))) PYTHON_EXE=$(PYTHON_EXE) \
 	  $(PNR) flow/$(1).tcl > $(LAYOUT)/logs/$(1).log 2>&1 || { tail -n 20 $(LAYOUT)/logs/$(1).log; rm -f $(3); exit 1; }
 endef
@@ -63,7 +65,7 @@ $(LAYOUT)/spares/spares.odb $(LAYOUT)/spares/spares.def $(LAYOUT)/spares/spares.
     $(LAYOUT_COMMON) $(call layout_stamp,flow/spares.tcl) $(call layout_stamp,$(LAYOUT)/place/placed.odb)
 	$(call layout_stage,spares,$(LAYOUT)/place/placed.odb,$(LAYOUT)/spares/spares.odb)
 
-SPARE_PITCH := $(shell sed -n 's/^set spare_pitch //p' flow/outlines/$(OUTLINE).tcl)
+SPARE_PITCH := $(lastword $(shell sed -n 's/^set spare_pitch //p' $(LAYOUT_SETTINGS)))
 PLACED_STAGE := $(if $(filter {},$(SPARE_PITCH)),place/placed,spares/spares)
 
 $(LAYOUT)/cts/cts.odb $(LAYOUT)/cts/cts.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/cts.tcl) \
@@ -95,7 +97,7 @@ eco: $(LAYOUT)/eco/eco.def
 layout: $(LAYOUT)/final/corinna_zc.gds
 
 check-floorplan: $(LAYOUT)/$(PLACED_STAGE).def $(LAYOUT)/scan/scan_chains.txt
-	$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) --def $(LAYOUT)/$(PLACED_STAGE).def \
+	$(PYTHON) scripts/check_floorplan.py --outline $(VARIANT) --def $(LAYOUT)/$(PLACED_STAGE).def \
 	  --chains $(LAYOUT)/scan/scan_chains.txt
 
 # The bad case must fail, and report each miss that it was built with.
@@ -108,6 +110,26 @@ check-floorplan-bad:
 check-floorplan-spares-bad: $(LAYOUT)/spares/spares.def $(LAYOUT)/scan/scan_chains.txt
 	$(PYTHON) scripts/def_fault.py $(LAYOUT)/spares/spares.def --out $(LAYOUT)/spares_bad/spares.def \
 	  --remove spare_x1y1_ --disconnect spare_x3y2_nand2_0 A --disconnect spare_x4y0_flop_1 SE
-	$(call expect_misses,check-floorplan-spares-bad,$(PYTHON) scripts/check_floorplan.py --outline $(OUTLINE) \
+	$(call expect_misses,check-floorplan-spares-bad,$(PYTHON) scripts/check_floorplan.py --outline $(VARIANT) \
 	  --def $(LAYOUT)/spares_bad/spares.def --chains $(LAYOUT)/scan/scan_chains.txt, \
 	  $(LAYOUT)/spares_bad/check_floorplan.txt,tests/cases/spares_bad/expected_misses.txt)
+
+# SLOW PATHS
+# make paths PATHS_STAGE=place|spares|cts|route|eco lists the core_clk endpoints with less than PATHS_SLACK_MAX ps
+# of setup slack at SS, each with its worst startpoint, and counts them by class.
+PATHS_STAGE ?= place
+PATHS_SLACK_MAX ?= 91
+PATHS_DB_place := place/placed.odb
+PATHS_DB_spares := spares/spares.odb
+PATHS_DB_cts := cts/cts.odb
+PATHS_DB_route := route/route.odb
+PATHS_DB_eco := eco/eco.odb
+
+.PHONY: paths
+paths: $(LAYOUT)/$(PATHS_DB_$(PATHS_STAGE))
+	@mkdir -p $(LAYOUT)/paths
+	LAYOUT_DIR=$(abspath $(LAYOUT)) LAYOUT_OUTLINE=$(VARIANT) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+	  LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE)) LAYOUT_INPUT_DB=$(abspath $<) PATHS_STAGE=$(PATHS_STAGE) \
+	  PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) PATHS_OUT=$(abspath $(LAYOUT))/paths/$(PATHS_STAGE).txt \
+	  $(PNR) flow/paths.tcl > $(LAYOUT)/paths/$(PATHS_STAGE).log 2>&1 || { tail -n 20 $(LAYOUT)/paths/$(PATHS_STAGE).log; exit 1; }
+	$(PYTHON) scripts/path_classes.py $(LAYOUT)/paths/$(PATHS_STAGE).txt --period $(CORE_PERIOD_PS)

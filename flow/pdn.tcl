@@ -151,11 +151,11 @@ write_sources $layout_dir/pdn/power_sources.toml $bump_phase
 
 # DROP BY BUMP PHASE
 # Where the chip may place the die at any phase of its bump grids, the drop is judged here for every phase on a
-# drop_phase_step grid, before any cell is placed. The register files draw their power from the outline's
-# settings, and the standard cells' power is spread evenly over the tap cells, which stand at a fixed pitch in
-# every row. The solver reads higher than sign-off, so these figures rank the phases and the grids, and
-# sign-off's drop check on the final layout judges the limit. Each phase also gets a feed-point file of its
-# own for that check.
+# drop_phase_step grid through the bump phase, before any cell is placed. The register files draw their power
+# from the outline's settings, and the standard cells' power is spread evenly over the tap cells, which stand at
+# a fixed pitch in every row. The solver reads higher than sign-off, so these figures rank the phases and the
+# grids, and sign-off's drop check on the final layout judges the limit. Each phase also gets a feed-point file
+# of its own for that check.
 if {$drop_phase_step ne ""} {
   set taps [lsearch -all -inline -glob [lmap inst [$block getInsts] {
     list [[$inst getMaster] getName] [$inst getName]}] {TAPCELL*}]
@@ -175,8 +175,9 @@ if {$drop_phase_step ne ""} {
   set table [open $layout_dir/pdn/drop_phases.txt w]
   puts $table "# phase_x phase_y VDD_pct VSS_pct, bump phase of VDD from the die's corner, grid-stage estimate"
   set worst {0 0 0}
-  for {set phase_x 0.0} {$phase_x < $bump_pitch} {set phase_x [expr {$phase_x + $drop_phase_step}]} {
-    for {set phase_y 0.0} {$phase_y < $bump_pitch} {set phase_y [expr {$phase_y + $drop_phase_step}]} {
+  lassign [lmap phase $bump_phase { expr {fmod($phase, $drop_phase_step)} }] start_x start_y
+  for {set phase_x $start_x} {$phase_x < $bump_pitch} {set phase_x [expr {$phase_x + $drop_phase_step}]} {
+    for {set phase_y $start_y} {$phase_y < $bump_pitch} {set phase_y [expr {$phase_y + $drop_phase_step}]} {
       set name [format "phase_%02.0f_%02.0f" $phase_x $phase_y]
       write_sources $layout_dir/pdn/phases/$name.toml [list $phase_x $phase_y]
       set drops {}

@@ -21,7 +21,7 @@ define views_run
 	@echo "views: $(2)"
 	@start=$$(date +%s%N); \
 	  VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DEF=$(abspath $(LAYOUT)/final/corinna_zc.def) \
-	  VIEWS_POWER_SOURCES=$(abspath $(VIEWS_SOURCES)) LAYOUT_OUTLINE=$(OUTLINE) $(3) $(1) > $(VIEWS_LOGS)/$(2).log 2>&1 \
+	  VIEWS_POWER_SOURCES=$(abspath $(VIEWS_SOURCES)) LAYOUT_OUTLINE=$(VARIANT) $(3) $(1) > $(VIEWS_LOGS)/$(2).log 2>&1 \
 	  || { tail -n 20 $(VIEWS_LOGS)/$(2).log; exit 1; }; \
 	  echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $(VIEWS_LOGS)/$(2).ms
 endef
@@ -49,7 +49,7 @@ $(VIEWS_SPEF) &: $(LAYOUT)/final/corinna_zc.def flow/views_extract.tcl flow/libr
 $(VIEWS)/corinna_zc.v $(VIEWS)/corinna_zc_pg.v $(VIEWS_WORK)/chip_wrapper.v &: $(VIEWS_DB) $(VIEWS_SCRIPTS)
 	$(call views_step,netlist,netlist)
 
-$(VIEWS)/corinna_zc.lef: $(VIEWS_DB) $(VIEWS_SOURCES) $(VIEWS_SCRIPTS) flow/outlines/$(OUTLINE).tcl
+$(VIEWS)/corinna_zc.lef: $(VIEWS_DB) $(VIEWS_SOURCES) $(VIEWS_SCRIPTS) $(LAYOUT_SETTINGS)
 	$(call views_step,abstract,abstract)
 
 # Each mode's SDC also leaves the model's SDC, the chip top's and the cut of unclocked inputs in the work folder.
@@ -86,7 +86,7 @@ VIEWS_COMPARE_FLAGS = --lef $(VIEWS)/corinna_zc.lef --def $(LAYOUT)/final/corinn
   --netlist $(VIEWS)/corinna_zc.v --pg-netlist $(VIEWS)/corinna_zc_pg.v --spef $(VIEWS_SPEF) \
   $(if $(VIEWS_SIGNOFF_PARASITICS),--signoff-parasitics $(VIEWS_SIGNOFF_PARASITICS)) \
   --timing $(VIEWS_WORK) --libraries $(VIEWS) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
-  --outline $(OUTLINE)
+  --outline $(VARIANT)
 
 views_times = for log in $(VIEWS_LOGS)/*.ms; do \
 	  awk -v step=$$(basename $$log .ms) '{ printf "%-24s %6.1f s\n", step, $$1 / 1000 }' $$log; \

@@ -1,7 +1,7 @@
 PYTHON ?= python3
 BUILD ?= build
 CELL_LIST_DIR := $(BUILD)/cell_list
-CENSUS_NETLIST ?= $(BUILD)/synth/corinna_zc.v
+CENSUS_NETLIST ?= $(SYNTH_DIR)/corinna_zc.v
 CENSUS_FLAGS = --excluded $(CELL_LIST_DIR)/excluded.txt --kept $(CELL_LIST_DIR)/kept.txt
 
 # RESTRICTED CELL LIST

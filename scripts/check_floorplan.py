@@ -14,6 +14,7 @@ from pathlib import Path
 OUTLINES = {                       # frozen die in um, and the band of placed utilization
     "base": ((143.532, 96.660), (0.53, 0.62)),
     "compact": ((132.840, 88.560), (0.63, 0.75)),
+    "fast": ((143.532, 96.660), (0.53, 0.66)),
 }
 ASPECT = 1.5
 CHANNEL_MIN_UM = 14.0
@@ -167,10 +168,17 @@ def setting(flow, script, pattern):
     return found.group(1) if found else None
 
 
+def settings_text(path):
+    """A settings file with the files that it sources ahead of its own lines, as Tcl reads them."""
+    text = path.read_text()
+    return re.sub(r"^source \[file dirname \[info script\]\]/(\S+)$",
+                  lambda found: settings_text(path.parent / found.group(1)), text, flags=re.M)
+
+
 def outline_settings(flow, outline):
-    """The outline's numbers: a Tcl list becomes a list, an empty one None."""
+    """The outline's numbers: a Tcl list becomes a list, an empty one None. The last setting of a name wins."""
     values = {}
-    for name, value in re.findall(r"^set (\w+) (.+?)\s*$", (flow / "outlines" / f"{outline}.tcl").read_text(), re.M):
+    for name, value in re.findall(r"^set (\w+) (.+?)\s*$", settings_text(flow / "outlines" / f"{outline}.tcl"), re.M):
         words = value.strip("{}").split()
         try:
             numbers = [float(word) for word in words]

@@ -305,12 +305,19 @@ def check_supplies(report, abstract, layout, sources):
                     f"USE {pin['use']}, {len(rects)} rectangles on the {net} straps of {SUPPLY_LAYER}{fed}", misses)
 
 
+def settings_text(path):
+    """A settings file with the files that it sources ahead of its own lines, as Tcl reads them."""
+    text = path.read_text()
+    return re.sub(r"^source \[file dirname \[info script\]\]/(\S+)$",
+                  lambda found: settings_text(path.parent / found.group(1)), text, flags=re.M)
+
+
 def outline_setting(outline, name):
     path = Path(__file__).resolve().parent.parent / "flow" / "outlines" / f"{outline}.tcl"
-    found = re.search(rf"^set {name} (\S+)$", path.read_text(), re.M)
+    found = re.findall(rf"^set {name} (\S+)$", settings_text(path), re.M)
     if not found:
         sys.exit(f"compare_views: no {name} in {path}")
-    return found.group(1)
+    return found[-1]
 
 
 # NETLISTS AND PARASITICS

@@ -1,14 +1,3 @@
-design = "design.json"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
@@ -64,11 +53,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; until then scan_out is tied low and scan_in is unread"
-
-# POWER
-# The feed points are the bump pads that the power grid stage lays on the M9 straps. It writes them as a
-# [power] table that the include above merges, so every run must start after that stage (make floorplan).
-[power]
-workload = "test=workload,seed=1"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"

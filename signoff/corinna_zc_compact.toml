@@ -1,6 +1,7 @@
 include = ["signoff/corinna_zc.limits.toml", "signoff/corinna_zc.common.toml",
            "build/layout_compact/pdn/$feed_points.toml"]
 name = "corinna_zc-compact"
+design = "design.json"
 
 # The feed points are the worst phase of the chip's bump grids over the die: the first VDD bump at (20, 30) um
 # from the die's corner, where sign-off's drop runs at every phase on a 10 um step read the highest drop of
@@ -18,3 +19,21 @@ gds = "build/layout_compact/final/corinna_zc.gds"
 [[goal]]
 figure = "die_area_um2"                 # 15% below the 1.0 outline's 13,873.8 um2
 max = 11800
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000", CROSSING_BOUND_PS = "1000" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+vars = { CROSSING_BOUND_PS = "1000" }
+
+# POWER
+# The feed points come from the file that [vars] names, one of the grid stage's phase files.
+[power]
+workload = "test=workload,seed=1"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
