@@ -5,9 +5,9 @@ EQUIV ?= eqcheck
 PYTHON ?= python3
 
 BUILD ?= build
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(BUILD)/synth$(SYNTH_SUFFIX)
 CELL_LIST ?= $(BUILD)/cell_list/excluded.txt
-SYNTH_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # SYNTHESIS
@@ -16,7 +16,7 @@ ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 USE_SLVT ?= 1
 BUFFER_BEATS ?= default
 
-$(SYNTH_DIR)/corinna_zc.v: tools/synth.tcl design.json $(SYNTH_RTL) constraints/func.sdc constraints/common.sdc $(CELL_LIST)
+$(SYNTH_DIR)/corinna_zc.v: tools/synth.tcl $(DESIGN_FILE) $(SYNTH_RTL) constraints/func.sdc constraints/common.sdc $(CELL_LIST)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(BUFFER_BEATS) $(CELL_LIST) $(USE_SLVT) $(SYNTH_RTL) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -52,7 +52,7 @@ REAL_BUILD = $(realpath $(BUILD))
 comma := ,
 space := $(subst ,, )
 
-$(SYNTH_DIR)/reference/corinna_zc.v: design.json $(SYNTH_RTL)
+$(SYNTH_DIR)/reference/corinna_zc.v: $(DESIGN_FILE) $(SYNTH_RTL)
 	@mkdir -p $(@D)
 	$(SYNTH) ref --top corinna_zc $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
 	  $(if $(filter default,$(BUFFER_BEATS)),,-G BUFFER_BEATS=$(BUFFER_BEATS)) \
@@ -87,7 +87,7 @@ equiv: $(SYNTH_DIR)/equiv.yaml
 PLACED_NETLIST ?= $(LAYOUT)/place/placed.v
 PLACED_EQUIV := $(BUILD)/equiv_placed$(SUFFIX)
 
-$(PLACED_EQUIV)/reference/corinna_zc.v: design.json $(SYNTH_RTL)
+$(PLACED_EQUIV)/reference/corinna_zc.v: $(DESIGN_FILE) $(SYNTH_RTL)
 	@mkdir -p $(@D)
 	$(SYNTH) ref --top corinna_zc $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
 	  $(if $(filter default,$(BUFFER_BEATS)),,-G BUFFER_BEATS=$(BUFFER_BEATS)) \
