@@ -97,3 +97,61 @@ bench-four-state:
 	  else echo "FAIL  test=$$test seed=$$seed  ($$log)"; failed="$$failed $$test:$$seed"; fi; \
 	done; \
 	test -z "$$failed" || (echo "failed runs:$$failed"; exit 1)
+
+# RESET REOPEN SWEEP
+# The core_reset and fabric_reset runs assert each reset at 20 points over 5 ns after a fabric edge, the
+# cycle in which 1.0 ns and 1.25 ns clocks return to the same alignment. A 0.909 ns core clock takes
+# 10 ns, so a bench top of its own sweeps 40 points over the whole 10 ns, counted from the fabric edge
+# closest to a core edge. At 1.0 ns the same points cover the 5 ns cycle twice. CORE_PERIOD_NS is set by
+# the grade.
+REOPEN_DIR := $(BENCH_DIR)/reopen
+REOPEN_BAD_DIR := $(BENCH_DIR)/reopen_bad
+REOPEN_BAD_CASE := tests/cases/reopen_bad
+REOPEN_FILES := $(filter-out tb/corinna_zc_tb.sv,$(BENCH_FILES)) tests/reset_reopen_tb.sv
+REOPEN_FLAGS := $(filter-out --top-module corinna_zc_tb,$(BENCH_FLAGS)) --top-module reset_reopen_tb \
+                +define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS)
+REOPEN_SEED ?= 1
+REOPEN_SWEEP ?= +first_step=0 +last_step=39 +step_ns=0.25 +keep_out_ns=0.06
+REOPEN_ARGS = +seed=$(REOPEN_SEED) +period_ns=$(CORE_PERIOD_NS) $(REOPEN_SWEEP)
+
+.PHONY: bench-reopen bench-reopen-bad
+
+# Builds the reopen bench in $(1) from the RTL files $(2).
+define reopen_build
+	mkdir -p $(1)/logs
+	$(VERILATOR) $(REOPEN_FLAGS) --Mdir $(1)/obj -o reset_reopen_tb $(BENCH_MODELS) $(2) $(REOPEN_FILES) \
+	  > $(1)/build.log 2>&1 || (tail -30 $(1)/build.log; exit 1)
+endef
+
+bench-reopen:
+	@test -n "$(CORE_PERIOD_NS)" || { echo "$@: CORE_PERIOD_NS is not set"; exit 1; }
+	$(call reopen_build,$(REOPEN_DIR),$(BENCH_RTL))
+	@failed=""; \
+	for kind in core fabric; do \
+	  log=$(REOPEN_DIR)/logs/reset=$$kind,period=$(CORE_PERIOD_NS).log; \
+	  $(REOPEN_DIR)/obj/reset_reopen_tb +reset=$$kind $(REOPEN_ARGS) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "pass  reset=$$kind period=$(CORE_PERIOD_NS)"; \
+	  else \
+	    echo "FAIL  reset=$$kind period=$(CORE_PERIOD_NS)  ($$log)"; grep -m 3 "BENCH FAIL" $$log; failed="$$failed $$kind"; \
+	  fi; \
+	  grep -E "^$$kind reset of [0-9.]+ ns: (axi|[0-9]+ points)|points run" $$log | sed 's/^/      /'; \
+	done; \
+	test -z "$$failed" || (echo "failed runs:$$failed"; exit 1)
+
+# The fabric domain's two reset synchronizers get two more flops in a patched copy of the RTL, so the
+# fabric ends reopen two edges late. Each kind of reset must then fail. The first failure ends a run,
+# and it comes at another check for each core period, so the expected message is kept per period.
+bench-reopen-bad:
+	@test -n "$(CORE_PERIOD_NS)" || { echo "$@: CORE_PERIOD_NS is not set"; exit 1; }
+	@for kind in core fabric; do test -f $(REOPEN_BAD_CASE)/$${kind}_$(CORE_PERIOD_NS).txt \
+	  || { echo "$@: no expected failure for a core period of $(CORE_PERIOD_NS) ns"; exit 1; }; done
+	rm -rf $(REOPEN_BAD_DIR)/rtl
+	mkdir -p $(REOPEN_BAD_DIR)/rtl
+	cp rtl/*.sv $(REOPEN_BAD_DIR)/rtl/
+	patch --quiet -d $(REOPEN_BAD_DIR) -p0 < $(REOPEN_BAD_CASE)/fabric_sync_four_flops.patch
+	$(call reopen_build,$(REOPEN_BAD_DIR),$(patsubst rtl/%,$(REOPEN_BAD_DIR)/rtl/%,$(BENCH_RTL)))
+	$(call expect_misses,bench-reopen-bad core,$(REOPEN_BAD_DIR)/obj/reset_reopen_tb +reset=core $(REOPEN_ARGS),\
+	  $(REOPEN_BAD_DIR)/logs/reset_core.log,$(REOPEN_BAD_CASE)/core_$(CORE_PERIOD_NS).txt)
+	$(call expect_misses,bench-reopen-bad fabric,$(REOPEN_BAD_DIR)/obj/reset_reopen_tb +reset=fabric $(REOPEN_ARGS),\
+	  $(REOPEN_BAD_DIR)/logs/reset_fabric.log,$(REOPEN_BAD_CASE)/fabric_$(CORE_PERIOD_NS).txt)
