@@ -32,6 +32,7 @@ define layout_stage
 	@echo "layout: $(1)"
 	@LAYOUT_DIR=$(abspath $(LAYOUT)) LAYOUT_OUTLINE=$(VARIANT) LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
 	  LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE)) $(if $(2),LAYOUT_INPUT_DB=$(abspath $(2))) PYTHON_EXE=$(PYTHON_EXE) \
+	  $(if $(PINS_FROM),LAYOUT_PINS_FROM=$(abspath $(PINS_FROM))) \
 	  $(PNR) flow/$(1).tcl > $(LAYOUT)/logs/$(1).log 2>&1 || { tail -n 20 $(LAYOUT)/logs/$(1).log; rm -f $(3); exit 1; }
 endef
 
@@ -39,8 +40,15 @@ $(LAYOUT)/floorplan/floorplan.odb $(LAYOUT)/floorplan/floorplan.def &: $(LAYOUT_
     $(call layout_stamp,flow/floorplan.tcl)
 	$(call layout_stage,floorplan,,$(LAYOUT)/floorplan/floorplan.odb)
 
+# The fast grade's pins are those of the 1.0 layout, which the base configuration's own pins stage writes.
+PINS_FROM := $(if $(filter fast,$(VARIANT)),$(BUILD)/layout/pins/pins.def)
+ifneq ($(PINS_FROM),)
+$(PINS_FROM): FORCE
+	$(MAKE) GRADE=standard OUTLINE=base $@
+endif
+
 $(LAYOUT)/pins/pins.odb $(LAYOUT)/pins/pins.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/pins.tcl) \
-    $(call layout_stamp,$(LAYOUT)/floorplan/floorplan.odb)
+    $(call layout_stamp,$(LAYOUT)/floorplan/floorplan.odb) $(if $(PINS_FROM),$(call layout_stamp,$(PINS_FROM)))
 	$(call layout_stage,pins,$(LAYOUT)/floorplan/floorplan.odb,$(LAYOUT)/pins/pins.odb)
 
 $(LAYOUT)/macros/macros.odb $(LAYOUT)/macros/macros.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/macros.tcl) \
@@ -115,21 +123,25 @@ check-floorplan-spares-bad: $(LAYOUT)/spares/spares.def $(LAYOUT)/scan/scan_chai
 	  $(LAYOUT)/spares_bad/check_floorplan.txt,tests/cases/spares_bad/expected_misses.txt)
 
 # SLOW PATHS
-# make paths PATHS_STAGE=place|spares|cts|route|eco lists the core_clk endpoints with less than PATHS_SLACK_MAX ps
-# of setup slack at SS, each with its worst startpoint, and counts them by class.
+# make paths PATHS_STAGE=place|spares|cts|route|eco|final lists the core_clk endpoints with less than PATHS_SLACK_MAX ps
+# of setup slack at SS, each with its worst startpoint, and counts them by class. The final layout is timed with
+# the parasitics of the configuration's whole sign-off run.
 PATHS_STAGE ?= place
 PATHS_SLACK_MAX ?= 91
+PATHS_PARASITICS ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 PATHS_DB_place := place/placed.odb
 PATHS_DB_spares := spares/spares.odb
 PATHS_DB_cts := cts/cts.odb
 PATHS_DB_route := route/route.odb
 PATHS_DB_eco := eco/eco.odb
+PATHS_DB_final := final/corinna_zc.odb
 
 .PHONY: paths
 paths: $(LAYOUT)/$(PATHS_DB_$(PATHS_STAGE))
 	@mkdir -p $(LAYOUT)/paths
 	LAYOUT_DIR=$(abspath $(LAYOUT)) LAYOUT_OUTLINE=$(VARIANT) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
 	  LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE)) LAYOUT_INPUT_DB=$(abspath $<) PATHS_STAGE=$(PATHS_STAGE) \
-	  PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) PATHS_OUT=$(abspath $(LAYOUT))/paths/$(PATHS_STAGE).txt \
+	  PATHS_SIGNOFF_PARASITICS=$(abspath $(PATHS_PARASITICS)) PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
+	  PATHS_OUT=$(abspath $(LAYOUT))/paths/$(PATHS_STAGE).txt \
 	  $(PNR) flow/paths.tcl > $(LAYOUT)/paths/$(PATHS_STAGE).log 2>&1 || { tail -n 20 $(LAYOUT)/paths/$(PATHS_STAGE).log; exit 1; }
 	$(PYTHON) scripts/path_classes.py $(LAYOUT)/paths/$(PATHS_STAGE).txt --period $(CORE_PERIOD_PS)

@@ -117,3 +117,21 @@ views-compare-bad:
 	$(call expect_misses,views-compare-bad,$(PYTHON) scripts/compare_views.py --outline compact \
 	  --lef tests/cases/views_straps_bad/corinna_zc.lef --def tests/cases/views_straps_bad/corinna_zc.def, \
 	  $(VIEWS)/compare_straps_bad.txt,tests/cases/views_straps_bad/expected_misses.txt)
+
+# SAME SLOT
+# The fast grade takes the 1.0 outline's slot in a chip, so its LEF must give the 1.0 LEF's outline, pins and
+# supply pins. The 1.0 LEF comes from the base configuration's own build.
+BASE_LEF := $(BUILD)/views/corinna_zc.lef
+
+.PHONY: views-same-slot views-same-slot-bad
+views-same-slot: $(VIEWS)/corinna_zc.lef
+	$(MAKE) GRADE=standard OUTLINE=base $(BASE_LEF)
+	$(PYTHON) scripts/compare_lef.py $(BASE_LEF) $(VIEWS)/corinna_zc.lef > $(VIEWS)/same_slot.txt \
+	  || { cat $(VIEWS)/same_slot.txt; exit 1; }
+	@cat $(VIEWS)/same_slot.txt
+
+# A small LEF with a taller outline, one pin moved, one missing and a wider ground strap must fail each item.
+views-same-slot-bad:
+	$(call expect_misses,views-same-slot-bad,$(PYTHON) scripts/compare_lef.py \
+	  tests/cases/lef_same_bad/reference.lef tests/cases/lef_same_bad/candidate.lef, \
+	  $(VIEWS)/same_slot_bad.txt,tests/cases/lef_same_bad/expected_misses.txt)
