@@ -15,9 +15,13 @@ lappend libraries $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib
 if {[llength $libraries] != 17} {
   error "window_power: found [llength $libraries] of the 17 typical libraries"
 }
+set listing [open $out_dir/libraries.txt w]
+puts $listing "# libraries read by window_power.tcl"
 foreach library $libraries {
   read_liberty $library
+  puts $listing $library
 }
+close $listing
 
 # DESIGN
 read_verilog $netlist
@@ -27,9 +31,20 @@ if {$spef ne ""} {
   read_spef $spef
 }
 
+# PERIOD
+# The workload ran at the configuration's core period, which the constraints must also give core_clk.
+set period $::env(CORE_PERIOD_PS)
+set sdc_period [get_property [get_clocks core_clk] period]
+if {abs($sdc_period - $period) > 0.5} {
+  error "window_power: the constraints give core_clk a period of $sdc_period ps, the configuration $period ps"
+}
+
 # WINDOWS
+# Each window is reported twice, with unknown time counted as no activity and with the bound of it.
 foreach window {load idle} {
-  read_saif -scope dut $out_dir/$window.saif
-  report_activity_annotation > $out_dir/$window.annotation.rpt
-  report_power -digits 6 > $out_dir/$window.power.rpt
+  foreach saif [list $window $window.bound] {
+    read_saif -scope dut $out_dir/$saif.saif
+    report_activity_annotation > $out_dir/$saif.annotation.rpt
+    report_power -digits 6 > $out_dir/$saif.power.rpt
+  }
 }

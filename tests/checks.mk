@@ -39,11 +39,11 @@ $(CHECK_THRESHOLD_MODELS): scripts/threshold_models.py
 	$(PYTHON) scripts/threshold_models.py $(CHECK_KIT_MODELS) --out $@
 
 .PHONY: checks checks-bad check-scan check-scan-broken check-reset check-reset-rtl check-reset-netlist \
-        check-reset-broken check-power check-power-broken census-netlists census-synth census-placed \
-        census-final census-broken
+        check-reset-broken check-power check-power-broken check-power-unknown-broken census-netlists census-synth \
+        census-placed census-final census-broken
 
 checks: check-scan check-reset check-power census-netlists
-checks-bad: check-scan-broken check-reset-broken check-power-broken census-broken
+checks-bad: check-scan-broken check-reset-broken check-power-broken check-power-unknown-broken census-broken
 
 # SCAN SHIFT
 # The netlist and chain file are copied first, because layout may rewrite them while the run goes on.
@@ -115,21 +115,27 @@ check-reset-broken: $(CHECK_THRESHOLD_MODELS)
 # IDLE AGAINST FULL LOAD
 # The workload runs on the netlist whatever the state of the bench, and the report says whether it passed.
 # Until sign-off has extracted the final layout, power counts pin capacitance only, and the report says so.
+# The workload runs at the configuration's core period, which the constraints read from CORE_PERIOD_PS.
+# Nets that the trace shows unknown are counted at their bound, and one that cannot be bounded fails the check.
+
 check-power: $(CHECK_THRESHOLD_MODELS)
 	@mkdir -p $(CHECK_POWER_DIR)
+	@rm -f $(CHECK_POWER_DIR)/windows.txt $(CHECK_POWER_DIR)/report.txt
 	@test -f $(POWER_NETLIST) || { echo "check-power: no netlist $(POWER_NETLIST)"; exit 1; }
 	cp $(POWER_NETLIST) $(CHECK_POWER_DIR)/netlist.v
 	@( $(call simulate,$(CHECK_CELLS) $(CHECK_POWER_SIM_FLAGS) $(CHECK_POWER_DIR)/netlist.v $(CHECK_BENCH) \
-	  scripts/power_trace.sv,power_trace, \
-	  +test=workload +seed=1 +period_ns=1 +trace_file=$(CHECK_POWER_DIR)/workload.vcd,$(CHECK_POWER_DIR)/workload.log) ) \
+	  scripts/power_trace.sv,power_trace,+test=workload +seed=1 +period_ns=$(CORE_PERIOD_NS) \
+	  +trace_file=$(CHECK_POWER_DIR)/workload.vcd,$(CHECK_POWER_DIR)/workload.log) ) \
 	  > /dev/null || echo "check-power: the workload run did not pass on the netlist"
 	$(PYTHON) scripts/power_windows.py $(CHECK_POWER_DIR)/netlist.v --trace $(CHECK_POWER_DIR)/workload.vcd \
-	  --log $(CHECK_POWER_DIR)/workload.log --out $(CHECK_POWER_DIR)
+	  --log $(CHECK_POWER_DIR)/workload.log --out $(CHECK_POWER_DIR) \
+	  || { cp $(CHECK_POWER_DIR)/windows.txt $(CHECK_POWER_DIR)/report.txt 2> /dev/null; exit 1; }
 	POWER_DIR=$(abspath $(CHECK_POWER_DIR)) POWER_NETLIST=$(abspath $(CHECK_POWER_DIR)/netlist.v) \
-	  POWER_SPEF=$(if $(POWER_SPEF),$(abspath $(POWER_SPEF))) $(STA) -exit -no_init scripts/window_power.tcl \
+	  POWER_SPEF=$(if $(POWER_SPEF),$(abspath $(POWER_SPEF))) CORE_PERIOD_PS=$(CORE_PERIOD_PS) \
+	  CROSSING_BOUND_PS=$(CROSSING_BOUND_PS) $(STA) -exit -no_init scripts/window_power.tcl \
 	  > $(CHECK_POWER_DIR)/power.log 2>&1 || { tail -n 20 $(CHECK_POWER_DIR)/power.log; exit 1; }
 	$(PYTHON) scripts/power_ratio.py $(CHECK_POWER_DIR) --netlist $(POWER_NETLIST) --spef "$(POWER_SPEF)" \
-	  --log $(CHECK_POWER_DIR)/workload.log
+	  --log $(CHECK_POWER_DIR)/workload.log --period-ns $(CORE_PERIOD_NS)
 
 # A bank of registers is left on the free-running core clock, as if it had missed its root clock gate. The gates
 # themselves cannot be held open, because the units use them as load enables.
@@ -144,6 +150,24 @@ check-power-broken: $(CHECK_THRESHOLD_MODELS)
 	  || { cat $(CHECK_DIR)/power_broken/make.log; echo "check-power-broken: the ratio was not the failure"; exit 1; }
 	@grep -E "^(load|idle) |^power" $(CHECK_DIR)/power_broken/report.txt
 	@echo "check-power-broken: failed as expected"
+
+# The buffer in front of scan_out[0] has its input left floating, so the port is unknown for the whole run and
+# nothing bounds how often it switches. The workload does not read the port.
+check-power-unknown-broken: $(CHECK_THRESHOLD_MODELS)
+	@mkdir -p $(CHECK_DIR)/power_unknown
+	buffer=$$(awk '/^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(/ { name = $$2 } \
+	  /\.Y\(scan_out\[0\]\)/ { sub(/^\\/, "", name); print name; exit }' $(POWER_NETLIST)); \
+	  $(PYTHON) scripts/netlist_fault.py $(POWER_NETLIST) --out $(CHECK_DIR)/power_unknown/input.v \
+	    --name "$$buffer" --pin A --value "1'bz"
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-power \
+	    POWER_NETLIST=$(CHECK_DIR)/power_unknown/input.v POWER_SPEF="$(POWER_SPEF)" \
+	    CHECK_POWER_DIR=$(CHECK_DIR)/power_unknown > $(CHECK_DIR)/power_unknown/make.log 2>&1; then \
+	  cat $(CHECK_DIR)/power_unknown/make.log; echo "check-power-unknown-broken: the floating input passed"; exit 1; fi
+	@grep -q "^power FAIL: the unknown time of .* cannot be bounded" $(CHECK_DIR)/power_unknown/report.txt \
+	  || { cat $(CHECK_DIR)/power_unknown/make.log; echo "check-power-unknown-broken: the bound was not the failure"; \
+	       exit 1; }
+	@grep -E "^power" $(CHECK_DIR)/power_unknown/report.txt
+	@echo "check-power-unknown-broken: failed as expected"
 
 # CENSUS
 # census_run writes the census of netlist $(2) to $(CHECK_DIR)/census/$(1).txt.
