@@ -138,8 +138,8 @@ report_clock_skew > $cts_dir/skew_before_repair.rpt
 # REPAIR
 # The hold margin covers the step from estimated to extracted wires.
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_setup
+repair_hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 global_connect

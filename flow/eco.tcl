@@ -60,9 +60,9 @@ $port_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
 $port_buffer setPlacementStatus PLACED
 repair_design -slew_margin 3
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_cell_moves
+repair_setup -skip_cell_moves
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -skip_cell_moves
+repair_hold -hold_margin 10 -skip_cell_moves
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZE NEW AND RESIZED CELLS

@@ -44,7 +44,7 @@ $(LAYOUT)/floorplan/floorplan.odb $(LAYOUT)/floorplan/floorplan.def &: $(LAYOUT_
 PINS_FROM := $(if $(filter fast,$(VARIANT)),$(BUILD)/layout/pins/pins.def)
 ifneq ($(PINS_FROM),)
 $(PINS_FROM): FORCE
-	$(MAKE) GRADE=standard OUTLINE=base $@
+	$(MAKE) GRADE=standard OUTLINE=base PINS_FROM= $@
 endif
 
 $(LAYOUT)/pins/pins.odb $(LAYOUT)/pins/pins.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/pins.tcl) \

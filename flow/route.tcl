@@ -37,8 +37,8 @@ report_stage_timing $route_dir
 
 # REPAIR ON GLOBAL ROUTES
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_setup
+repair_hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repaired.rpt

@@ -72,3 +72,30 @@ proc report_stage_timing {dir} {
   close $summary
   puts [join $figures \n]
 }
+
+# REPAIR SETTINGS
+# A configuration's settings may ask setup repair for slack in hand (repair_setup_margin, in ps), and keep hold
+# repair off the nets between the data input ports and their buffers (hold_off_port_nets). A hold buffer there
+# delays every load of the port, the logic behind a link compare as much as the register that needed it.
+proc repair_setup {args} {
+  if {[info exists ::repair_setup_margin]} {
+    lappend args -setup_margin $::repair_setup_margin
+  }
+  repair_timing -setup {*}$args
+}
+
+proc repair_hold {args} {
+  set held {}
+  if {[info exists ::hold_off_port_nets] && $::hold_off_port_nets} {
+    foreach port [get_ports -filter "direction == input"] {
+      if {[get_name $port] in {core_clk fabric_clk scan_en}} continue
+      lappend held {*}[get_nets -quiet -of_objects $port]
+    }
+    set_dont_touch $held
+  }
+  repair_timing -hold {*}$args
+  if {[llength $held]} {
+    unset_dont_touch $held
+  }
+}
+

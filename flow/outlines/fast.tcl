@@ -11,3 +11,11 @@ set drop_cell_mw 15.84
 # SPARE CELLS
 set spare_pitch 20.0
 set spare_first 10.0
+
+# REPAIR
+# Setup repair keeps 20 ps in hand, which sign-off's extraction mostly returns. Hold repair stays off the nets
+# between the input ports and their buffers: there it had put up to 117 ps of hold buffers ahead of a rasterizer
+# link compare, for the sake of the packet register on the same port.
+set repair_setup_margin 20
+set hold_off_port_nets 1
+
