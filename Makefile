@@ -86,7 +86,10 @@ ci:
 	$(MAKE) OUTLINE=compact check-floorplan check-floorplan-spares-bad
 	$(SIGNOFF) run signoff/$(DESIGN)_compact.toml --early $(BUILD)/layout_compact/spares/spares.def \
 	  --out $(BUILD)/signoff/early_compact
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) GRADE=fast check-floorplan bench-reopen bench-reopen-bad views-same-slot-bad
+	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml --early $(BUILD)/layout_fast/spares/spares.def \
+	  --out $(BUILD)/signoff/early_fast
+	@echo "ci: 10 passed, 0 failed"
 
 # SIGN-OFF
 # From a clean checkout: synthesis and layout to the GDS, the whole sign-off run, then the project's own checks,

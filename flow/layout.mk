@@ -123,25 +123,28 @@ check-floorplan-spares-bad: $(LAYOUT)/spares/spares.def $(LAYOUT)/scan/scan_chai
 	  $(LAYOUT)/spares_bad/check_floorplan.txt,tests/cases/spares_bad/expected_misses.txt)
 
 # SLOW PATHS
-# make paths PATHS_STAGE=place|spares|cts|route|eco|final lists the core_clk endpoints with less than PATHS_SLACK_MAX ps
-# of setup slack at SS, each with its worst startpoint, and counts them by class. The final layout is timed with
-# the parasitics of the configuration's whole sign-off run.
+# make paths PATHS_STAGE=place|spares|cts|route|eco lists the core_clk endpoints with less than PATHS_SLACK_MAX ps
+# of setup slack at SS, each with its worst startpoint, and counts them by class. PATHS_STAGE=signoff counts every
+# endpoint of the configuration's whole sign-off run instead, from its own table of the functional mode at SS.
 PATHS_STAGE ?= place
 PATHS_SLACK_MAX ?= 91
-PATHS_PARASITICS ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
+PATHS_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/timing/func/SS/sta.tsv
 PATHS_DB_place := place/placed.odb
 PATHS_DB_spares := spares/spares.odb
 PATHS_DB_cts := cts/cts.odb
 PATHS_DB_route := route/route.odb
 PATHS_DB_eco := eco/eco.odb
-PATHS_DB_final := final/corinna_zc.odb
 
 .PHONY: paths
+ifeq ($(PATHS_STAGE),signoff)
+paths:
+	$(PYTHON) scripts/path_classes.py $(PATHS_SIGNOFF) --signoff --slack-max $(PATHS_SLACK_MAX) --period $(CORE_PERIOD_PS)
+else
 paths: $(LAYOUT)/$(PATHS_DB_$(PATHS_STAGE))
 	@mkdir -p $(LAYOUT)/paths
 	LAYOUT_DIR=$(abspath $(LAYOUT)) LAYOUT_OUTLINE=$(VARIANT) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
 	  LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE)) LAYOUT_INPUT_DB=$(abspath $<) PATHS_STAGE=$(PATHS_STAGE) \
-	  PATHS_SIGNOFF_PARASITICS=$(abspath $(PATHS_PARASITICS)) PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
-	  PATHS_OUT=$(abspath $(LAYOUT))/paths/$(PATHS_STAGE).txt \
+	  PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) PATHS_OUT=$(abspath $(LAYOUT))/paths/$(PATHS_STAGE).txt \
 	  $(PNR) flow/paths.tcl > $(LAYOUT)/paths/$(PATHS_STAGE).log 2>&1 || { tail -n 20 $(LAYOUT)/paths/$(PATHS_STAGE).log; exit 1; }
 	$(PYTHON) scripts/path_classes.py $(LAYOUT)/paths/$(PATHS_STAGE).txt --period $(CORE_PERIOD_PS)
+endif
