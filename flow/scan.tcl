@@ -58,8 +58,9 @@ if {[llength $spare_pitch]} {
       lappend fixed $box
     }
   }
-  # A leaf gate belongs to one bank of registers (a FIFO word, a skid register) and opens only on its load,
-  # so a spare flop is clocked from above it: the net of the unit's root gate, or the clock port's net.
+  # A leaf gate belongs to one bank of registers (a FIFO word, a skid register, an input stage entry) and opens
+  # only on its load, so a spare flop is clocked from above it: the net of the unit's root gate, or the clock
+  # port's net. The input stage's entry gates carry a root gate's name, as in the clock tree stage.
   proc unit_clock {net} {
     while {1} {
       set driver ""
@@ -67,7 +68,9 @@ if {[llength $spare_pitch]} {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
       }
       if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} { return $net }
-      if {[regexp {\.u_(clock_)?gate\.u_icg$} [$driver getName]]} { return $net }
+      if {[regexp {\.u_(clock_)?gate\.u_icg$} [$driver getName]] && ![string match u_input.* [$driver getName]]} {
+        return $net
+      }
       set net [[$driver findITerm CLK] getNet]
     }
   }
