@@ -12,9 +12,6 @@ set_timing_derate -late 1.10 -cell_delay $register_files
 # BOUNDS
 # Crossings and reset ports are bounded to one core period, rounded down to 100 ps: 1000 ps in the 1.0
 # configurations and 900 ps in the fast grade. The environment gives the bound, as it gives the period.
-if {![info exists ::env(CROSSING_BOUND_PS)]} {
-  error "common.sdc: CROSSING_BOUND_PS is not set"
-}
 set crossing_bound $::env(CROSSING_BOUND_PS)
 
 # RESETS

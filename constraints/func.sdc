@@ -1,10 +1,8 @@
 # CLOCKS
 # The core period is a variable of the configuration: 1000 ps for the 1.0 and compact outlines, 909 ps for the
-# fast grade. The flow's make files and sign-off's modes set it in the environment.
-if {![info exists ::env(CORE_PERIOD_PS)]} {
-  error "func.sdc: CORE_PERIOD_PS is not set"
-}
-create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports core_clk]
+# fast grade. The flow's make files and sign-off's modes set it in the environment, and reading fails without it.
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 1250 [get_ports fabric_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -setup 25 [get_clocks fabric_clk]
