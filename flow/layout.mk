@@ -148,3 +148,41 @@ paths: $(LAYOUT)/$(PATHS_DB_$(PATHS_STAGE))
 	  $(PNR) flow/paths.tcl > $(LAYOUT)/paths/$(PATHS_STAGE).log 2>&1 || { tail -n 20 $(LAYOUT)/paths/$(PATHS_STAGE).log; exit 1; }
 	$(PYTHON) scripts/path_classes.py $(LAYOUT)/paths/$(PATHS_STAGE).txt --period $(CORE_PERIOD_PS)
 endif
+
+# DROP BY BUMP PHASE
+# The grid stage writes feed points on a 5 um step of bump phases. drop-phases writes them again by the same rule
+# and compares them with the grid stage's, lists each rail's cells of phase, writes a feed file for every minimal
+# strap set and one for DROP_PHASE, the worst phase that sign-off has read. drop-phase-runs runs sign-off's drop
+# check on each file of DROP_RUNS, two at a time with -j2.
+DROP_DIR := $(LAYOUT)/pdn/drop_phases
+DROP_PHASE ?= 1.2,28.6
+DROP_RUNS ?= $(shell grep -v '^\#' $(DROP_DIR)/plan.txt 2>/dev/null)
+DROP_FEEDS = $(PYTHON) scripts/feed_phases.py --def $(LAYOUT)/pdn/pdn.def
+
+.PHONY: drop-phases drop-phases-bad drop-phase-runs drop-phase-table
+drop-phases:
+	@test -f $(LAYOUT)/pdn/pdn.def || { echo "drop-phases: no $(LAYOUT)/pdn/pdn.def"; exit 1; }
+	$(DROP_FEEDS) compare --phases $(LAYOUT)/pdn/phases
+	$(DROP_FEEDS) patterns --out $(DROP_DIR)/patterns.txt
+	$(DROP_FEEDS) plan --out $(DROP_DIR)
+	$(DROP_FEEDS) write --phase $(DROP_PHASE) --out $(DROP_DIR)
+
+# A copy of the grid stage's DEF loses the VSS strap at x = 45.2 um, which feeds phase (20, 30).
+drop-phases-bad:
+	@mkdir -p $(DROP_DIR)/bad
+	sed '/ M9 2000 + SHAPE STRIPE ( 45200 /d' $(LAYOUT)/pdn/pdn.def > $(DROP_DIR)/bad/pdn.def
+	@if $(PYTHON) scripts/feed_phases.py --def $(DROP_DIR)/bad/pdn.def compare --phases $(LAYOUT)/pdn/phases \
+	  > $(DROP_DIR)/bad/compare.txt 2>&1; then cat $(DROP_DIR)/bad/compare.txt; \
+	  echo "drop-phases-bad: the bad case passed"; exit 1; fi
+	@grep -qF "differs from the grid stage: phase_20_30.toml" $(DROP_DIR)/bad/compare.txt \
+	  || { cat $(DROP_DIR)/bad/compare.txt; echo "drop-phases-bad: not reported: phase_20_30.toml"; exit 1; }
+	@echo "drop-phases-bad: failed as expected"
+
+drop-phase-runs: $(foreach name,$(DROP_RUNS),$(BUILD)/signoff/ir-$(name)/report.json)
+
+$(BUILD)/signoff/ir-%/report.json: $(DROP_DIR)/%.toml
+	$(SIGNOFF) run $(CONFIG) --only ir -D feed_points=drop_phases/$* --out $(BUILD)/signoff/ir-$* \
+	  > $(BUILD)/signoff/ir-$*.log 2>&1 || { tail -n 5 $(BUILD)/signoff/ir-$*.log; exit 1; }
+
+drop-phase-table:
+	$(DROP_FEEDS) table --runs $(BUILD)/signoff $(DROP_RUNS)

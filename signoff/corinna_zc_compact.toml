@@ -3,10 +3,11 @@ include = ["signoff/corinna_zc.limits.toml", "signoff/corinna_zc.common.toml",
 name = "corinna_zc-compact"
 design = "design.json"
 
-# The feed points are the worst phase of the chip's bump grids over the die: the first VDD bump at (20, 30) um
-# from the die's corner, where sign-off's drop runs at every phase on a 10 um step read the highest drop of
-# either rail. The grid stage writes a file for each phase, and every other phase is run with
-# -D feed_points=phases/phase_X_Y.
+# The feed points are the phase of the chip's bump grids whose drop release 1.1 recorded: the first VDD bump at
+# (20, 30) um from the die's corner, the worst of sign-off's drop runs on a 10 um step. A search of every cell of
+# phase later found VSS at 1.96% at (1.2, 28.6), which make OUTLINE=compact drop-phases writes and which runs with
+# -D feed_points=drop_phases/phase_01.20_28.60. The grid stage writes a file for each phase on its own step, and
+# each runs with -D feed_points=phases/phase_X_Y.
 [vars]
 feed_points = "phases/phase_20_30"
 
