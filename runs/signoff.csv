@@ -43,3 +43,25 @@ corinna_zc-compact,setup_slack_ns,0.011169
 corinna_zc-compact,synth_cells,34790
 corinna_zc-compact,timed_endpoints,43828
 corinna_zc-compact,wire_length_um,301590
+corinna_zc-fast,bench_eight_tile_quads_per_kcycle,1000
+corinna_zc-fast,bench_hit_latency_cycles,5
+corinna_zc-fast,bench_hit_quads_per_kcycle,1000
+corinna_zc-fast,bench_idle_end_ns,3415.68
+corinna_zc-fast,bench_idle_start_ns,1504.68
+corinna_zc-fast,bench_load_end_ns,1333.61
+corinna_zc-fast,bench_load_start_ns,423.605
+corinna_zc-fast,bench_owner_hits_quads_per_kcycle,1000
+corinna_zc-fast,bench_persample_quads_per_kcycle,18
+corinna_zc-fast,cell_area_um2,5772.62
+corinna_zc-fast,core_area_um2,13359.7
+corinna_zc-fast,die_area_um2,13873.8
+corinna_zc-fast,excepted_endpoints,2722
+corinna_zc-fast,exceptions,10
+corinna_zc-fast,hold_slack_ns,0.005744
+corinna_zc-fast,max_delays_ns,0.9
+corinna_zc-fast,period_ns,0.909
+corinna_zc-fast,power_mw,96.472
+corinna_zc-fast,setup_slack_ns,0.039205
+corinna_zc-fast,synth_cells,34772
+corinna_zc-fast,timed_endpoints,43870
+corinna_zc-fast,wire_length_um,311906
