@@ -332,6 +332,85 @@ A review of the release found three faults that hold for both outlines.
      - ``make views-compare`` on each outline, and the table in the
        integration notes, section Views
 
+Release 1.2 plan
+----------------
+
+The plan for release 1.2 adds ``corinna_zc-fast``, the same block closed
+with ``core_clk`` at 909 ps on the 1.0 outline. Reading it against the
+released project and the clean rebuild's timing at SS and FF gave five
+faults, F1 to F5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 10 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - At 909 ps the lane 1 read path into S3 goes from +35.6 to -55 ps,
+       but the S4 bypass ``s4_record[43]`` to ``s3_overflow[15]`` goes from
+       +48.0 to -43 ps and ``s2_far_quad_match`` to ``s3_record[57]`` from
+       +85.3 to -5.7 ps through the same record mux, compare and merge. An
+       earlier register-file clock helps about 12 ps before the bypass
+       binds.
+     - serious
+     - The S3 cone comes first: threshold voltage and sizing, with the S4
+       and S2 registers beside it. The register-file advance is left as in
+       1.0. Synthesis at 909 ps and repair that keeps 20 ps of setup in
+       hand closed the cone, and no RTL change was needed.
+     - the grade's setup at SS, and the slow endpoints by startpoint class
+       after each step in ``runs/016-fast-grade.rst``
+   * - F2
+     - ``blend_data[1]`` from the result FIFO's read pointer (+68.0 ps),
+       ``rast_valid`` to the input stage's gate enable (+68.7 ps) and
+       ``rast_data[23]`` to the tag lookup (+51.6 ps) lose the whole 91 ps,
+       since the budgets are absolute, and port register skew rules out
+       clock skew.
+     - serious
+     - A lever of their own: threshold voltage and sizing in the link
+       compare, the gate enables and the result read mux. On the grade the
+       port paths bound setup once hold repair had put up to 117 ps of hold
+       buffers between a rasterizer port and its buffer, ahead of the link
+       compare, for the packet register on the same port. The grade keeps
+       hold repair off those nets.
+     - the grade's port budget items at SS, ``runs/016-fast-grade.rst``
+   * - F3
+     - An RTL change for the grade in the shared RTL would change the 1.0
+       and compact netlists, whose views chip integration holds.
+     - serious
+     - An RTL change for the grade is a patch to a copy, or a parameter
+       whose default keeps the released netlists. None was needed, and
+       every change of the flow is a setting of the grade's own, so the
+       released layouts rebuild unchanged.
+     - the released configurations' final netlists and DEFs hashing as at
+       release 1.1, with their record checks, ``runs/017-release-1.2.rst``
+   * - F4
+     - A goal on ``period_ns`` cannot record a miss: the figure is the SDC's
+       period, so with setup closing only at 940 ps the goal still passes.
+     - serious
+     - The SDC stays at 909 ps, and a miss would stand as
+       ``corinna_zc-fast:slack:setup/func/SS`` with its figure at 909 ps.
+       The grade met setup, so no such row was needed.
+     - the grade's goals and slack checks
+   * - F5
+     - The shared include set the design file, the modes and the power
+       workload, so the grade's bench and power check would run at 1.0 ns.
+     - serious
+     - Design file, modes and ``[power]`` are in each configuration. The
+       grade's design file gives 0.909 ns, its constraints take the period
+       and the crossing bound from the mode's variables, and the idle check
+       runs at the configuration's period.
+     - the grade's bench and power period items (``core_clk`` run at
+       0.91 ns against 0.909 ns, within 1%), and its idle check at 909 ps
+
+Lesser notes were taken into the plan. The crossing and reset paths are
+bounded at 0.9 ns in the grade, its drop goes into its own integration
+notes, and it adds a reset reopen bench over the 10 ns in which 909 ps and
+1.25 ns clocks realign.
+
 Budgets checked without a fault
 -------------------------------
 

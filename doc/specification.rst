@@ -933,6 +933,78 @@ at most two flops. A larger change needs new masks anyway.
   the census and a later ECO find them by that prefix. The census counts them
   on a line of their own.
 
+Fast grade
+----------
+
+Release 1.2 adds a speed grade, ``corinna_zc-fast``, with ``core_clk`` at
+909 ps (1.1 GHz). It is the same RTL, synthesized at 909 ps, on the 1.0
+outline with the 1.0 pins and supply pins, so a chip can take either grade
+into the same slot. It is built by ``make GRADE=fast`` and signed off under
+its own name. Everything else in this note holds for it too.
+
+==============================  ======================  ======================
+item                            1.0                     fast grade
+==============================  ======================  ======================
+``core_clk``                    1,000 ps                909 ps
+``fabric_clk``, scan shift      1,250 ps, 10 ns         1,250 ps, 10 ns
+crossing and reset bounds       1,000 ps                900 ps
+rasterizer link budget          400 ps, 40%             400 ps, 44%
+result port budget              450 ps, 45%             450 ps, 50%
+port register skew limit        50 ps                   45.5 ps
+==============================  ======================  ======================
+
+- The port budgets are absolute, so the rasterizer and blending keep the
+  same time and the block gives up the whole 91 ps on its side of each port.
+- The crossings are bounded to one core period rounded down to 100 ps, so
+  that a pointer's bits still arrive within one core period of each other.
+- The constraints read the core period and the bound from the variables
+  ``CORE_PERIOD_PS`` and ``CROSSING_BOUND_PS``, which each sign-off
+  configuration's modes and the make files set.
+
+Timing
+~~~~~~
+
+The read path of section S3 loop and macro read path comes to 892 ps, which
+is 13 ps over the 879 ps that 909 ps leaves after the setup uncertainty, so
+the grade needs the macro clock advance of 1.0 and faster logic in the S3
+cone. Synthesis at 909 ps and the repair of the layout flow find the faster
+logic, and the grade's settings add two things. Setup repair keeps 20 ps in
+hand, which buys LVT and SLVT cells and larger sizes on the slow cones. Hold
+repair is kept off the nets between the data input ports and their buffers,
+because a hold buffer there delays the link compare behind the port as much
+as the packet register that needed it. Flops and clock gates stay LVT or
+RVT, since the cell list excludes every SLVT sequential cell.
+
+The register files' clock keeps the 1.0 advance, and the RTL is unchanged.
+The grade closes with +39.2 ps of setup at SS, the register files' read paths
+into S3 at +46.3 ps, and 15.9% LVT and 8.9% SLVT in the final netlist.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+About 57.5 mW of the 90.6 mW of 1.0 scales with the clock, so the grade was
+planned at about 96 mW. The grid stage estimates the drop at the 1.0 bumps
+before placement, with the cells at 15.84 mW and the register files at 1.1
+times their 1.0 power, and read 2.81% on the worse rail against 2.56% for
+the same grid at 1.0 powers. That scales sign-off's 1.66% of 1.0 to about
+1.83%, within the 2% limit, so the grid below M9 is the 1.0 grid. The decap
+stays at 60 pF. The grade signs off at 96.5 mW and 1.24% and 1.77% of drop.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries spare islands by the rules of section Spare cells, on the
+same 20 um grid: 32 islands and 416 cells, 64 of them flops on the chains.
+
+Bench
+~~~~~
+
+The locked bench runs unchanged at 909 ps. Its reset reopen sweep covers
+the 5 ns in which 1.0 and 1.25 ns clocks realign, and 909 ps and 1.25 ns
+clocks realign every 10 ns (11 core to 8 fabric cycles). A bench top of the
+grade's own sweeps both kinds of reset over the whole 10 ns with the same
+bounds (``make GRADE=fast bench-reopen``).
+
 Protocol models
 ---------------
 
