@@ -4,7 +4,9 @@ Corinna-ZC integration notes
 Corinna-ZC is delivered as one hard block on either of two outlines: the
 143.532 x 96.660 um outline of release 1.0 (``corinna_zc``) and a compact
 derivative of 132.840 x 88.560 um with spare cells (``corinna_zc-compact``).
-Both hold the same netlist, ports and budgets. The GPU places 32
+Both hold the same netlist, ports and budgets. A speed grade,
+``corinna_zc-fast``, runs ``core_clk`` at 1.1 GHz in the 1.0 slot, with the
+same LEF outline, pins and supply pins (section Fast grade). The GPU places 32
 of them, each owning a checkerboard of 8x8-pixel tiles. No two slices ever
 cache the same tile, and the block keeps no coherence with other slices or
 with other masters of L2. These notes give what the chip needs to place,
@@ -12,17 +14,20 @@ connect, time and power the block. Ports and their behaviour are in the
 Corinna-ZC interface document.
 
 Unless a line says otherwise, every figure below comes from the release
-sign-off runs of Release 1.1 on each outline, recorded in
-``runs/014-release-1.1.rst``, and the views that ``make views`` built from
-the same layouts. Where the outlines differ, the figures are given for both.
+sign-off runs of Release 1.2 on each configuration, recorded in
+``runs/017-release-1.2.rst``, and the views that ``make views`` built from
+the same layouts. The two outlines' layouts and figures are those of Release
+1.1. Where the outlines differ, the figures are given for both, and the fast
+grade has a section of its own.
 
 Views
 -----
 
 ``make views`` builds every view from the final database into
 ``build/views/`` (``make OUTLINE=compact views`` into
-``build/views_compact/``), and ``make signoff`` builds them after the
-sign-off run.
+``build/views_compact/`` and ``make GRADE=fast views`` into
+``build/views_fast/``), and ``make signoff`` builds them after the sign-off
+run.
 None of them is committed. ``make views-compare`` then checks them against
 the block and writes ``build/views/compare.txt``.
 
@@ -266,12 +271,13 @@ item                                        1.0 outline                         
 ==========================================  ======================================  ======================================
 full-load power at TT (workload)            90.6 mW, 76.2 mW of it register files   90.3 mW, 76.2 mW of it register files
 leakage at TT                               1.04 mW                                 1.05 mW
-static drop, VDD and VSS                    1.27% and 1.66% (limit 2%)              1.41% and 1.72% at the worst phase
+static drop, VDD and VSS                    1.27% and 1.66% (limit 2%)              1.41% and 1.72% at (20, 30); 1.81% and
+                                                                                    1.96% at the worst phases
 feed points of the drop analysis            264 VDD, 216 VSS, 1.6 um squares        192 VDD, 128 VSS at phase (20, 30)
 assumed bump pad                            20 um, over three straps of its rail    20 um, over every strap of its rail
                                                                                     wholly under it
 decap placed                                60 pF in 19,209 cells                   38 pF in 14,243 cells
-idle standard-cell power / full load        3.8%                                    3.9%
+idle standard-cell power / full load        3.8%, at most 3.9%                      3.9%, at most 4.0%
 ==========================================  ======================================  ======================================
 
 The chip's own share of the drop adds to the block's, so the chip must
@@ -366,9 +372,12 @@ one slice and the first of the next, and 17.64 um for VSS). The drop of the
 derivative is judged with the grid fed in exactly this way, counting every
 bump whose centre lies over the die on the strap lengths under its pad.
 Sign-off's drop check ran at every phase on a 10 um step and at 5 um around
-the worst, and every phase passed. The worst is the first VDD bump at
-(20, 30) um, where VSS reads 1.72%, and the sign-off configuration is fed
-there (``runs/013-compact-signoff.rst``).
+the worst, and then on every cell of phase that feeds each rail through the
+fewest straps, and every phase passed. The worst is the first VDD bump at
+(1.2, 28.6) um, where VSS reads 1.96%, and VDD is worst at (30.8, 9.0) um
+with 1.81% (``runs/015-compact-drop-phases.rst``). The sign-off
+configuration is fed at (20, 30) um, the worst of the 10 um step, where VSS
+reads 1.72%.
 
 Slices of the compact outline may be stepped by the die size. The 1.0 LEF
 pins only the straps under the bump sites, so a slice of either outline
@@ -398,6 +407,57 @@ AOI22, OAI22, XOR2 and BUF gates with their inputs tied low, and two
 net is named ``spare_x<i>y<j>_...``, and the specification, section Spare
 cells, gives the mix and the reach. The 1.0 outline has none.
 
+Fast grade
+----------
+
+``corinna_zc-fast`` is the same RTL closed with ``core_clk`` at 909 ps
+(1.1 GHz), from a synthesis of its own, on the 1.0 outline. Its LEF equals
+the 1.0 LEF in outline, signal pins and supply pins (``make GRADE=fast
+views-same-slot`` compares the two), so a chip can take either grade into
+the same slot. Its netlist, Liberty models and parasitics are its own. The
+figures below come from its sign-off run in ``runs/017-release-1.2.rst`` and
+its views (``build/views_fast``).
+
+==========================================  ==========================================
+item                                        fast grade
+==========================================  ==========================================
+``core_clk``, ``fabric_clk``, scan shift    909 ps, 1,250 ps, 10 ns
+crossing and reset bounds                   0.9 ns
+port budgets                                as on 1.0: 400, 450 and 550 ps
+``core_clk`` insertion delay SS, TT, FF     193.0, 140.9, 112.1 ps
+``fabric_clk`` insertion delay SS, TT, FF   192.4, 139.2, 109.7 ps
+port register skew SS, core and fabric      10.8 and 4.9 ps
+placed cells                                42,521, 416 of them spares in 32 islands
+full-load power at TT (workload)            96.5 mW
+leakage at TT                               1.06 mW
+static drop, VDD and VSS                    1.24% and 1.77% (limit 2%)
+feed points of the drop analysis            the 1.0 bump sites, 264 VDD and 216 VSS
+decap placed                                60 pF
+idle standard-cell power / full load        4.3%, at most 4.6% with unknown nets bounded
+==========================================  ==========================================
+
+The budgets are absolute, so the rasterizer and blending keep the time they
+had at 1.0 GHz, and the grade's share is 44% and 50% of the period. The
+chip's reset constraint for the grade is 0.9 ns.
+
+The hold margins that a chip timing the grade with its models must keep,
+in ps, were the same in both modes:
+
+=============================  ===============
+ports                          SS, FF
+=============================  ===============
+``rast_valid``, ``rast_data``  4.0, 3.5
+``blend_ready``                0.5, 0.5
+AXI4 inputs                    7.5, 5.0
+``scan_in``                    7.5, 5.5
+``scan_en`` (scan shift)       0, 0
+every output                   0.5, 0.5
+=============================  ===============
+
+The largest lie on ``axi_bvalid`` and ``scan_in[8]`` at SS. The grade's
+spare cells follow the rules of the compact outline's (section Compact
+outline).
+
 What the chip must provide
 --------------------------
 
@@ -416,15 +476,20 @@ What the chip must provide
 - on the 1.0 outline, a bump on every supply site of the LEF, and a drop
   budget that counts the block's 1.66%
 - on the compact outline, 20 um bump pads on its M9 straps at any phase of
-  the two 40 um bump grids, and a drop budget that counts the block's 1.72%
+  the two 40 um bump grids, and a drop budget that counts the block's 1.96%
+- for the fast grade, ``core_clk`` at 909 ps with the same rules, the
+  reset bound of 0.9 ns, and the 1.0 outline's bump sites with a drop budget
+  that counts the block's 1.77%
 - production views of the register files
 
 Open
 ----
 
-- The compact outline's drop was run at phases on a 10 um step and at 5 um
-  around the worst, not between them (``runs/013-compact-signoff.rst``).
-- The spare cells of the compact outline have not been used in a fix, so no
+- The compact outline's worst phase leaves 0.04 points of drop, and the
+  bound over its cells of phase holds to about 0.006 points where a feed
+  point lands on a via centre (``runs/015-compact-drop-phases.rst``).
+- The spare cells of the compact outline and the fast grade have not been
+  used in a fix, so no
   metal-only change has been routed or signed off on them.
 - Paths through the register files, power and drop rest on their
   typical-only view.

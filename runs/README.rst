@@ -44,6 +44,16 @@ compact, drop at 24 bump phases    013        ir                 \-          \- 
 compact, record, clean clone       014        whole sign-off     +11.2       0    +5.7       0         0    7,872
 1.0 outline, release 1.1           014        release sign-off   +26.2       0    +4.8       0         0    7,802
 compact, release 1.1               014        release sign-off   +11.2       0    +5.7       0         0    7,872
+compact, drop over cells of phase  015        ir                 \-          \-   \-         \-        \-   7,872
+fast grade, own pins               016        slack, electrical  +11.1       0    +4.1       0         0    not taken
+fast grade, 1.0 pins               016        slack, electrical  +0.3        0    +12.8      0         0    7,936
+fast, setup margin 20 ps           016        slack, electrical  +15.4       0    +13.0      0         0    7,923
+fast, hold off port nets           016        ECO                +9.9        0    +14.0      0         0    7,923
+fast, both                         016        slack, electrical  +34.5       0    +13.1      0         0    7,929
+fast, spare flops above entries    016        whole sign-off     +39.2       0    +5.7       0         0    7,899
+1.0 outline, release 1.2           017        release sign-off   +26.2       0    +4.8       0         0    7,802
+compact, release 1.2               017        release sign-off   +11.2       0    +5.7       0         0    7,872
+fast grade, release 1.2            017        release sign-off   +39.2       0    +5.7       0         0    7,899
 =================================  =========  =================  ==========  ===  =========  ========  ===  ==========
 
 The route without the blockage shows its global-route figures, since the
@@ -54,40 +64,44 @@ the flow's own figures at the end of the ECO stage, since its sign-off run
 was stopped for the 60 pF layout.
 The two rows of the release review read the unchanged 1.0 layout, so they
 repeat its overflow, router violations and area. The hold of the first is
-the ``scan_en`` miss in scan shift at FF, and the DRC runs time nothing.
+the ``scan_en`` miss in scan shift at FF, and the DRC runs time nothing. The
+compact drop search reads the released compact layout in the same way. The
+grade's trial with hold repair off the port nets alone shows the flow's
+figures at the end of the ECO stage, and its first layout, with its own pin
+order, was not kept.
 
 Last whole runs
 ---------------
 
-The release runs of 1.1 (``014-release-1.1.rst``) gave SIGNOFF PASS with
-``--release`` on both outlines, each on a clean clone's build, and equal the
-recording runs of the same build, whose figures are in ``signoff.csv``. The
-layout flow from the netlist to the GDS takes about 80 s on four threads.
-From a clean clone, ``make signoff`` took 36 minutes on the 1.0 outline and
-60 on the compact outline while DRC seed runs shared the machine. Release
-1.0's whole run took 13 minutes alone. Memory was not measured. ``release-1.1/`` and
-``release-1.1-compact/`` hold the table of every bench run, the report
-excerpts and the census of each release run, written by ``make
-release-records``, and ``release-1.0/`` those of release 1.0.
+The release runs of 1.2 (``017-release-1.2.rst``) gave SIGNOFF PASS with
+``--release`` on all three configurations, each on a clean clone's build,
+and their record checks equal the figures in ``signoff.csv``. The layout flow
+from the netlist to the GDS takes about 80 s on four threads. From a clean
+clone, ``make signoff SIGNOFF_FLAGS=--release`` took 32, 24 and 26 minutes
+while DRC seed runs and CI shared the machine. Memory was not measured.
+``release-1.2/``, ``release-1.2-compact/`` and ``release-1.2-fast/`` hold
+the table of every bench run, the report excerpts and the census of each
+release run, written by ``make release-records``, and ``release-1.1*/`` and
+``release-1.0/`` those of the earlier releases.
 
-==============================  ===================================  ===================================  ==============
-figure                          1.0 outline                          compact outline                      limit
-==============================  ===================================  ===================================  ==============
-setup slack, SS                 +26.2 ps, lane 2 overflow file       +11.2 ps, ``rast_data[13]`` into     0
-                                into S3                              the tag lookup
-hold slack, FF, functional      +13.8 ps                             +12.1 ps                             0
-hold slack, FF, scan shift      +4.8 ps, ``scan_en`` to lane 1       +5.7 ps, ``scan_en`` to the evict    0
-                                                                     buffer
-clock latency, skew             199 ps, 35.8 ps                      196 ps, 22.5 ps                      \-
-port register skew, func        10.6 ps                              13.2 ps                              5% of period
-clock slew at TT                26.2 ps                              33.3 ps                              60 ps
-router violations, DRC          0, 0                                 0, 0                                 0
-placed cells                    42,590                               43,170, with 325 spares              \-
-utilization                     58.9%                                70.3%                                \-
-SLVT share, final netlist       1.3%                                 2.0%                                 35%
-power at TT, full load          90.6 mW                              90.3 mW                              \-
-static drop                     VDD 1.27%, VSS 1.66%                 VDD 1.41%, VSS 1.72%, worst phase    2%
-==============================  ===================================  ===================================  ==============
+==============================  ==============================  ==============================  ==============================  ==============
+figure                          1.0 outline                     compact outline                 fast grade                      limit
+==============================  ==============================  ==============================  ==============================  ==============
+core clock                      1,000 ps                        1,000 ps                        909 ps                          \-
+setup slack, SS                 +26.2 ps, lane 2 overflow       +11.2 ps, ``rast_data[13]``     +39.2 ps, ``rast_data[8]``      0
+                                file into S3                    into the tag lookup             into the tag lookup
+hold slack, FF, functional      +13.8 ps                        +12.1 ps                        +13.2 ps                        0
+hold slack, FF, scan shift      +4.8 ps, ``scan_en`` to lane 1  +5.7 ps, ``scan_en`` to the     +5.7 ps, ``scan_en`` to lane 1  0
+                                                                evict buffer
+clock latency, skew             199 ps, 35.8 ps                 196 ps, 22.5 ps                 190 ps, 26.8 ps                 \-
+port register skew, func        10.6 ps                         13.2 ps                         10.8 ps                         5% of period
+router violations, DRC          0, 0                            0, 0                            0, 0                            0
+placed cells                    42,590                          43,170, with 325 spares         42,521, with 416 spares         \-
+SLVT share, final netlist       1.3%                            2.0%                            8.9%                            35%
+power at TT, full load          90.6 mW                         90.3 mW                         96.5 mW                         \-
+static drop                     VDD 1.27%, VSS 1.66%            VDD 1.41%, VSS 1.72% at         VDD 1.24%, VSS 1.77%            2%
+                                                                (20, 30), worst phase 1.96%
+==============================  ==============================  ==============================  ==============================  ==============
 
 Not checked
 -----------
