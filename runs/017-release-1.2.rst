@@ -102,23 +102,89 @@ case and its early sign-off.
 DRC windows
 -----------
 
-The DRC deck checks 36 windows a run, drawn by ``--seed N`` and weighted
-toward windows with logic. We ran ``signoff run signoff/corinna_zc_fast.toml
---only drc --seed N`` on the grade's layout (final DEF ``72c9898877b5``), two
-or three at a time beside the other runs, for seeds 1 to 24, 30 and 33.
-``scripts/drc_windows.py`` reads each run's ``drc/`` folder and places each
-file on the deck's grid of 15 x 10 windows by the bounding box of its via
-layers. It reports coverage and judges nothing, so it has no bad case, but it
-stops on a run without a DRC result or a DEF master without a size. Every run passed with no judged marker, in 535 to 740 s, and with
-32,000 to 37,000 markers in the rules that stock blocks break too.
+The sign-off DRC deck checks 36 of the die's 150 windows a run, and
+``--seed N`` draws another set, weighted toward windows with much signal
+wiring. We ran ``signoff run signoff/corinna_zc_fast.toml --only drc --seed N
+-j 3 --out build/signoff/drc-fast-N`` on the grade's layout (final DEF sha256
+``72c9898877b5...``, GDS ``996dee177abc...``), two at a time while another
+whole sign-off run shared the machine.
 
-Coverage after each seed was 36, 58, 69, 81, 95, 102, 106, 111, 116, 119,
-120, 122, 123, 125, 127, 127, 128, 130, 131 and 134, and it stayed at 134 of
-150 for seeds 21 to 24, 30 and 33. The 16 windows that no seed drew hold 65
-logic cells at most: ten over the register-file columns (columns 4 and 10 of
-the grid), the two west windows (0, 8) and (0, 9), and (12, 8), (5, 9), (8, 9)
-and (9, 9) at the north edge. The register files have no drawn layout, so
-those windows hold their empty cells, the grid and the wires over them.
+``scripts/drc_windows.py`` places each window file of a run's ``drc/`` folder
+on the deck's grid of 15 x 10 windows of 9.569 x 9.666 um, from the bounding
+box of its vias, and prints the coverage after each seed and the windows that
+no seed drew, with what lies in them::
+
+    python3 scripts/drc_windows.py --def build/layout_fast/final/corinna_zc.def \
+      --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef ... build/signoff/drc-fast-*
+
+The LEFs are the three cell libraries and the two register files. The script
+fails a run whose drc check did not pass, that read another DEF, or whose
+folder lacks a window file that the deck reports. With ``window34.gds`` taken
+out of the folders of seeds 14 and 28 it named both missing files, put
+coverage at 133 and listed window (3, 7) as never drawn. On the release 1.1
+runs of both outlines it gave the coverage of that record, 136 of 150 and
+110 of 126.
+
+We started with the 18 seeds that covered 136 windows of the 1.0 layout
+(Release 1.1, DRC windows). The grade's wiring differs, so a seed shares only
+31 to 35 of its 36 windows with the same seed on the 1.0 layout, and those 18
+seeds covered 133 windows here. We then ran seeds 6, 12 to 14, 16, 21, 22,
+24 to 29, 31 and 32. Of those only seeds 14 and 28 drew a window that the
+first 18 had not, (3, 7), and in seed order seeds 21 to 33 added none, so we
+stopped at 33 seeds and 134 windows. Every run passed with no judged marker::
+
+    PASS  drc          3 of 3 items passed, 604 s
+        note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64, fakeregfile_64x64
+        note: the deck ran on 36 of the die's 150 windows; --seed draws others
+        note: 34610 markers lie in 13 rules that stock blocks break too, and are not judged
+
+Seeds 4, 6, 9, 24 and 26 drew window (10, 3), which holds 11 markers of
+``GATE.S.1`` just south of the overflow register file of lane 3, so their
+stock markers lie in 14 rules. ``GATE.S.1`` is a stock rule of the kit's
+cells, and the 1.0 layout showed 11 of them in window (9, 3), just south of
+that of lane 2.
+
+==========================================  ====================  ====================
+figure                                      1.0 outline, 1.1      fast grade
+==========================================  ====================  ====================
+seeds run                                   1 to 5, 7 to 11, 15,  1 to 33
+                                            17 to 20, 23, 30, 33
+runs passed                                 18 of 18              33 of 33
+time of one run, with others alongside      225 to 1,068 s        535 to 740 s
+stock markers of one run, not judged        31,923 to 37,185      32,076 to 37,089
+windows checked by the 18 seeds of 1.1      136 of 150            133 of 150
+windows checked                             136 of 150            134 of 150
+==========================================  ====================  ====================
+
+Coverage after each seed of the fast grade, in seed order: 36, 58, 69, 81,
+95, 102, 106, 111, 116, 119, 120, 122, 123, 125, 127, 127, 128, 130, 131,
+134, then 134 for seeds 21 to 33.
+
+The 16 windows that no seed drew hold little logic and little wiring. The
+median window holds 312 logic cells and 2,863 segments of signal wire (logic
+cells leave out fill, decap and taps, and each routed segment of a signal net
+is counted at its midpoint):
+
+=========================  ===========  =============  ========================================================
+windows                    logic cells  wire segments  what lies there
+=========================  ===========  =============  ========================================================
+(4, 4), (4, 5)             0, 0         180, 190       overflow register files of lanes 0 and 1
+(10, 4), (10, 5)           0, 0         74, 62         overflow register files of lanes 2 and 3
+(10, 6)                    0            40             the seam between both register files of lanes 2 and 3
+(4, 8), (4, 9)             0, 0         72, 9          record register files of lanes 0 and 1, to the north edge
+(10, 7), (10, 8), (10, 9)  0, 0, 0      37, 32, 10     record register files of lanes 2 and 3, to the north edge
+(5, 9), (9, 9)             52, 57       203, 206       north edge beside the record register files, with 42 tie
+                                                       cells of their inputs each, fill and decap
+(0, 8)                     1            20             west edge, decap and fill with one port buffer
+(0, 9)                     9            25             north-west corner, nine spare cells and fill
+(8, 9)                     7            100            north edge, output port buffers among fill and decap
+(12, 8)                    65           468            decap over 87% of its area
+=========================  ===========  =============  ========================================================
+
+Twelve of these also went undrawn on the 1.0 layout. Here (4, 4), (4, 9),
+(0, 8) and (12, 8) were left out, while (0, 0) and (13, 9) were drawn. The
+register files have no drawn layout, so the ten windows over them hold the
+grid and the wires that cross them.
 
 Not checked
 -----------
@@ -129,5 +195,5 @@ Not checked
 - The static drop assumes 20 um bump pads (``005-ir-drop.rst``), and the
   compact outline's bound over its cells of phase holds to about 0.006
   points where a feed point lands on a via centre.
-- The DRC deck's draw favours windows with logic, so some windows of each
+- The DRC deck's draw favours windows with much signal wiring, so some windows of each
   die were never drawn (above, and ``014-release-1.1.rst``).

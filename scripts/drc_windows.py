@@ -12,6 +12,7 @@ import klayout.db as db
 
 # V1 to V9 in the platform's GDS layer map
 VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85, 95)
+# The deck divides the die evenly into windows of at most 10 um a side.
 WINDOW_UM = 10
 # The deck clips the GDS to each window with this much around it, and keeps every shape that it touches whole.
 MARGIN_UM = 0.6
@@ -19,6 +20,7 @@ MARGIN_UM = 0.6
 SLACK_UM = 0.5
 NOT_LOGIC = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 POINT = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)"
+MACRO_SIZE = re.compile(r"^\s*MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", re.M | re.S)
 PIECE = re.compile(r"(?:ROUTED|NEW)\s+\w+\s+" + POINT + r"(?:\s+" + POINT + ")?")
 
 
@@ -28,16 +30,17 @@ def read_sizes(paths):
     sizes = {}
     for path in paths:
         text = Path(path).read_text(errors="replace")
-        for name, width, height in re.findall(r"^\s*MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M | re.S):
+        for name, width, height in MACRO_SIZE.findall(text):
             sizes[name] = (float(width), float(height))
     return sizes
 
 
 def read_def(path, sizes):
-    """The die, the placed instances (name, master, box in um) and the signal wire segments (midpoint, length in um)."""
+    """The die, the placed instances (name, master, box in um) and the midpoints of the signal wire segments."""
     text = Path(path).read_text(errors="replace")
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
-    die = [float(value) / units for value in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    corners = re.search(r"DIEAREA\s+" + POINT + r"\s*" + POINT, text).groups()
+    die = [float(value) / units for value in corners]
 
     instances = []
     components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
@@ -53,7 +56,8 @@ def read_def(path, sizes):
             width, height = height, width
         instances.append((name, master, (x, y, x + width, y + height)))
     if unsized:
-        raise ValueError(f"no size for {len(unsized)} masters of {path} ({', '.join(sorted(unsized)[:3])}); give their LEF")
+        examples = ", ".join(sorted(unsized)[:3])
+        raise ValueError(f"no size for {len(unsized)} masters of {path} ({examples}); give their LEF")
 
     wires = []
     nets = text[text.index("\nNETS"):text.index("\nEND NETS")]
@@ -62,8 +66,7 @@ def read_def(path, sizes):
             continue
         x2 = x1 if x2 == "*" else x2
         y2 = y1 if y2 == "*" else y2
-        x1, y1, x2, y2 = (float(value) / units for value in (x1, y1, x2, y2))
-        wires.append(((x1 + x2) / 2, (y1 + y2) / 2, abs(x2 - x1) + abs(y2 - y1)))
+        wires.append(((float(x1) + float(x2)) / 2 / units, (float(y1) + float(y2)) / 2 / units))
     return die, instances, wires
 
 
@@ -178,8 +181,8 @@ def read_run(folder, grid, def_hash):
 # REPORT
 
 def census(grid, instances, wires):
-    """Logic cells, signal wire (um) and macros in every window."""
-    windows = {(column, row): [0, 0.0, set()] for column in range(grid.columns) for row in range(grid.rows)}
+    """Logic cells, signal wire segments and macros in every window."""
+    windows = {(column, row): [0, 0, set()] for column in range(grid.columns) for row in range(grid.rows)}
     for _, master, (left, bottom, right, top) in instances:
         if right - left >= WINDOW_UM or top - bottom >= WINDOW_UM:
             for square, window in windows.items():
@@ -188,9 +191,9 @@ def census(grid, instances, wires):
                     window[2].add(master)
         elif not NOT_LOGIC.match(master) and grid.inside((left + right) / 2, (bottom + top) / 2):
             windows[grid.at((left + right) / 2, (bottom + top) / 2)][0] += 1
-    for x, y, length in wires:
+    for x, y in wires:
         if grid.inside(x, y):
-            windows[grid.at(x, y)][1] += length
+            windows[grid.at(x, y)][1] += 1
     return windows
 
 
@@ -213,7 +216,8 @@ def main():
 
     runs = sorted(args.runs, key=lambda folder: (seed_of(folder) is None, seed_of(folder) or 0, folder.name))
     covered, problems = set(), []
-    print(f"{'seed':>6}  {'drc':<5}  {'time (s)':>8}  {'stock markers':>13}  {'windows':>7}  {'new':>4}  {'covered':>11}")
+    print(f"{'seed':>6}  {'drc':<5}  {'time (s)':>8}  {'stock markers':>13}  {'windows':>7}  {'new':>4}  "
+          f"{'covered':>11}")
     for folder in runs:
         check, squares, found = read_run(folder, grid, def_hash)
         problems += found
@@ -233,13 +237,13 @@ def main():
     logic_median = sorted(logic for logic, _, _ in windows.values())[len(windows) // 2]
     wire_median = sorted(wire for _, wire, _ in windows.values())[len(windows) // 2]
     print(f"\nnever drawn: {len(never)} of {grid.columns * grid.rows} (median window: {logic_median} logic cells, "
-          f"{wire_median:.0f} um of signal wire)")
-    print(f"{'window':>9}  {'x (um)':>15}  {'y (um)':>13}  {'logic cells':>11}  {'wire (um)':>9}  macros")
+          f"{wire_median} wire segments)")
+    print(f"{'window':>9}  {'x (um)':>15}  {'y (um)':>13}  {'logic cells':>11}  {'wires':>6}  macros")
     for square in never:
         left, bottom, right, top = grid.box(square)
         logic, wire, macros = windows[square]
-        print(f"{str(square):>9}  {left:>6.1f} to {right:>5.1f}  {bottom:>5.1f} to {top:>4.1f}  {logic:>11}  {wire:>9.0f}  "
-              f"{', '.join(sorted(macros)) or '-'}")
+        print(f"{str(square):>9}  {left:>6.1f} to {right:>5.1f}  {bottom:>5.1f} to {top:>4.1f}  {logic:>11}  "
+              f"{wire:>6}  {', '.join(sorted(macros)) or '-'}")
 
     for problem in problems:
         print(f"error: {problem}", file=sys.stderr)
