@@ -195,5 +195,5 @@ Not checked
 - The static drop assumes 20 um bump pads (``005-ir-drop.rst``), and the
   compact outline's bound over its cells of phase holds to about 0.006
   points where a feed point lands on a via centre.
-- The DRC deck's draw favours windows with much signal wiring, so some windows of each
-  die were never drawn (above, and ``014-release-1.1.rst``).
+- The DRC deck's draw favours windows with much signal wiring, so some
+  windows of each die were never drawn (above, and ``014-release-1.1.rst``).
