@@ -44,6 +44,10 @@ CORE_PERIOD_PS := $(if $(filter fast,$(GRADE)),909,1000)
 CROSSING_BOUND_PS := $(if $(filter fast,$(GRADE)),900,1000)
 export CORE_PERIOD_PS CROSSING_BOUND_PS
 SIGNOFF ?= signoff
+
+# ECO
+# ECO names the change applied to the released databases; ECO=none builds and signs off the released design.
+ECO ?= flush_order
 PYTHON ?= python3
 
 .PHONY: all ci signoff help
@@ -72,6 +76,7 @@ include flow/views.mk
 include model/model.mk
 include tests/checks.mk
 include tests/records.mk
+include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off reads the feed points that the power grid stage writes, so the floorplan comes first.
