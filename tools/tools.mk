@@ -131,4 +131,4 @@ equivalence-placed: $(PLACED_EQUIV)/equiv.yaml
 # The same proof on the routed netlist, with its fill, taps and repair buffers.
 .PHONY: equivalence-final
 equivalence-final:
-	$(MAKE) equivalence-placed PLACED_NETLIST=$(LAYOUT)/final/corinna_zc.v PLACED_EQUIV=$(BUILD)/equiv_final$(SUFFIX)
+	$(MAKE) equivalence-placed PLACED_NETLIST=$(FINAL)/corinna_zc.v PLACED_EQUIV=$(BUILD)/equiv_final$(SUFFIX)
