@@ -93,9 +93,11 @@ $(PLACED_EQUIV)/reference/corinna_zc.v: $(DESIGN_FILE) $(SYNTH_RTL)
 	  $(if $(filter default,$(BUFFER_BEATS)),,-G BUFFER_BEATS=$(BUFFER_BEATS)) \
 	  --findings $(@D)/findings.txt -o $@ $(SYNTH_RTL) > $(@D)/ref.log 2>&1 || { tail -n 30 $(@D)/ref.log; exit 1; }
 
+# EQUIV_RENAME lists OLD=NEW instance names for the netlist's copy.
+EQUIV_RENAME ?=
 $(PLACED_EQUIV)/netlist/corinna_zc.v: $(PLACED_NETLIST) tools/strip_scan_outputs.py
 	@mkdir -p $(@D)
-	$(PYTHON) tools/strip_scan_outputs.py $< $@
+	$(PYTHON) tools/strip_scan_outputs.py $< $@ $(EQUIV_RENAME)
 
 # Synthesis's stages guide the search here too, because layout keeps the register names. They are copied
 # below the job's folder, since the checker reads no input through a link or from outside it.
