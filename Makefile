@@ -27,27 +27,39 @@ endif
 SUFFIX_base :=
 SUFFIX_compact := _compact
 SUFFIX_fast := _fast
-SUFFIX := $(SUFFIX_$(VARIANT))
 SIGNOFF_NAME_base := corinna_zc
 SIGNOFF_NAME_compact := corinna_zc-compact
 SIGNOFF_NAME_fast := corinna_zc-fast
-SIGNOFF_NAME := $(SIGNOFF_NAME_$(VARIANT))
+
+# ECO
+# ECO names the change that is applied to the released database of each configuration, and ECO=none builds and
+# signs off the released configuration itself. The released layout is built as before, from the released
+# synthesis, and the ECO writes its final views into a folder of its own beside it.
+ECO ?= flush_order
+ECOS := none flush_order
+ifeq ($(filter $(ECO),$(ECOS)),)
+$(error ECO is $(ECO), not one of $(ECOS))
+endif
+ECO_SUFFIX := $(if $(filter none,$(ECO)),,_eco)
+
+SUFFIX := $(SUFFIX_$(VARIANT))$(ECO_SUFFIX)
+SIGNOFF_NAME := $(SIGNOFF_NAME_$(VARIANT))$(subst _,-,$(ECO_SUFFIX))
 CONFIG := signoff/$(DESIGN)$(SUFFIX).toml
-LAYOUT := $(BUILD)/layout$(SUFFIX)
+LAYOUT := $(BUILD)/layout$(SUFFIX_$(VARIANT))
+FINAL := $(LAYOUT)/$(if $(filter none,$(ECO)),final,$(ECO))
 
 # CLOCK OF THE GRADE
 # The constraints read the core period and the crossing bound from the environment.
-SYNTH_SUFFIX := $(if $(filter fast,$(GRADE)),_fast)
+GRADE_SUFFIX := $(if $(filter fast,$(GRADE)),_fast)
+SYNTH_SUFFIX := $(GRADE_SUFFIX)$(ECO_SUFFIX)
 DESIGN_FILE := design$(SYNTH_SUFFIX).json
+LAYOUT_NETLIST := $(BUILD)/synth$(GRADE_SUFFIX)/corinna_zc.v
 CORE_PERIOD_NS := $(if $(filter fast,$(GRADE)),0.909,1)
 CORE_PERIOD_PS := $(if $(filter fast,$(GRADE)),909,1000)
 CROSSING_BOUND_PS := $(if $(filter fast,$(GRADE)),900,1000)
 export CORE_PERIOD_PS CROSSING_BOUND_PS
-SIGNOFF ?= signoff
 
-# ECO
-# ECO names the change applied to the released databases; ECO=none builds and signs off the released design.
-ECO ?= flush_order
+SIGNOFF ?= signoff
 PYTHON ?= python3
 
 .PHONY: all ci signoff help
@@ -77,6 +89,7 @@ include model/model.mk
 include tests/checks.mk
 include tests/records.mk
 include eco/eco.mk
+include flow/eco_drc.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off reads the feed points that the power grid stage writes, so the floorplan comes first.

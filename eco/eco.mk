@@ -16,3 +16,70 @@ eco-sources:
 	  mkdir -p ../$$(dirname $$file); cmp -s $$file ../$$file || cp $$file ../$$file; done
 	@rm -rf $(ECO_SOURCES)/new
 	@echo "eco-sources: $(ECO) patched into $(ECO_SOURCES)"
+
+# The synthesis of the patched RTL reads the copies, which eco-sources rewrites only where they change.
+ECO_RTL_FILES := $(filter $(ECO_SOURCES)/%,$(SYNTH_RTL))
+ifneq ($(ECO_RTL_FILES),)
+$(ECO_RTL_FILES) &: $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH)) $(wildcard rtl/*.sv rtl/sim/*.sv tb/*.sv)
+	$(MAKE) eco-sources
+endif
+
+ifneq ($(ECO),none)
+# RELEASED DATABASE
+# The ECO starts from the released layout, which is built from the released synthesis as before.
+$(LAYOUT_NETLIST): FORCE
+	$(MAKE) ECO=none $@
+
+# ECO STAGES
+# edit connects the ECO's cells on a copy of the released database, route draws the nets whose pins changed
+# while every other wire is held, and finish writes the views from the released DEF with those nets spliced in.
+ECO_SETTINGS := eco/$(ECO)/$(VARIANT).tcl
+ECO_STAMPS := $(foreach file,flow/setup.tcl flow/libraries.tcl $(LAYOUT_SETTINGS) $(ECO_SETTINGS) $(LAYOUT_SDC) \
+  $(LAYOUT_DONT_USE) $(LAYOUT)/final/corinna_zc.gds,$(call layout_stamp,$(file)))
+
+define eco_stage
+	@mkdir -p $(FINAL)/logs
+	@echo "eco: $(1)"
+	@FLOW_DIR=$(abspath flow) ECO_DIR=$(abspath $(FINAL)) ECO_SETTINGS=$(abspath $(ECO_SETTINGS)) \
+	  LAYOUT_DIR=$(abspath $(LAYOUT)) LAYOUT_OUTLINE=$(VARIANT) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+	  LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE)) LAYOUT_INPUT_DB=$(abspath $(LAYOUT)/final/corinna_zc.odb) \
+	  PYTHON_EXE=$(PYTHON_EXE) $(PNR) eco/$(ECO)/$(1).tcl > $(FINAL)/logs/$(1).log 2>&1 \
+	  || { tail -n 20 $(FINAL)/logs/$(1).log; rm -f $(2); exit 1; }
+endef
+
+$(FINAL)/edited.def $(FINAL)/changed_nets.txt $(FINAL)/slack_estimate.txt &: $(ECO_STAMPS) \
+    $(call layout_stamp,eco/$(ECO)/edit.tcl)
+	$(call eco_stage,edit,$(FINAL)/edited.def)
+
+$(FINAL)/routed.def: $(ECO_STAMPS) $(call layout_stamp,eco/$(ECO)/route.tcl) $(call layout_stamp,$(FINAL)/edited.def)
+	$(call eco_stage,route,$@)
+
+$(FINAL)/spliced.def: $(call layout_stamp,$(FINAL)/routed.def) $(call layout_stamp,scripts/def_splice.py)
+	$(PYTHON) scripts/def_splice.py --into $(FINAL)/edited.def --from $(FINAL)/routed.def \
+	  --nets $(FINAL)/changed_nets.txt --out $@
+
+$(FINAL)/corinna_zc.def $(FINAL)/corinna_zc.v $(FINAL)/corinna_zc.gds &: $(call layout_stamp,$(FINAL)/spliced.def) \
+    $(call layout_stamp,eco/$(ECO)/finish.tcl) $(call layout_stamp,scripts/gds_merge.py)
+	$(call eco_stage,finish,$(FINAL)/corinna_zc.gds)
+
+.PHONY: layout
+layout: $(FINAL)/corinna_zc.gds
+
+# EQUIVALENCE
+# The flop that holds the marker wait bit takes its RTL name in the final netlist's copy, to guide the proof.
+ECO_REGISTER_base := flush_order_wait_reg
+ECO_REGISTER_compact := spare_x6y2_flop_0
+ECO_REGISTER_fast := spare_x6y2_flop_0
+EQUIV_RENAME := '$(ECO_REGISTER_$(VARIANT))=u_tag.marker_wait$$_DFF_P_'
+
+# SIGN-OFF INPUTS
+# The ECO's configuration reads the patched copies and their synthesis. The compact outline's is fed at the
+# outline's worst bump phase, whose feed file the drop-phase search writes from the grid stage's DEF.
+signoff: eco-sources $(SYNTH_DIR)/corinna_zc.v
+ifeq ($(VARIANT),compact)
+ECO_FEED_PHASE := 1.2,28.6
+signoff: $(DROP_DIR)/phase_01.20_28.60.toml
+$(DROP_DIR)/phase_01.20_28.60.toml: $(LAYOUT)/pdn/pdn.def scripts/feed_phases.py
+	$(MAKE) drop-phases DROP_PHASE=$(ECO_FEED_PHASE)
+endif
+endif

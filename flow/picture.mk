@@ -17,16 +17,16 @@ $(LAYOUT)/place/layout.png: $(call layout_stamp,$(LAYOUT)/$(PLACED_STAGE).def) \
     $(call layout_stamp,scripts/layout_picture.py)
 	$(call layout_picture,$(LAYOUT)/$(PLACED_STAGE).def,$@,1920,$(LAYOUT)/logs/picture.log)
 
-$(LAYOUT)/final/layout.png: $(call layout_stamp,$(LAYOUT)/final/corinna_zc.def) \
+$(FINAL)/layout.png: $(call layout_stamp,$(FINAL)/corinna_zc.def) \
     $(call layout_stamp,scripts/layout_picture.py)
-	$(call layout_picture,$(LAYOUT)/final/corinna_zc.def,$@,1920,$(LAYOUT)/logs/final_picture.log)
+	$(call layout_picture,$(FINAL)/corinna_zc.def,$@,1920,$(LAYOUT)/logs/final_picture.log)
 
 # The final layout at 960 pixels, committed as doc/layout.png for the 1.0 outline and doc/layout_compact.png
 # for the compact one.
-doc/layout$(SUFFIX).png: $(LAYOUT)/final/corinna_zc.def scripts/layout_picture.py
-	$(call layout_picture,$(LAYOUT)/final/corinna_zc.def,$@,960,$(LAYOUT)/logs/doc_picture.log)
+doc/layout$(SUFFIX).png: $(FINAL)/corinna_zc.def scripts/layout_picture.py
+	$(call layout_picture,$(FINAL)/corinna_zc.def,$@,960,$(LAYOUT)/logs/doc_picture.log)
 
 .PHONY: layout-picture final-picture doc-picture
 layout-picture: $(LAYOUT)/place/layout.png
-final-picture: $(LAYOUT)/final/layout.png
+final-picture: $(FINAL)/layout.png
 doc-picture: doc/layout$(SUFFIX).png

@@ -4,14 +4,14 @@ OPENROAD ?= openroad
 VIEWS := $(BUILD)/views$(SUFFIX)
 VIEWS_WORK := $(VIEWS)/work
 VIEWS_LOGS := $(VIEWS)/logs
-VIEWS_DB := $(LAYOUT)/final/corinna_zc.odb
+VIEWS_DB := $(FINAL)/corinna_zc.odb
 VIEWS_SOURCES := $(LAYOUT)/pdn/power_sources.toml
 VIEWS_CORNERS := ss ff
 VIEWS_MODES := func scan_shift
 VIEWS_SCRIPTS := flow/views.tcl flow/libraries.tcl
 
 # The finish stage writes the database beside the GDS that stands for the stage.
-$(VIEWS_DB): $(LAYOUT)/final/corinna_zc.gds ;
+$(VIEWS_DB): $(FINAL)/corinna_zc.gds ;
 
 # SESSIONS
 # views_run runs one session: $(1) is the command, $(2) the log's name and $(3) its settings. Each session's wall
@@ -20,7 +20,7 @@ define views_run
 	@mkdir -p $(VIEWS_LOGS) $(VIEWS_WORK)
 	@echo "views: $(2)"
 	@start=$$(date +%s%N); \
-	  VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DEF=$(abspath $(LAYOUT)/final/corinna_zc.def) \
+	  VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_DEF=$(abspath $(FINAL)/corinna_zc.def) \
 	  VIEWS_POWER_SOURCES=$(abspath $(VIEWS_SOURCES)) LAYOUT_OUTLINE=$(VARIANT) $(3) $(1) > $(VIEWS_LOGS)/$(2).log 2>&1 \
 	  || { tail -n 20 $(VIEWS_LOGS)/$(2).log; exit 1; }; \
 	  echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $(VIEWS_LOGS)/$(2).ms
@@ -38,12 +38,12 @@ VIEWS_SHIFT_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/corinna_zc_scan_sh
 VIEWS_FILES := $(VIEWS)/corinna_zc.gds $(VIEWS)/corinna_zc.lef $(VIEWS)/corinna_zc.v $(VIEWS)/corinna_zc_pg.v \
                $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_FUNC_LIB) $(VIEWS_SHIFT_LIB)
 
-$(VIEWS)/corinna_zc.gds: $(LAYOUT)/final/corinna_zc.gds
+$(VIEWS)/corinna_zc.gds: $(FINAL)/corinna_zc.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The parasitics come from the extractor that sign-off runs, which reads the DEF.
-$(VIEWS_SPEF) &: $(LAYOUT)/final/corinna_zc.def flow/views_extract.tcl flow/libraries.tcl
+$(VIEWS_SPEF) &: $(FINAL)/corinna_zc.def flow/views_extract.tcl flow/libraries.tcl
 	$(call views_run,$(OPENROAD) -exit -no_init flow/views_extract.tcl,extract)
 
 $(VIEWS)/corinna_zc.v $(VIEWS)/corinna_zc_pg.v $(VIEWS_WORK)/chip_wrapper.v &: $(VIEWS_DB) $(VIEWS_SCRIPTS)
@@ -82,7 +82,7 @@ $(VIEWS_CHIP): $(VIEWS_WORK)/chip_%.tsv: $(VIEWS_WORK)/flat_%.tsv $(VIEWS)/corin
 
 # Sign-off's own parasitics are compared too where a whole sign-off run has left them.
 VIEWS_SIGNOFF_PARASITICS ?= $(wildcard $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics)
-VIEWS_COMPARE_FLAGS = --lef $(VIEWS)/corinna_zc.lef --def $(LAYOUT)/final/corinna_zc.def --sources $(VIEWS_SOURCES) \
+VIEWS_COMPARE_FLAGS = --lef $(VIEWS)/corinna_zc.lef --def $(FINAL)/corinna_zc.def --sources $(VIEWS_SOURCES) \
   --netlist $(VIEWS)/corinna_zc.v --pg-netlist $(VIEWS)/corinna_zc_pg.v --spef $(VIEWS_SPEF) \
   $(if $(VIEWS_SIGNOFF_PARASITICS),--signoff-parasitics $(VIEWS_SIGNOFF_PARASITICS)) \
   --timing $(VIEWS_WORK) --libraries $(VIEWS) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
@@ -97,7 +97,7 @@ views: $(VIEWS_FILES)
 	@$(views_times)
 	@echo "views: written to $(VIEWS), session times in $(VIEWS)/times.txt"
 
-views-compare: views $(VIEWS_CHIP) $(LAYOUT)/final/corinna_zc.def scripts/compare_views.py
+views-compare: views $(VIEWS_CHIP) $(FINAL)/corinna_zc.def scripts/compare_views.py
 	$(PYTHON) scripts/compare_views.py $(VIEWS_COMPARE_FLAGS) --out $(VIEWS)/compare.txt
 	@$(views_times)
 

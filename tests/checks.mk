@@ -9,7 +9,7 @@ include tools/checks_sim.mk
 # Scan and power take the final netlist once layout has written it, and the placed one until then.
 CHECK_SYNTH_NETLIST := $(SYNTH_DIR)/corinna_zc.v
 CHECK_PLACED_NETLIST := $(LAYOUT)/place/placed.v
-CHECK_FINAL_NETLIST := $(LAYOUT)/final/corinna_zc.v
+CHECK_FINAL_NETLIST := $(FINAL)/corinna_zc.v
 CHECK_LAYOUT_NETLIST := $(if $(wildcard $(CHECK_FINAL_NETLIST)),$(CHECK_FINAL_NETLIST),$(CHECK_PLACED_NETLIST))
 
 SCAN_NETLIST ?= $(CHECK_LAYOUT_NETLIST)

@@ -7,7 +7,7 @@ RECORDS_DIR ?= runs/release-$(RELEASE)$(subst _,-,$(SUFFIX))
 RECORDS_COMMIT ?= $(shell git rev-parse --short HEAD)
 RECORDS_SYNTH ?= $(SYNTH_DIR)/corinna_zc.v
 RECORDS_PLACED ?= $(LAYOUT)/place/placed.v
-RECORDS_FINAL ?= $(LAYOUT)/final/corinna_zc.v
+RECORDS_FINAL ?= $(FINAL)/corinna_zc.v
 RECORDS_CELLS = --excluded $(BUILD)/cell_list/excluded.txt --kept $(BUILD)/cell_list/kept.txt
 RECORDS_BAD_DIR := $(BUILD)/records_bad
 
