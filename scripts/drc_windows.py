@@ -35,12 +35,17 @@ def read_sizes(paths):
     return sizes
 
 
+def read_die(text):
+    """The DEF's database units per um and its die box in um."""
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    corners = re.search(r"DIEAREA\s+" + POINT + r"\s*" + POINT, text).groups()
+    return units, [float(value) / units for value in corners]
+
+
 def read_def(path, sizes):
     """The die, the placed instances (name, master, box in um) and the midpoints of the signal wire segments."""
     text = Path(path).read_text(errors="replace")
-    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
-    corners = re.search(r"DIEAREA\s+" + POINT + r"\s*" + POINT, text).groups()
-    die = [float(value) / units for value in corners]
+    units, die = read_die(text)
 
     instances = []
     components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
@@ -90,6 +95,16 @@ class Grid:
 
     def inside(self, x, y):
         return 0 <= (x - self.left) / self.width < self.columns and 0 <= (y - self.bottom) / self.height < self.rows
+
+    def touching(self, box, margin=MARGIN_UM):
+        """The squares whose clip, the square grown by margin, touches box (left, bottom, right, top in um)."""
+        left, bottom, right, top = box
+        first_column = max(math.floor((left - margin - self.left) / self.width), 0)
+        last_column = min(math.floor((right + margin - self.left) / self.width), self.columns - 1)
+        first_row = max(math.floor((bottom - margin - self.bottom) / self.height), 0)
+        last_row = min(math.floor((top + margin - self.bottom) / self.height), self.rows - 1)
+        return [(column, row) for column in range(first_column, last_column + 1)
+                for row in range(first_row, last_row + 1)]
 
 
 # WINDOW FILES
