@@ -1019,13 +1019,14 @@ Messages model
 ~~~~~~~~~~~~~~
 
 ``messages.m`` has 2 slots, 3 tiles and 1 overflow block, an L2 of three
-tiles, the per-ID read and write engines of the fabric side, and both
-resets. A quad is one step that reads and writes its whole tile. A quad that
-can expand a pixel leaves the tile expanded or compressed and needs the
-tile's block or a free one. A quad that cannot expand keeps the tile's
-expanded flag and block. A dirty tile is written back for a slot only while a
-packet waits for one, which is the miss of the head quad, the miss of the
-quad behind a waiting head, or a clear of an uncached tile. It checks:
+tiles, the per-ID read and write engines of the fabric side, the flush markers
+in the result FIFO, and both resets. A quad is one step that reads and writes
+its whole tile. A quad that can expand a pixel leaves the tile expanded or
+compressed and needs the tile's block or a free one. A quad that cannot expand
+keeps the tile's expanded flag and block. A dirty tile is written back for a
+slot only while a packet waits for one, which is the miss of the head quad,
+the miss of the quad behind a waiting head, or a clear of an uncached tile. It
+checks:
 
 - a quad and every cached tile hold the last write, and so does L2 when a
   flush completes
@@ -1034,7 +1035,11 @@ quad behind a waiting head, or a clear of an uncached tile. It checks:
 - blocks owned and promised never exceed the free list
 - an R beat, B response or engine request that its state does not expect is
   an error
+- no fill or write-back request is under way for the core while a flush
+  marker is in the result FIFO, and no later write has reached L2 when a
+  marker is offered
 - from every state reached after the last reset, a flush can still complete
+  and blending can take its marker
 
 What it leaves out: the pipeline and its timing (the pipeline model covers
 them), LRU order (any eligible victim is taken, which includes the LRU one),
@@ -1070,6 +1075,40 @@ What we decided while writing it:
   quads of an EVICTING tile already wait, and after a core reset the engine's
   wait covers the case
 - after a core reset, whatever reached L2 counts as the last write
+
+The marker order given for ``FLUSH`` in the interface document (section Where
+requests meet) is checked with the tag unit's rule that starts no fill and no
+write-back while a marker waits in the result FIFO, switched by the constant
+``MARKER_ORDER``. A marker issues when its flush completes, is offered to
+blending in one step and taken in another, and either step can wait for any
+time, which covers any pause of ``blend_ready``. Up to two markers wait at
+once, so two flushes in a row are covered. Every slot is invalid when a marker
+issues, so every earlier write-back has had its B response by then, and an
+engine at work for the core while a marker waits serves a later packet.
+``make model-flush-order-bad`` runs the model without the rule, and it must
+fail at the request check on a flush followed by a quad to an uncached tile,
+whose fill is sent before the marker is offered. With that check also removed,
+it must fail at the offer, where a flush, a clear and a second flush send the
+cleared tile to L2 ahead of the first marker.
+
+The FIFO holds only the markers. A quad result ahead of a marker only delays
+its offer, which the model can delay anyway, and a full FIFO only stalls the
+tag unit, so leaving quad results out adds behaviour. The RTL keeps the wait
+until the FIFO is empty, which is never earlier than the model's end of the
+wait, so its runs are among the model's. The model does not check that this
+longer wait always ends, and a third flush waits while two markers are in
+the FIFO. ``SURFACE_BASE`` is still outside the model, so a surface change
+behind a waiting marker is not covered.
+
+What we decided for the marker order:
+
+- a fill request counts from its AR and a write-back from its AW, each when
+  it crosses to the fabric side
+- a later write counts against a marker once its W beats reach L2, and W
+  beats sent after a core reset do not count, because they leave L2 unchanged
+- a core reset empties the result FIFO
+- a flush counts as finished for the progress check when blending takes its
+  marker
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1156,17 +1195,20 @@ What we decided while writing it:
 Run figures
 ~~~~~~~~~~~
 
-=============================  =========  ======  ================================
-run                            states     time    checks
-=============================  =========  ======  ================================
-messages                       1,812,780  72 s    invariants, progress of a flush
-pipeline                       2,165,456  209 s   assertions, invariants, deadlock
-pipeline, 1 pixel, 2 blocks    409,242    34 s    assertions, invariants, deadlock
-=============================  =========  ======  ================================
+=================================  =========  ======  ====================================
+run                                states     time    checks
+=================================  =========  ======  ====================================
+messages                           7,320,720  157 s   invariants, progress of a flush
+pipeline                           2,165,456  200 s   assertions, invariants, deadlock
+pipeline, 1 pixel, 2 blocks        409,242    32 s    assertions, invariants, deadlock
+messages, no marker order rule     hundreds   0 s     fails at the request check
+same, without the request check    thousands  0 s     fails at the marker's offer
+=================================  =========  ======  ====================================
 
 Times are for four threads on the project machine, where ``make model`` takes
-about six minutes. The messages model has fewer states than before because
-dirty tiles are no longer written back while no packet waits.
+about seven minutes. The flush markers raised the messages model from
+1,812,780 states in 72 s. The two failing runs stop at their first error, so
+their state counts vary with the order of the threads.
 
 Verification plan
 -----------------

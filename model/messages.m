@@ -3,6 +3,13 @@ const
   SLOTS: 2;
   TILES: 3;
   BLOCKS: 1;
+  MARKERS: 2;                              -- markers the result FIFO holds
+
+-- MARKER ORDER
+-- With MARKER_ORDER the tag unit starts no fill and no write-back while a
+-- flush marker waits in the result FIFO.
+const
+  MARKER_ORDER: true;
 
 type
   slot_t: scalarset(SLOTS);
@@ -13,6 +20,10 @@ type
   packet_t: enum {NONE, QUAD_PACKET, CLEAR_PACKET, FLUSH_PACKET};
   read_state_t: enum {READ_IDLE, READ_RECORDS, READ_OVERFLOW};
   write_state_t: enum {WRITE_IDLE, WRITE_RECORDS, WRITE_OVERFLOW, WRITE_RESPONSE};
+
+  -- A marker is overtaken when a later write reaches L2 before its offer.
+  marker_t: enum {MARKER, OVERTAKEN_MARKER};
+  marker_index_t: 0..MARKERS - 1;
 
   -- A copy of one tile. Instead of data it records whether the copy holds
   -- the last write to the tile, and a write marks every other copy old.
@@ -54,6 +65,13 @@ var
   head_tile: tile_t;
   flush_done: boolean;
   core_reset: boolean;
+
+  -- RESULT FIFO
+  -- Only the markers are kept. A quad result ahead of a marker delays its
+  -- offer, which the model can delay anyway, and a full FIFO only stalls.
+  markers: array [marker_index_t] of marker_t;
+  marker_count: 0..MARKERS;
+  marker_offered: boolean;                 -- the first marker is on blend_data
 
   -- FABRIC DOMAIN AND L2
   reads: array [slot_t] of read_engine_t;
@@ -142,6 +160,12 @@ end;
 function writeback_pending(tile: tile_t): boolean;
 begin
   return exists s: slot_t do slots[s].state = EVICTING & slots[s].tile = tile end;
+end;
+
+-- The RTL waits until the FIFO is empty, which is never earlier.
+function transfers_open(): boolean;
+begin
+  return !MARKER_ORDER | marker_count = 0;
 end;
 
 -- A packet waits for a slot: the head quad misses, the quad behind a
@@ -272,6 +296,7 @@ ruleset s: slot_t; t: tile_t do
     & !(exists h: slot_t do valid(h) & slots[h].tile = head_tile end)
     & !cached(t)
     & (slots[s].state = INVALID | slots[s].state = VALID_CLEAN)
+    & transfers_open()
   ==>
   begin
     clear_slot(s);
@@ -309,6 +334,7 @@ end;
 ruleset s: slot_t do
   rule "write back for a slot"
     !core_reset & waits_for_slot() & !victim_free() & slots[s].state = VALID_DIRTY
+    & transfers_open()
   ==>
   begin
     start_writeback(s);
@@ -317,6 +343,7 @@ ruleset s: slot_t do
   -- A clean owner is dropped at once, since L2 already holds it.
   rule "write back a block owner"
     !core_reset & waits_for_block() & slots[s].block & valid(s)
+    & (slots[s].state = VALID_CLEAN | transfers_open())
   ==>
   begin
     if slots[s].state = VALID_DIRTY then
@@ -369,6 +396,7 @@ end;
 ruleset s: slot_t do
   rule "flush a slot"
     !core_reset & head = FLUSH_PACKET & valid(s)
+    & (slots[s].state = VALID_CLEAN | transfers_open())
   ==>
   begin
     if slots[s].state = VALID_DIRTY then
@@ -379,15 +407,43 @@ ruleset s: slot_t do
   end;
 end;
 
+-- The marker issues once every slot is invalid, so every earlier write-back
+-- has had its B response.
 rule "flush complete"
   !core_reset & head = FLUSH_PACKET
   & forall s: slot_t do slots[s].state = INVALID end
+  & marker_count < MARKERS
 ==>
 begin
   for t: tile_t do
     assert holds_last_write(l2[t]) "L2 lost a write";
   end;
+  markers[marker_count] := MARKER;
+  marker_count := marker_count + 1;
   head := NONE;
+end;
+
+-- BLENDING
+-- Blending may stall for any time, so a marker may wait at either step.
+rule "marker offered"
+  marker_count > 0 & !marker_offered
+==>
+begin
+  marker_offered := true;
+end;
+
+rule "blending takes the marker"
+  marker_offered
+==>
+begin
+  for i: marker_index_t do
+    if i + 1 < marker_count then
+      markers[i] := markers[i + 1];
+    endif;
+  end;
+  marker_count := marker_count - 1;
+  undefine markers[marker_count];
+  marker_offered := false;
   flush_done := true;
 end;
 
@@ -466,6 +522,13 @@ ruleset s: slot_t do
     & (writes[s].state = WRITE_RECORDS | writes[s].state = WRITE_OVERFLOW)
   ==>
   begin
+    if !writes[s].stale then
+      for i: marker_index_t do
+        if i < marker_count & !(i = 0 & marker_offered) then
+          markers[i] := OVERTAKEN_MARKER;
+        endif;
+      end;
+    endif;
     if writes[s].state = WRITE_RECORDS then
       if !writes[s].stale then
         l2[writes[s].tile].current := writes[s].data.current;
@@ -516,6 +579,9 @@ begin
   head := NONE;
   undefine head_tile;
   flush_done := false;
+  undefine markers;
+  marker_count := 0;
+  marker_offered := false;
   for s: slot_t do
     if reads[s].state != READ_IDLE then reads[s].stale := true; endif;
     if writes[s].state != WRITE_IDLE then writes[s].stale := true; endif;
@@ -578,6 +644,9 @@ begin
   head := NONE;
   flush_done := false;
   core_reset := false;
+  undefine markers;
+  marker_count := 0;
+  marker_offered := false;
   fabric_reset := false;
   resets_allowed := true;
   for t: tile_t do
@@ -607,6 +676,18 @@ invariant "clean tiles match L2"
   forall s: slot_t do
     slots[s].state != VALID_CLEAN | holds_last_write(l2[slots[s].tile])
   end;
+
+-- Every slot is invalid when a marker issues, so an engine at work for the
+-- core while a marker waits serves a later packet.
+invariant "no AXI request passes a flush marker"
+  marker_count = 0
+  | forall s: slot_t do
+      (reads[s].state = READ_IDLE | reads[s].stale)
+      & (writes[s].state = WRITE_IDLE | writes[s].stale)
+    end;
+
+invariant "L2 holds every earlier write at the marker's offer"
+  !marker_offered | markers[0] = MARKER;
 
 liveness "a flush can always finish"
   flush_done;
