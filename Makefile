@@ -67,7 +67,7 @@ PYTHON ?= python3
 all: place
 
 help:
-	@echo "make [OUTLINE=base|compact] [GRADE=standard|fast] bench | bench-four-state | bench-depths | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | equiv | model | ci | signoff [SIGNOFF_FLAGS=--record]"
+	@echo "make [OUTLINE=base|compact] [GRADE=standard|fast] [ECO=flush_order|none] bench | bench-four-state | bench-depths | eco-bench | eco-bench-frozen | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | equiv | model | eco-drc-windows | ci | signoff [SIGNOFF_FLAGS=--record]"
 
 # $(call expect_misses,NAME,COMMAND,OUTPUT,MISSES) runs a bad case that must fail and report each listed miss.
 define expect_misses
@@ -89,25 +89,31 @@ include model/model.mk
 include tests/checks.mk
 include tests/records.mk
 include eco/eco.mk
+include tests/eco_bench.mk
 include flow/eco_drc.mk
 
 # CONTINUOUS INTEGRATION
-# Sign-off reads the feed points that the power grid stage writes, so the floorplan comes first.
+# Sign-off reads the feed points that the power grid stage writes, so the floorplan comes first. The bench,
+# coverage and mutants run on the patched RTL of the ECO, with its bench patch, and the patched bench must fail
+# on the frozen RTL. The placement checks run the released flow, which the ECO starts from.
 ci:
-	$(MAKE) floorplan
+	$(MAKE) ECO=none floorplan
+	$(MAKE) eco-sources
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) census-selftest cell-list-case check-floorplan-bad views-compare-bad release-records-bad
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) equivalence-placed
-	$(SIGNOFF) run $(CONFIG) --early $(LAYOUT)/place/placed.def --out $(BUILD)/signoff/early$(SUFFIX)
-	$(MAKE) OUTLINE=compact check-floorplan check-floorplan-spares-bad
+	$(MAKE) eco-bench-frozen
+	$(MAKE) census-selftest cell-list-case check-floorplan-bad views-compare-bad release-records-bad \
+	  eco-drc-windows-bad
+	$(MAKE) ECO=none place
+	$(MAKE) ECO=none check-floorplan
+	$(MAKE) ECO=none equivalence-placed
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(LAYOUT)/place/placed.def --out $(BUILD)/signoff/early
+	$(MAKE) ECO=none OUTLINE=compact check-floorplan check-floorplan-spares-bad
 	$(SIGNOFF) run signoff/$(DESIGN)_compact.toml --early $(BUILD)/layout_compact/spares/spares.def \
 	  --out $(BUILD)/signoff/early_compact
-	$(MAKE) GRADE=fast check-floorplan bench-reopen bench-reopen-bad views-same-slot-bad
+	$(MAKE) ECO=none GRADE=fast check-floorplan bench-reopen bench-reopen-bad views-same-slot-bad
 	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml --early $(BUILD)/layout_fast/spares/spares.def \
 	  --out $(BUILD)/signoff/early_fast
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 
 # SIGN-OFF
 # From a clean checkout: synthesis and layout to the GDS, the whole sign-off run, then the project's own checks,
