@@ -411,6 +411,98 @@ bounded at 0.9 ns in the grade, its drop goes into its own integration
 notes, and it adds a reset reopen bench over the 10 ns in which 909 ps and
 1.25 ns clocks realign.
 
+Release review of 1.2
+---------------------
+
+A reading of the released RTL against the interface, case by case, found one
+fault, which holds for all three configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 10 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R25
+     - With ``blend_ready`` low, a quad, ``FLUSH`` and a quad to an uncached
+       tile: the tag unit issues the marker once every slot is INVALID, and
+       the next quad's AR reaches the port before the marker is offered.
+       A quad to tile A, ``FLUSH``, ``CLEAR`` A and clears of eight uncached
+       tiles: the ninth clear wants a slot, the cleared A is written back,
+       and at the marker's offer L2 holds the cleared A. The bench's checker
+       only looked at open write-backs and L2 at the marker's first offer,
+       and no run held ``blend_ready`` low across such a flush.
+     - serious
+     - Release 1.3, the ECO ``flush_order`` on every configuration: no fill
+       or write-back starts from ``marker_issue`` until no marker is left
+       undelivered (the specification, section Flush order ECO).
+     - the directed cases ``flush_held_then_miss`` and
+       ``flush_held_then_clears`` (in ``test=command``) and the order check
+       of every bench run, which fail on the frozen RTL (``make
+       eco-bench-frozen``) and pass on the patched one; the messages model
+       with the marker's offer as an event (``make
+       model-flush-order-bad``); ``runs/018-flush-order.rst``
+
+During a fabric reset a ``FLUSH`` with nothing dirty and nothing in flight
+gives its marker at once, where the interface said that flushes wait. Every
+guarantee of the marker holds, so the interface was reworded.
+
+Release 1.3 plan
+----------------
+
+The plan fixes R25 as an ECO on the three released databases. Reading it
+against the released RTL, layouts and records, with two flushes in a row,
+``FLUSH`` then ``SURFACE_BASE``, look-ahead misses, write-backs for blocks,
+fabric-reset replays, either reset with the bit set, and deadlock, the rule
+held in every case. Two faults were found in how it was to be built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 10 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The only free-running spare flops lie in the input-stage islands
+       near (70, 30) um, about 100 um from the fill and evict unit. Wired
+       through the register-file column on M2 to M4, an ``SDFHx1``'s
+       clock-to-output rises from about 93 to 194 ps, which adds about
+       100 ps to every S1 start path, with nothing left to repair in a
+       metal-only change.
+     - serious
+     - Island x6y2, on the tag unit's gated clock, 4 to 13 um from the
+       credits that it gates. The RTL writes the bit on that clock, which
+       is sound because a start needs a packet at the head of S0. The clear
+       comes from the result stage's gate enable register, with the set
+       first. Each credit is cut where the released sign-off run had the
+       most slack.
+     - the ECO configurations' setup at SS, their equivalence with the
+       patched synthesis and RTL, and the consumers' slack before and
+       after in ``runs/018-flush-order.rst``
+   * - G2
+     - Sign-off's DRC checks 36 windows a run, drawn at random, so a spacing
+       fault in a new M2 or M4 segment can pass in an undrawn window. LVS
+       finds only opens and shorts.
+     - serious
+     - ``make eco-drc-windows`` lists the windows that hold new or changed
+       shapes of the ECO DEF against its start, and runs seeded DRC until
+       passing runs have drawn each of them. It fails on a window left
+       undrawn.
+     - that check on each ECO configuration, and its bad case
+       (``make eco-drc-windows-bad``), in ``runs/018-flush-order.rst``
+
+Lesser notes were taken into the plan. The rule needs 8 cells, which one
+island holds. The 1.0 outline's new cells are placed on fill and decap, and
+sign-off's frozen check lists only the new flop as a change of the clock
+tree. Routing the changed nets alone, with the others held, keeps
+``nets_rerouted`` at the nets whose pins change.
+
 Budgets checked without a fault
 -------------------------------
 

@@ -360,8 +360,10 @@ AXI outputs            Every valid and ready output falls as soon as ``fabric_rs
                        Transactions in flight are abandoned, and L2 must be reset with ``fabric_rst_n``
                        to drop them too.
 core side              Tag state and slots are kept. Hits go on and give results, while quads that
-                       miss, flushes and surface changes wait. A clear needs no AXI transfer, so it
-                       goes ahead when it finds a slot that needs no write-back.
+                       miss and surface changes wait. A flush waits while a tile is dirty or a fill or
+                       write-back is in flight. One with nothing dirty and nothing in flight gives its
+                       marker at once, and every guarantee of the marker holds. A clear needs no AXI
+                       transfer, so it goes ahead when it finds a slot that needs no write-back.
 replay                 Once both domains are out of reset, every fill burst without its last beat is
                        sent again from its first beat with its own ARID and address (a fill whose
                        record burst had finished sends only its overflow burst), and every write-back without a B response is sent

@@ -282,7 +282,9 @@ every VALID_CLEAN slot at once, lets fills finish and drops their slots, and
 makes each EVICTING slot INVALID at its B response. When the last slot is
 INVALID and the last B response has arrived, S1 issues the marker result,
 which leaves in order behind every earlier result. Later packets wait at S1
-until the flush is complete.
+until the flush is complete. From release 1.3 no fill or write-back
+starts from the marker's issue until it has been delivered (section Flush
+order ECO).
 
 ``SURFACE_BASE`` waits at S1 until every slot is INVALID and nothing is
 outstanding on AXI. If slots are still valid it first does all that a flush
@@ -1004,6 +1006,144 @@ the 5 ns in which 1.0 and 1.25 ns clocks realign, and 909 ps and 1.25 ns
 clocks realign every 10 ns (11 core to 8 fabric cycles). A bench top of the
 grade's own sweeps both kinds of reset over the whole 10 ns with the same
 bounds (``make GRADE=fast bench-reopen``).
+
+Flush order ECO
+---------------
+
+Release 1.3 corrects the order of a flush marker and later AXI requests, as
+the ECO ``flush_order``, on the released database of each of the three
+configurations. The frozen RTL stays as it is, and make applies the patch in
+``eco/flush_order`` to copies of it. Chip integration should take the views
+of the ECO configurations, ``corinna_zc-eco``, ``corinna_zc-compact-eco`` and
+``corinna_zc-fast-eco``.
+
+Fault
+~~~~~
+
+The tag unit issues a flush's marker at S1 once every slot is INVALID
+(``marker_issue``). The marker then waits in the result FIFO behind earlier
+results until blending takes them, and in the released RTL a later packet
+could start a fill (``head_miss``, ``behind_miss``) or a write-back
+(``writeback_go``) from the next cycle. With ``blend_ready`` low, a quad to
+an uncached tile behind a ``FLUSH`` sent its AR before the marker was
+offered, and a ``CLEAR`` of a tile behind a ``FLUSH``, followed by clears of
+eight uncached tiles, wrote the cleared tile back, so that L2 did not hold
+the image of the packets before the ``FLUSH`` at the marker's offer. Both
+break the ``FLUSH`` row of the interface document (section Where requests
+meet).
+
+Rule
+~~~~
+
+From ``marker_issue`` until no marker is left undelivered in the result
+FIFO, the tag unit starts no fill and no write-back. Hits, settings and
+clears that need no AXI transfer go on. The rule is one state bit,
+``marker_wait`` in the tag unit:
+
+- it is set by ``marker_issue``, and the set wins over the clear
+- it is cleared once no result entry is reserved, which the result stage's
+  gate enable register already holds (``reserved`` not zero after the last
+  edge), and it is brought out as ``results_reserved``
+- it clears on the core domain's synchronous reset
+- it gates the fill and write-back credits as the tag unit sees them, so
+  that a held start is the state that a spent credit already gives
+
+Waiting until no entry is reserved is never earlier than the marker's
+transfer, because the marker's own entry is reserved until blending takes
+it. The bit runs on the tag unit's gated clock. A fill or write-back starts
+only while a packet is at the head of S0, and the tag unit's clock runs
+then, so a set is never missed. A clear that the stopped clock misses
+leaves the bit set for one cycle after the clock starts again, which only
+delays a start.
+
+The cases that the rule was checked on:
+
+- A quad to an uncached tile behind a ``FLUSH`` misses at once, and its fill
+  waits until the results ahead of it, the marker included, have gone.
+- ``CLEAR`` of a cached tile behind a ``FLUSH`` takes its slot with no AXI
+  transfer. A later clear of an uncached tile that needs that slot waits,
+  so the cleared tile reaches L2 only after the marker.
+- Two flushes in a row: the second finds every slot INVALID unless clears
+  came between, and any write-back that it needs waits for the first
+  marker. Its own marker sets the bit again, and the set wins over a clear
+  in the same cycle.
+- ``SURFACE_BASE`` behind a ``FLUSH`` writes back nothing that the flush has
+  not, and any write-back of a slot cleared in between waits for the marker.
+- A core reset clears the bit together with the result FIFO, so the first
+  miss after it is not held.
+- Deadlock: the bit clears once blending has taken every reserved result,
+  and S1 can always reach that point, because a head that waits for a fill
+  or write-back issues no further result. A stall of ``blend_ready`` holds
+  misses only as long as it holds results.
+
+Hit throughput (1,000 quads in 1,000 cycles) and hit latency (5 cycles) are
+unchanged. A miss right after a flush waits until the results ahead of it
+drain, which takes at least the cycles of the marker's own way to the port.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The released netlists have no net for the fill credit: synthesis split it
+into three terms that meet, with the head's packet kind, in one AND4. One of
+the three, the one with the most setup slack in the released sign-off run,
+is cut, and the write-back credit, which is one AND3, is cut on its input
+with the most slack. Each cut passes a NAND2 and an inverter with the
+flop's inverted output. The bit's next state is an AOI22 and a NOR2 of
+``marker_issue`` (the D input of ``u_tag.issue_marker``), the result stage's
+gate enable and the core reset.
+
+==========================  ========================  ========================  ========================
+item                        1.0 outline               compact outline           fast grade
+==========================  ========================  ========================  ========================
+cells                       8 new, on fill and decap  spare island x6y2         spare island x6y2
+flop                        ``DFFHQNx1``, unscanned   ``SDFHx1`` on its chain   ``SDFHx1`` on its chain
+fill credit cut             ``_36539_`` input C       ``_36539_`` input A       ``_41204_`` input B
+write-back credit cut       ``_41397_`` input A       ``_41397_`` input C       ``_41274_`` input A
+nets with changed pins      14                        14                        14
+layers rerouted             M2 to M5                  M2 to M5                  M2 to M5
+==========================  ========================  ========================  ========================
+
+- The compact and fast changes are metal-only: no cell is added, removed or
+  moved, and the masks of M6 to M9 and the vias above M5 are those of the
+  release. On the 1.0 outline the new cells take the nearest sites that
+  held only fill or decap, and every other cell keeps its place.
+- The changed nets are routed in a session of their own, with every other
+  net held as special wiring, and are spliced into the released DEF, so the
+  rest of the block keeps its wires.
+- The flop on the 1.0 outline is the only one of the block that is not on a
+  scan chain, because joining a chain would change a chain's nets as well.
+
+Bench
+~~~~~
+
+The ECO's bench patch adds a check to every run and six directed cases,
+which run at the end of ``test=command`` (sign-off allows the bench twelve
+runs) and alone as ``+test=NAME`` (``make eco-bench``). Between a
+``FLUSH``'s acceptance and the transfer of its marker, an AR must name a
+tile that a quad before the ``FLUSH`` named, an AW a tile of such a quad or
+clear, and each pixel of a write-back a value that it held before the
+``FLUSH``. At the marker's first offer L2 must equal the image of the
+packets before that ``FLUSH``. The testbench notes, section Flush order,
+give what the check cannot see.
+
+=================================  ================================================================
+case                               sequence, with ``blend_ready`` low
+=================================  ================================================================
+``flush_held_then_miss``           a quad, ``FLUSH``, a quad to an uncached tile, at the head and
+                                   behind a hit
+``flush_held_then_clears``         a quad to tile A, ``FLUSH``, ``CLEAR`` A, clears of eight
+                                   uncached tiles
+``two_flushes_held``               two ``FLUSH`` in a row, then misses or nine clears
+``flush_held_then_surface_base``   ``FLUSH``, ``SURFACE_BASE``, misses on the new surface
+``flush_held_then_block_owners``   ``FLUSH``, clears and quads until every block is owned, and a
+                                   write-back of a block owner
+``core_reset_with_flush_held``     a core reset while the marker waits, then a miss within 100
+                                   cycles of the release
+=================================  ================================================================
+
+On the frozen RTL every case fails, and so do ``test=command`` and
+``test=random`` with seed 11 of the standard runs. ``make eco-bench-frozen``
+keeps the failures of the first two as the bad case of the check.
 
 Protocol models
 ---------------
