@@ -72,6 +72,19 @@ ECO_REGISTER_compact := spare_x6y2_flop_0
 ECO_REGISTER_fast := spare_x6y2_flop_0
 EQUIV_RENAME := '$(ECO_REGISTER_$(VARIANT))=u_tag.marker_wait$$_DFF_P_'
 
+# PICTURE
+# The wires that the ECO added, over the cells around them, with the ECO's cells in red.
+ECO_CELLS_base := ^flush_order_
+ECO_CELLS_compact := ^spare_x6y2_(flop_0|nor2|aoi22|nand2|inv)
+ECO_CELLS_fast := $(ECO_CELLS_compact)
+ECO_PICTURE := doc/eco_$(ECO)$(SUFFIX_$(VARIANT)).png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+$(ECO_PICTURE): $(FINAL)/corinna_zc.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --def $< --start $(LAYOUT)/final/corinna_zc.def \
+	  $(addprefix --lef ,$(ECO_DRC_LEF)) --cells '$(ECO_CELLS_$(VARIANT))' --out $@
+
 # SIGN-OFF INPUTS
 # The ECO's configuration reads the patched copies and their synthesis. The compact outline's is fed at the
 # outline's worst bump phase, whose feed file the drop-phase search writes from the grid stage's DEF.
