@@ -16,7 +16,9 @@ Corinna-ZC interface document.
 Unless a line says otherwise, every figure below comes from the release
 sign-off runs of Release 1.2 on each configuration, recorded in
 ``runs/017-release-1.2.rst``, and the views that ``make views`` built from
-the same layouts. The two outlines' layouts and figures are those of Release
+the same layouts. Release 1.3 changes these layouts only by the ECO of
+section Flush order ECO, whose views are the ones to take, and that section
+gives the figures of its own release runs. The two outlines' layouts and figures are those of Release
 1.1. Where the outlines differ, the figures are given for both, and the fast
 grade has a section of its own.
 
@@ -458,6 +460,56 @@ The largest lie on ``axi_bvalid`` and ``scan_in[8]`` at SS. The grade's
 spare cells follow the rules of the compact outline's (section Compact
 outline).
 
+Flush order ECO
+---------------
+
+Release 1.3 applies the ECO ``flush_order`` to the released database of each
+configuration, and chip integration should take the views of the ECO
+configurations: ``corinna_zc-eco``, ``corinna_zc-compact-eco`` and
+``corinna_zc-fast-eco`` (``make signoff`` builds them, and ``make views``
+writes them into ``build/views_eco``, ``build/views_compact_eco`` and
+``build/views_fast_eco``). The blocks built from releases 1.0 to 1.2 carry
+the fault R25 of the design review: with ``blend_ready`` low, a packet after
+a ``FLUSH`` could send its AR or AW before the flush's marker was offered,
+and L2 could then hold a later packet's data at the offer.
+
+The change that a chip sees is in the order of the AXI port alone:
+
+- After a ``FLUSH``, no AR or AW of a later packet appears until blending
+  has taken the marker.
+- A miss right after a flush waits until the results ahead of it, the
+  marker included, have been taken, so a stall of ``blend_ready`` now holds
+  such misses too. Hits, settings and clears that need no transfer go on,
+  and the hit rate and latency are as before.
+
+Ports, pins, the outline, the supply pins and the clock tree are those of
+the release. The compact outline and the fast grade changed no cell and no
+mask above M5, and the 1.0 outline gained eight cells on sites that held
+fill and decap. Each ECO configuration was signed off with the released
+configuration's limits and goals (the specification, section Flush order
+ECO, and ``runs/018-flush-order.rst``).
+
+The figures below come from the release runs of 1.3 on each ECO
+configuration (``runs/019-release-1.3.rst``). Insertion delays, port budgets
+and the hold margins to keep with the models, to the 0.5 ps step, are those
+of the released configuration, given above and in section Fast grade.
+
+==========================================  ====================  ====================  ====================
+item                                        ``corinna_zc-eco``    compact ECO           fast ECO
+==========================================  ====================  ====================  ====================
+setup slack, SS                             +26.2 ps              +11.2 ps              +37.0 ps
+hold slack, worst (``scan_en``, FF)         +4.8 ps               +5.7 ps               +5.7 ps
+hold slack, FF, functional                  +13.8 ps              +12.1 ps              +13.2 ps
+port register skew, ``core_clk``, SS        10.7 ps               10.3 ps               10.8 ps
+full-load power at TT (workload)            90.6 mW               90.3 mW               96.5 mW
+static drop, VDD and VSS                    1.27% and 1.66%       1.06% and 1.96% at    1.24% and 1.77%
+                                                                  (1.2, 28.6)
+placed cells                                42,598                43,170                42,521
+==========================================  ====================  ====================  ====================
+
+The compact ECO's drop is read at the outline's worst bump phase, so its
+1.96% is the figure that the chip's drop budget must count.
+
 What the chip must provide
 --------------------------
 
@@ -488,9 +540,7 @@ Open
 - The compact outline's worst phase leaves 0.04 points of drop, and the
   bound over its cells of phase holds to about 0.006 points where a feed
   point lands on a via centre (``runs/015-compact-drop-phases.rst``).
-- The spare cells of the compact outline and the fast grade have not been
-  used in a fix, so no
-  metal-only change has been routed or signed off on them.
+- The ECO's marker wait flop on the 1.0 outline is on no scan chain.
 - Paths through the register files, power and drop rest on their
   typical-only view.
 - The drop rests on the assumed 20 um pads, and no dynamic drop analysis was
