@@ -87,7 +87,10 @@ Cells and nets
   and the core reset buffer, and on the spare layouts the flop's chain net
   and the island's tie net, on the 1.0 outline the clock leaf.
 - The 14 nets are routed on M2 to M5 with every other net held. The router
-  drew 126 um (1.0), 166 um (compact) and 173 um (fast) of wire.
+  drew 126 um (1.0), 166 um (compact) and 173 um (fast) of wire, with vias
+  V1 to V4, so the masks that change are M1 (via landings), V1 to V4 and M2
+  to M5. Sign-off's frozen check found M6 to M9 and V5 to V8 unchanged on
+  the compact and fast layouts, and M8, M9 and V8 on the 1.0 layout.
 
 Slack at the gated consumers
 ----------------------------
@@ -111,7 +114,8 @@ fast, write-back ``_41274_/Y``     118.9        78.9         134.8        97.3
 
 The estimate put 12, 27 and 49 ps on the fill paths of the 1.0, compact and
 fast layouts, and routing gave 13, 24 and 49 ps. The bit's own next state
-has 340 to 390 ps to spare.
+has 340 to 390 ps to spare. Setup, hold and drop of the whole block before and
+after, per rail, are in ``019-release-1.3.rst``, section Figures.
 
 DRC over the changed metal
 --------------------------

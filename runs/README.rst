@@ -54,6 +54,13 @@ fast, spare flops above entries    016        whole sign-off     +39.2       0  
 1.0 outline, release 1.2           017        release sign-off   +26.2       0    +4.8       0         0    7,802
 compact, release 1.2               017        release sign-off   +11.2       0    +5.7       0         0    7,872
 fast grade, release 1.2            017        release sign-off   +39.2       0    +5.7       0         0    7,899
+compact ECO, first layout          018        logic, timing      +11.2       0    +5.7       0         0    \-
+fast ECO, first layout             018        logic, timing      +37.0       0    +5.7       0         0    \-
+1.0 ECO, first layout              018        logic, timing      +26.2       0    +4.8       0         0    \-
+ECO DRC windows, seeds 1 to 6      018        drc                \-          \-   \-         \-        0    \-
+compact ECO, release 1.3           019        release sign-off   +11.2       0    +5.7       0         0    \-
+fast ECO, release 1.3              019        release sign-off   +37.0       0    +5.7       0         0    \-
+1.0 ECO, release 1.3               019        release sign-off   +26.2       0    +4.8       0         0    \-
 =================================  =========  =================  ==========  ===  =========  ========  ===  ==========
 
 The route without the blockage shows its global-route figures, since the
@@ -68,39 +75,42 @@ the ``scan_en`` miss in scan shift at FF, and the DRC runs time nothing. The
 compact drop search reads the released compact layout in the same way. The
 grade's trial with hold repair off the port nets alone shows the flow's
 figures at the end of the ECO stage, and its first layout, with its own pin
-order, was not kept.
+order, was not kept. The ECO rows route only the 14 changed nets, with no
+overflow and no router violation, and give no area, since the ECO stages do
+not report it. Their cells are those of the released layouts, with eight
+more on the 1.0 outline.
 
 Last whole runs
 ---------------
 
-The release runs of 1.2 (``017-release-1.2.rst``) gave SIGNOFF PASS with
-``--release`` on all three configurations, each on a clean clone's build,
-and their record checks equal the figures in ``signoff.csv``. The layout flow
-from the netlist to the GDS takes about 80 s on four threads. From a clean
-clone, ``make signoff SIGNOFF_FLAGS=--release`` took 32, 24 and 26 minutes
-while DRC seed runs and CI shared the machine. Memory was not measured.
-``release-1.2/``, ``release-1.2-compact/`` and ``release-1.2-fast/`` hold
-the table of every bench run, the report excerpts and the census of each
-release run, written by ``make release-records``, and ``release-1.1*/`` and
-``release-1.0/`` those of the earlier releases.
+The release runs of 1.3 (``019-release-1.3.rst``) gave SIGNOFF PASS with
+``--release`` on the three ECO configurations, each on a clean clone's
+build, and their record checks equal the figures in ``signoff.csv``. From a
+clean clone, ``make signoff SIGNOFF_FLAGS=--release`` took 23, 21 and 20
+minutes for the compact, fast and 1.0 ECOs, the released layout and the
+ECO stages included. Memory was not measured. ``release-1.3-eco/``,
+``release-1.3-compact-eco/`` and ``release-1.3-fast-eco/`` hold the table of
+every bench run, the report excerpts and the census of each release run,
+written by ``make release-records``, and ``release-1.2*/``, ``release-1.1*/``
+and ``release-1.0/`` those of the earlier releases.
 
 ==============================  ==============================  ==============================  ==============================  ==============
-figure                          1.0 outline                     compact outline                 fast grade                      limit
+figure                          1.0 ECO                         compact ECO                     fast ECO                        limit
 ==============================  ==============================  ==============================  ==============================  ==============
 core clock                      1,000 ps                        1,000 ps                        909 ps                          \-
-setup slack, SS                 +26.2 ps, lane 2 overflow       +11.2 ps, ``rast_data[13]``     +39.2 ps, ``rast_data[8]``      0
+setup slack, SS                 +26.2 ps, lane 2 overflow       +11.2 ps, ``rast_data[13]``     +37.0 ps, ``rast_data[8]``      0
                                 file into S3                    into the tag lookup             into the tag lookup
 hold slack, FF, functional      +13.8 ps                        +12.1 ps                        +13.2 ps                        0
 hold slack, FF, scan shift      +4.8 ps, ``scan_en`` to lane 1  +5.7 ps, ``scan_en`` to the     +5.7 ps, ``scan_en`` to lane 1  0
                                                                 evict buffer
-clock latency, skew             199 ps, 35.8 ps                 196 ps, 22.5 ps                 190 ps, 26.8 ps                 \-
-port register skew, func        10.6 ps                         13.2 ps                         10.8 ps                         5% of period
+clock latency, skew             199 ps, 35.7 ps                 196 ps, 22.5 ps                 193 ps, 24.8 ps                 \-
+port register skew, func        10.7 ps                         10.3 ps                         10.8 ps                         5% of period
 router violations, DRC          0, 0                            0, 0                            0, 0                            0
-placed cells                    42,590                          43,170, with 325 spares         42,521, with 416 spares         \-
+placed cells                    42,598                          43,170, with 325 spares         42,521, with 416 spares         \-
 SLVT share, final netlist       1.3%                            2.0%                            8.9%                            35%
 power at TT, full load          90.6 mW                         90.3 mW                         96.5 mW                         \-
-static drop                     VDD 1.27%, VSS 1.66%            VDD 1.41%, VSS 1.72% at         VDD 1.24%, VSS 1.77%            2%
-                                                                (20, 30), worst phase 1.96%
+static drop                     VDD 1.27%, VSS 1.66%            VDD 1.06%, VSS 1.96% at the     VDD 1.24%, VSS 1.77%            2%
+                                                                worst phase (1.2, 28.6)
 ==============================  ==============================  ==============================  ==============================  ==============
 
 Not checked
