@@ -47,6 +47,8 @@ SIGNOFF_NAME := $(SIGNOFF_NAME_$(VARIANT))$(subst _,-,$(ECO_SUFFIX))
 CONFIG := signoff/$(DESIGN)$(SUFFIX).toml
 LAYOUT := $(BUILD)/layout$(SUFFIX_$(VARIANT))
 FINAL := $(LAYOUT)/$(if $(filter none,$(ECO)),final,$(ECO))
+# An ECO that stitches a flop writes the chain file of its own netlist beside it.
+FINAL_CHAINS := $(if $(filter none,$(ECO)),$(LAYOUT)/scan/scan_chains.txt,$(FINAL)/scan_chains.txt)
 
 # CLOCK OF THE GRADE
 # The constraints read the core period and the crossing bound from the environment.

@@ -47,6 +47,8 @@ file                              contents
 ``corinna_zc_ff.spef``            extraction of the final layout for FF
 ``corinna_zc_func.sdc``           functional mode constraints, standalone
 ``corinna_zc_scan_shift.sdc``     scan shift constraints, standalone
+``corinna_zc_scan_chains.txt``    the scan chains in shift order: for each chain its clock, length
+                                  and ports, then its flops from ``scan_in`` to ``scan_out``
 ================================  =================================================================
 
 The kit's extraction rules hold one RC model, so the two SPEF files are the
@@ -318,7 +320,11 @@ chains     clock         flops a chain
 =========  ============  =========================
 
 On the compact outline the 50 spare flops are on the chains too, which then
-hold 517 to 524 flops each.
+hold 517 to 524 flops each. On the 1.0 outline's ECO (``corinna_zc-eco``) the
+marker wait flop ``flush_order_wait_reg`` is on chain 8, between
+``u_tag.slot_tile[3]`` and ``u_tag.slot_tile[2]``, so chain 8 holds 521
+flops there. Every flop of each layout is on a chain, and
+``corinna_zc_scan_chains.txt`` in the views gives each chain's order.
 
 In ``scan_shift`` both clocks run at 100 MHz, ``scan_en`` is 1 while the
 chains shift, and the scan ports have 4 ns of the 10 ns period on each side.
@@ -485,7 +491,8 @@ The change that a chip sees is in the order of the AXI port alone:
 Ports, pins, the outline, the supply pins and the clock tree are those of
 the release. The compact outline and the fast grade changed no cell and no
 mask above M5, and the 1.0 outline gained eight cells on sites that held
-fill and decap. Each ECO configuration was signed off with the released
+fill and decap. Since release 1.3.1 the 1.0 outline's new flop is a scan
+flop on chain 8 (section Scan). Each ECO configuration was signed off with the released
 configuration's limits and goals (the specification, section Flush order
 ECO, and ``runs/018-flush-order.rst``).
 
@@ -540,7 +547,6 @@ Open
 - The compact outline's worst phase leaves 0.04 points of drop, and the
   bound over its cells of phase holds to about 0.006 points where a feed
   point lands on a via centre (``runs/015-compact-drop-phases.rst``).
-- The ECO's marker wait flop on the 1.0 outline is on no scan chain.
 - Paths through the register files, power and drop rest on their
   typical-only view.
 - The drop rests on the assumed 20 um pads, and no dynamic drop analysis was

@@ -1096,10 +1096,10 @@ gate enable and the core reset.
 item                        1.0 outline               compact outline           fast grade
 ==========================  ========================  ========================  ========================
 cells                       8 new, on fill and decap  spare island x6y2         spare island x6y2
-flop                        ``DFFHQNx1``, unscanned   ``SDFHx1`` on its chain   ``SDFHx1`` on its chain
+flop                        ``SDFHx1``, on chain 8    ``SDFHx1`` on its chain   ``SDFHx1`` on its chain
 fill credit cut             ``_36539_`` input C       ``_36539_`` input A       ``_41204_`` input B
 write-back credit cut       ``_41397_`` input A       ``_41397_`` input C       ``_41274_`` input A
-nets with changed pins      14                        14                        14
+nets with changed pins      16                        14                        14
 layers rerouted             M2 to M5                  M2 to M5                  M2 to M5
 ==========================  ========================  ========================  ========================
 
@@ -1110,8 +1110,12 @@ layers rerouted             M2 to M5                  M2 to M5                  
 - The changed nets are routed in a session of their own, with every other
   net held as special wiring, and are spliced into the released DEF, so the
   rest of the block keeps its wires.
-- The flop on the 1.0 outline is the only one of the block that is not on a
-  scan chain, because joining a chain would change a chain's nets as well.
+- On the 1.0 outline the new flop is a scan flop, stitched into chain 8
+  between ``u_tag.slot_tile[3]`` and ``slot_tile[2]``, 3.4 um away and on the
+  same clock leaf, so the two shift paths see no clock skew. Its SE joins
+  their ``scan_en`` leaf. That splits one chain net and adds a pin to one
+  ``scan_en`` net, so 16 nets change there, and chain 8 holds 521 flops, as
+  chain 1 does. The ECO writes its own chain file, which the views carry.
 
 Bench
 ~~~~~

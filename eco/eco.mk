@@ -47,8 +47,8 @@ define eco_stage
 	  || { tail -n 20 $(FINAL)/logs/$(1).log; rm -f $(2); exit 1; }
 endef
 
-$(FINAL)/edited.def $(FINAL)/changed_nets.txt $(FINAL)/slack_estimate.txt &: $(ECO_STAMPS) \
-    $(call layout_stamp,eco/$(ECO)/edit.tcl)
+$(FINAL)/edited.def $(FINAL)/changed_nets.txt $(FINAL)/slack_estimate.txt $(FINAL)/scan_chains.txt &: $(ECO_STAMPS) \
+    $(call layout_stamp,eco/$(ECO)/edit.tcl) $(call layout_stamp,$(LAYOUT)/scan/scan_chains.txt)
 	$(call eco_stage,edit,$(FINAL)/edited.def)
 
 $(FINAL)/routed.def: $(ECO_STAMPS) $(call layout_stamp,eco/$(ECO)/route.tcl) $(call layout_stamp,$(FINAL)/edited.def)

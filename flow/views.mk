@@ -36,9 +36,14 @@ VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS)/corinna_zc_$(mode).sdc)
 VIEWS_FUNC_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/corinna_zc_$(corner).lib)
 VIEWS_SHIFT_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/corinna_zc_scan_shift_$(corner).lib)
 VIEWS_FILES := $(VIEWS)/corinna_zc.gds $(VIEWS)/corinna_zc.lef $(VIEWS)/corinna_zc.v $(VIEWS)/corinna_zc_pg.v \
-               $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_FUNC_LIB) $(VIEWS_SHIFT_LIB)
+               $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_FUNC_LIB) $(VIEWS_SHIFT_LIB) $(VIEWS)/corinna_zc_scan_chains.txt
 
 $(VIEWS)/corinna_zc.gds: $(FINAL)/corinna_zc.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The chains in shift order, as the scan shift check reads them against the final netlist.
+$(VIEWS)/corinna_zc_scan_chains.txt: $(FINAL_CHAINS)
 	@mkdir -p $(@D)
 	cp $< $@
 

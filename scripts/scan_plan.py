@@ -9,6 +9,7 @@ from pathlib import Path
 CHAINS = 16
 DOMAINS = ("core_clk", "fabric_clk")
 SCAN_FLOP = re.compile(r"^SDFH")
+FLOP = re.compile(r"^(ASYNC_DFF|DFF|SDF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_OUT = re.compile(r"^scan_out\[\d+\]$")
@@ -178,6 +179,13 @@ def main():
             first = next((position for position, (left, right) in enumerate(zip(flops, chain["flops"])) if left != right),
                          min(len(flops), len(chain["flops"])))
             failures.append(f"chain {index} differs from the chain file at flop {first}")
+
+    # FULL SCAN
+    # Every flop and latch of the netlist is on one of the chains.
+    chained = {flop for chain in chains.values() for flop in chain["flops"]}
+    for name, (master, _) in sorted(instances.items()):
+        if FLOP.match(master) and name not in chained:
+            failures.append(f"{name} ({master}) is on no chain")
 
     if failures:
         for failure in failures:

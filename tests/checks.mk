@@ -13,7 +13,7 @@ CHECK_FINAL_NETLIST := $(FINAL)/corinna_zc.v
 CHECK_LAYOUT_NETLIST := $(if $(wildcard $(CHECK_FINAL_NETLIST)),$(CHECK_FINAL_NETLIST),$(CHECK_PLACED_NETLIST))
 
 SCAN_NETLIST ?= $(CHECK_LAYOUT_NETLIST)
-SCAN_CHAINS ?= $(LAYOUT)/scan/scan_chains.txt
+SCAN_CHAINS ?= $(FINAL_CHAINS)
 RESET_NETLIST ?= $(CHECK_SYNTH_NETLIST)
 POWER_NETLIST ?= $(CHECK_LAYOUT_NETLIST)
 # The kit has one set of RC rules, so the slow corner's extraction also serves the typical power run.
@@ -38,12 +38,12 @@ CHECK_CELLS = $(CHECK_SIM_FLAGS) $(CHECK_KIT_MODELS) $(CHECK_THRESHOLD_MODELS) $
 $(CHECK_THRESHOLD_MODELS): scripts/threshold_models.py
 	$(PYTHON) scripts/threshold_models.py $(CHECK_KIT_MODELS) --out $@
 
-.PHONY: checks checks-bad check-scan check-scan-broken check-reset check-reset-rtl check-reset-netlist \
+.PHONY: checks checks-bad check-scan check-scan-broken check-scan-unchained check-reset check-reset-rtl check-reset-netlist \
         check-reset-broken check-power check-power-broken check-power-unknown-broken census-netlists census-synth \
         census-placed census-final census-broken
 
 checks: check-scan check-reset check-power census-netlists
-checks-bad: check-scan-broken check-reset-broken check-power-broken check-power-unknown-broken census-broken
+checks-bad: check-scan-broken check-scan-unchained check-reset-broken check-power-broken check-power-unknown-broken census-broken
 
 # SCAN SHIFT
 # The netlist and chain file are copied first, because layout may rewrite them while the run goes on.
@@ -77,6 +77,19 @@ check-scan-broken: $(CHECK_THRESHOLD_MODELS)
 	  || { cat $(CHECK_DIR)/scan_broken/make.log; echo "check-scan-broken: chain 5 was not the one that failed"; exit 1; }
 	@grep -E "^(chain 5|SCAN)" $(CHECK_DIR)/scan_broken/report.txt
 	@echo "check-scan-broken: failed as expected"
+
+# A flop without scan, on no chain, is added to the netlist, so the full scan rule must name it.
+check-scan-unchained: $(CHECK_THRESHOLD_MODELS)
+	@mkdir -p $(CHECK_DIR)/scan_unchained
+	$(PYTHON) scripts/netlist_fault.py $(SCAN_NETLIST) --out $(CHECK_DIR)/scan_unchained/input.v \
+	  --add-flops 1 --flop DFFHQNx1_ASAP7_75t_R
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan \
+	    SCAN_NETLIST=$(CHECK_DIR)/scan_unchained/input.v CHECK_SCAN_DIR=$(CHECK_DIR)/scan_unchained \
+	    > $(CHECK_DIR)/scan_unchained/make.log 2>&1; then \
+	  cat $(CHECK_DIR)/scan_unchained/make.log; echo "check-scan-unchained: the unchained flop passed"; exit 1; fi
+	@grep "scan_plan: fault_flop_0 (DFFHQNx1_ASAP7_75t_R) is on no chain" $(CHECK_DIR)/scan_unchained/make.log \
+	  || { cat $(CHECK_DIR)/scan_unchained/make.log; echo "check-scan-unchained: the flop was not named"; exit 1; }
+	@echo "check-scan-unchained: failed as expected"
 
 # RESET
 # reset_run runs the reset test in folder $(1) on the sources $(2), and names the design $(3) in its report.

@@ -114,6 +114,29 @@ foreach name [dict keys $changed] {
 }
 puts "edit: [expr {[llength $eco_edits] / 3}] pins on [dict size $changed] nets"
 
+# SCAN CHAINS
+# The released chain file, with a stitched flop listed after the chain flop whose QN now drives its SI.
+set stream [open $layout_dir/scan/scan_chains.txt]
+set chain_lines [split [string trimright [read $stream] \n] \n]
+close $stream
+if {[info exists eco_scan_stitch]} {
+  lassign $eco_scan_stitch flop after
+  set after_iterm [[$block findInst $after] findITerm QN]
+  set flop_si [[$block findInst $flop] findITerm SI]
+  if {[$after_iterm getNet] ne [$flop_si getNet]} { error "edit: $after/QN does not drive $flop/SI" }
+  set position [lsearch -exact $chain_lines "flop $after"]
+  if {$position < 0} { error "edit: $after is on no chain" }
+  set chain_lines [linsert $chain_lines [expr {$position + 1}] "flop $flop"]
+  for {set header $position} {![string match "chain *" [lindex $chain_lines $header]]} {incr header -1} {}
+  set words [lindex $chain_lines $header]
+  lset words 3 [expr {[lindex $words 3] + 1}]
+  lset chain_lines $header [join $words]
+  puts "edit: $flop stitched after $after on chain [lindex $words 1], now [lindex $words 3] flops"
+}
+set stream [open $eco_dir/scan_chains.txt w]
+puts $stream [join $chain_lines \n]
+close $stream
+
 lappend report {*}[consumer_slacks patched]
 set stream [open $eco_dir/slack_estimate.txt w]
 puts $stream [join $report \n]
