@@ -1149,6 +1149,66 @@ On the frozen RTL every case fails, and so do ``test=command`` and
 ``test=random`` with seed 11 of the standard runs. ``make eco-bench-frozen``
 keeps the failures of the first two as the bad case of the check.
 
+Cost
+~~~~
+
+A miss behind a flush waits from the marker's issue until blending has taken
+every result that is reserved, the marker included. A flush with write-backs
+issues its marker only after the last B response. In the run below blending
+had emptied the result FIFO by then, so the wait was the marker's own way to
+the port and its transfer. A marker that issues without write-backs can wait
+behind up to seven results, which adds their transfers at the blending rate.
+
+The wait is measured by ``test=flush_cost`` (seed 20, ``make
+eco-flush-cost``). Six hot tiles take most quads, one quad in 50 misses on a
+cold tile, a ``FLUSH`` follows every 200 to 400 quads, 40 in all, and blending
+takes a result in half the cycles. The marker's issue does not show at the
+ports, so each flush is timed from its last B response to the next AR. The
+frozen RTL ran with the order check off (``+no_order_check``), which it would
+otherwise fail at the first flush.
+
+=====================================  ============  ==========
+figure                                 patched RTL   frozen RTL
+=====================================  ============  ==========
+flushes timed                          40            40
+last B to next AR, mean (cycles)       21.2          13.7
+last B to next AR, longest (cycles)    24            14
+cycles of the run                      50,381        49,924
+quads per 1,000 cycles                 236           239
+=====================================  ============  ==========
+
+The rule therefore costs about 8 cycles a flush on the wait (10 at most) and
+11 cycles a flush on the length of the run. Misses and the refills after each
+flush hold both runs near 240 quads per 1,000 cycles, against the 500 that
+blending allows, and the rule's share is 0.9% of the run at a flush every 300
+quads, a rate far above a frame's. A frame has a few flushes, one at the end
+of each surface, and at 60 Hz it lasts 16.7 million core cycles, so even 100
+flushes lose about 1,100 cycles, under 0.01%. The cost does not matter at a
+frame's flush rate.
+
+Two pending flushes
+~~~~~~~~~~~~~~~~~~~
+
+The reference model's own L2 comparison at a marker's offer, which is older
+than the ECO's check, keeps one image for every flush whose marker has not yet
+been offered. That holds for two flushes in a row, but a quad or clear between
+two pending flushes would leave the second judged against the first one's
+image. The rule keeps the second marker from issuing while the first is due,
+because the first marker issues only with every slot INVALID, so a quad behind
+it misses and its fill waits until blending has taken the marker. It does not
+keep the bench from taking the second ``FLUSH``, though. The tag unit pops the
+first ``FLUSH`` from S0 when its marker issues, and the link then takes the
+packet behind the waiting quad into the second entry of S0 a few cycles before
+the marker can be offered, on the patched RTL as on the frozen one. A clear
+behind the flush does not wait at all, because it takes an INVALID slot
+without AXI. The model therefore fails a run that takes a ``FLUSH`` while
+another is pending and a pixel has been written since. No standard run or
+earlier case reaches that state, and the case ``flush_quad_flush_held`` (a
+quad, ``FLUSH``, a quad to an uncached tile, ``FLUSH``) stops at this check on
+both RTLs: it is the third bad case of ``make eco-bench-frozen``, and a
+listed miss of ``make eco-bench`` on the patched RTL. The bench cannot judge
+that sequence, since the locked model would need one image a flush.
+
 Protocol models
 ---------------
 

@@ -55,7 +55,7 @@ diff -ruN a/tb/axi_memory.sv b/tb/axi_memory.sv
 diff -ruN a/tb/corinna_zc_tb.sv b/tb/corinna_zc_tb.sv
 --- a/tb/corinna_zc_tb.sv
 +++ b/tb/corinna_zc_tb.sv
-@@ -1181,6 +1181,229 @@
+@@ -1181,6 +1181,251 @@
                       quads, requests));
    endtask
  
@@ -273,6 +273,28 @@ diff -ruN a/tb/corinna_zc_tb.sv b/tb/corinna_zc_tb.sv
 +    $display("CASE core_reset_with_flush_held done");
 +  endtask
 +
++  // A quad of a new tile between two flushes, while blending holds the first marker. The first
++  // marker issues and pops the flush from S0, so the link takes the second flush at once, before
++  // that marker is offered. The model cannot judge two pending flushes with a quad between them,
++  // and the run must stop at its check on either RTL, since the rule holds only the quad's fill.
++  task automatic case_flush_quad_flush_held();
++    int writes_before;
++
++    set_memory_fast();
++    flush_and_check();
++    writes_before = write_backs();
++    blend_hold_low = 1;
++    send(source.make_quad(fresh_tile(INIT_MIXED), 4'(random.below(16)), DEPTH_NEAR, COVER_FULL));
++    send(source.flush_packet());
++    send(source.make_quad(fresh_tile(INIT_MIXED), 4'(random.below(16)), DEPTH_NEAR, COVER_FULL));
++    send(source.flush_packet());
++    hold_marker("flush_quad_flush_held", writes_before);
++    drain();
++    wait_memory_idle();
++    flush_and_check();
++    $display("CASE flush_quad_flush_held done");
++  endtask
++
 +  task automatic flush_order_cases();
 +    case_flush_held_then_miss();
 +    case_flush_held_then_clears();
@@ -285,7 +307,7 @@ diff -ruN a/tb/corinna_zc_tb.sv b/tb/corinna_zc_tb.sv
    // TEST: WORKLOAD
    task automatic test_workload();
      longint start_count;
-@@ -1635,6 +1858,7 @@
+@@ -1635,6 +1880,7 @@
      flush_percent = 0;
      state_percent = 0;
      case_clear_of_evicting_tile();
@@ -293,7 +315,143 @@ diff -ruN a/tb/corinna_zc_tb.sv b/tb/corinna_zc_tb.sv
    endtask
  
    // TEST: BLEND PAUSES AND LINK GAPS
-@@ -1908,6 +2132,12 @@
+@@ -1838,6 +2084,115 @@
+     flush_and_check();
+   endtask
+ 
++  // TEST: FLUSH COST
++  // Each flush is timed from the last B response before its marker is offered to the next AR. The
++  // marker issues once that B has crossed back, so the frozen and the patched RTL differ only by
++  // the marker wait. The ports do not show the issue itself.
++  bit cost_watch = 1'b0;
++  bit cost_ar_held = 1'b0;
++  longint cost_flush_cycle = -1;        // core cycle when the last flush was taken
++  longint cost_last_b = -1;
++  longint cost_first_ar = -1;           // first AR offered after cost_last_b
++  longint cost_answered = 0;
++  bit cost_open = 1'b0;                 // marker offered, next AR still to come
++  longint cost_waits [$];
++  int cost_unmeasured = 0;
++
++  always @(posedge fabric_clk) begin
++    bit ar_offer;
++
++    ar_offer = fabric_rst_n && axi_arvalid === 1'b1 && !cost_ar_held;
++    cost_ar_held = fabric_rst_n && axi_arvalid === 1'b1 && axi_arready !== 1'b1;
++    if (cost_watch) begin
++      if (fabric_rst_n && axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
++        cost_last_b = core_cycle;
++        cost_first_ar = -1;
++      end
++      if (ar_offer) begin
++        if (cost_first_ar < 0)
++          cost_first_ar = core_cycle;
++        if (cost_open) begin
++          cost_waits.push_back(core_cycle - cost_last_b);
++          cost_open = 1'b0;
++        end
++      end
++
++      // a marker first offered since the last edge
++      if (model.flushes - model.flushes_pending > cost_answered) begin
++        cost_answered = model.flushes - model.flushes_pending;
++        if (cost_last_b < cost_flush_cycle)
++          cost_unmeasured++;
++        else if (cost_first_ar >= 0)
++          cost_waits.push_back(cost_first_ar - cost_last_b);
++        else
++          cost_open = 1'b1;
++      end
++    end
++  end
++
++  always @(posedge core_clk)
++    if (cost_watch && rast_valid && rast_ready === 1'b1 && rast_data[0] && rast_data[4:1] == 4'd5)
++      cost_flush_cycle = core_cycle;
++
++  // Six hot tiles take most quads, so they stay cached and dirty, and one quad in fifty goes to one
++  // of 24 cold tiles and misses. Blending takes a result in half the cycles. The quads after the
++  // last flush give it an AR to time.
++  task automatic test_flush_cost();
++    logic [23:0] hot [$];
++    logic [23:0] cold [$];
++    longint start_cycle;
++    longint start_quads;
++    longint total = 0;
++    longint longest = 0;
++
++    set_memory_fast();
++    init_mode = INIT_UNIFORM;
++    make_pool(hot, 6);
++    make_pool(cold, 24);
++    pool = hot;
++    warm();
++    flush_and_check();
++
++    queue_depth = 4;
++    blend_ready_percent = 50;
++    cost_answered = model.flushes - model.flushes_pending;
++    cost_watch = 1'b1;
++    start_cycle = core_cycle;
++    start_quads = model.quads_accepted;
++    for (int flush = 0; flush <= 40; flush++) begin
++      int packets = flush < 40 ? random.range(200, 400) : 20;
++      if (flush > 0)
++        send(source.flush_packet());
++      for (int i = 0; i < packets; i++) begin
++        logic [23:0] tile = random.chance(2) ? pick_tile(cold) : pick_tile(hot);
++        source.ensure_tile(tile, init_mode);
++        send(source.make_quad(tile, 4'(random.below(16)), DEPTH_PER_PIXEL, COVER_PIXELS));
++      end
++    end
++    drain();
++    wait_memory_idle();
++    wait_cycles(20);
++    cost_watch = 1'b0;
++
++    foreach (cost_waits[i]) begin
++      total += cost_waits[i];
++      if (cost_waits[i] > longest)
++        longest = cost_waits[i];
++    end
++    $display("FIGURE flush_wait_flushes %0d", cost_waits.size());
++    if (cost_waits.size() > 0)
++      $display("FIGURE flush_wait_mean_cycles %0.1f", real'(total) / real'(cost_waits.size()));
++    $display("FIGURE flush_wait_max_cycles %0d", longest);
++    $display("FIGURE flush_run_cycles %0d", core_cycle - start_cycle);
++    $display("FIGURE flush_run_quads_per_kcycle %0d", (model.quads_accepted - start_quads) * 1000 /
++             (core_cycle - start_cycle));
++    if (cost_unmeasured > 0 || cost_open || cost_waits.size() != 40)
++      fail($sformatf("flush_cost: %0d of 40 flushes timed, %0d without a write-back, %0d still open",
++                     cost_waits.size(), cost_unmeasured, cost_open));
++    blend_ready_percent = 100;
++    queue_depth = 3;
++  endtask
++
+   // One directed case alone, for runs against a changed design.
+   task automatic run_case(string name);
+     set_memory_fast();
+@@ -1869,6 +2224,7 @@
+     void'($value$plusargs("cycle_limit=%d", cycle_limit));
+     void'($value$plusargs("case=%s", case_name));
+     trace = $test$plusargs("trace");
++    model.order_check = !$test$plusargs("no_order_check");
+     run_seed = seed;
+     core_period = period_ns * 1.0ns;
+     random = new(seed, 0);
+@@ -1895,6 +2251,11 @@
+     core_rst_n = 1'b1;
+     wait_cycles(random.range(0, 3));
+ 
++    // The frozen RTL's cost run alone may leave the order check off.
++    if (!model.order_check && (test_name != "flush_cost" || case_name != ""))
++      fail($sformatf("+no_order_check is for test=flush_cost alone, not test=%s%s", test_name,
++                     case_name != "" ? {" case=", case_name} : ""));
++
+     if (case_name != "")
+       run_case(case_name);
+     else case (test_name)
+@@ -1908,6 +2269,14 @@
        "core_reset": test_core_reset();
        "fabric_reset": test_fabric_reset();
        "random": test_random();
@@ -303,10 +461,12 @@ diff -ruN a/tb/corinna_zc_tb.sv b/tb/corinna_zc_tb.sv
 +      "flush_held_then_surface_base": case_flush_held_then_surface_base();
 +      "flush_held_then_block_owners": case_flush_held_then_block_owners();
 +      "core_reset_with_flush_held": case_core_reset_with_flush_held();
++      "flush_quad_flush_held": case_flush_quad_flush_held();
++      "flush_cost": test_flush_cost();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -1919,6 +2149,8 @@
+@@ -1919,6 +2288,8 @@
      $display("%0d record and %0d overflow reads, %0d short and %0d long write-backs, %0d zero-strobe beats",
               u_memory.record_reads, u_memory.overflow_reads, u_memory.short_writes, u_memory.long_writes,
               u_memory.zero_beats);
@@ -318,7 +478,7 @@ diff -ruN a/tb/corinna_zc_tb.sv b/tb/corinna_zc_tb.sv
 diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
 --- a/tb/reference_model.sv
 +++ b/tb/reference_model.sv
-@@ -41,6 +41,23 @@
+@@ -41,6 +41,24 @@
      bit touched [longint];                // tile written by a quad or clear since its last fill
      longint cleared_at [longint];         // tile to the packet that last cleared it
  
@@ -338,11 +498,12 @@ diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
 +    longint order_flushes [$];            // flushes whose markers blending has not taken
 +    int order_reads = 0;                  // requests judged while a marker was due
 +    int order_writes = 0;
++    bit order_check = 1'b1;               // cleared by +no_order_check, for test=flush_cost alone
 +
      // RESULTS
      expected_result expected [$];
      int flushes_pending = 0;
-@@ -229,10 +246,15 @@
+@@ -229,10 +247,15 @@
        return pixel;
      endfunction
  
@@ -360,7 +521,7 @@ diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
        tiles[tile] = 1'b1;
        if (reinit_pending.exists(tile))
          reinit_pending.delete(tile);
-@@ -271,9 +293,30 @@
+@@ -271,9 +294,34 @@
      function void write_pixel(longint key, pixel_state value);
        if (flushes_pending > 0 && !snapshot.exists(key))
          snapshot[key] = pixels[key];
@@ -370,6 +531,8 @@ diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
  
 +    function void note_version(longint key, pixel_state value);
 +      pixel_version entry;
++      if (!order_check)
++        return;
 +      if (!versions.exists(key)) begin
 +        entry.number = -1;
 +        entry.value = pixels.exists(key) ? pixels[key] : '0;
@@ -383,6 +546,8 @@ diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
 +    endfunction
 +
 +    function void note_named(logic [29:0] tile, bit quad);
++      if (!order_check)
++        return;
 +      if (quad)
 +        quad_named[tile].push_back(packet_sequence);
 +      packet_named[tile].push_back(packet_sequence);
@@ -391,7 +556,7 @@ diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
      function void mark_modified(logic [29:0] tile);
        modified_by[tile] = packet_sequence;
      endfunction
-@@ -368,6 +411,7 @@
+@@ -368,6 +416,7 @@
        entry.number = packet_sequence;
  
        if (!packet[0]) begin
@@ -399,7 +564,7 @@ diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
          entry.tile = l2_tile(packet[28:5]);
          entry.covered = packet[52:37] != '0;
          entry.data = {1'b0, packet[15:5], packet[4:1], apply_quad(packet)};
-@@ -397,8 +441,12 @@
+@@ -397,8 +446,13 @@
            surface_base = packet[34:5];
            base_changes++;
          end
@@ -409,11 +574,12 @@ diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
 +          apply_clear(packet[28:5]);
 +        end
          4'd5: begin
++          check_one_image();
 +          order_flushes.push_back(packet_sequence);
            entry.tile = -1;
            entry.covered = 1'b0;
            entry.data = 32'h8000_0000;
-@@ -455,11 +503,138 @@
+@@ -455,11 +509,150 @@
          snapshot.delete();
      endfunction
  
@@ -444,7 +610,7 @@ diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
 +    endfunction
 +
 +    function void order_read(logic [29:0] tile);
-+      if (order_flushes.size() == 0)
++      if (!order_check || order_flushes.size() == 0)
 +        return;
 +      order_reads++;
 +      if (!named_before(1'b1, tile, order_flushes[0]))
@@ -454,7 +620,7 @@ diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
 +
 +    // Returns the flush whose earlier packets the write-back's data must come from, or 0.
 +    function longint order_write(logic [29:0] tile);
-+      if (order_flushes.size() == 0)
++      if (!order_check || order_flushes.size() == 0)
 +        return 0;
 +      order_writes++;
 +      if (!named_before(1'b0, tile, order_flushes[0])) begin
@@ -484,6 +650,8 @@ diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
 +    function void order_marker_offered();
 +      longint flush;
 +      longint keys [$];
++      if (!order_check)
++        return;
 +      if (order_flushes.size() == 0) begin
 +        fail("flush marker offered with no flush open");
 +        return;
@@ -536,6 +704,16 @@ diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
 +        end
 +      end
 +      return 1'b1;
++    endfunction
++
++    // ONE IMAGE FOR PENDING FLUSHES
++    // answer_flush compares L2 with one snapshot, taken at the oldest flush whose marker has not
++    // been offered, and keeps it until no flush is pending. A flush taken while one is pending, with
++    // a pixel written since, would be judged against the older image, so the run stops here instead.
++    function void check_one_image();
++      if (flushes_pending > 0 && snapshot.size() > 0)
++        fail($sformatf("two flushes pending with a quad or clear between them: the reference model keeps one L2 image for all pending flushes (flushes %0d and %0d)",
++                       flush_sequence[0], packet_sequence));
 +    endfunction
 +
 +    function void order_marker_taken();
