@@ -69,7 +69,7 @@ PYTHON ?= python3
 all: place
 
 help:
-	@echo "make [OUTLINE=base|compact] [GRADE=standard|fast] [ECO=flush_order|none] bench | bench-four-state | bench-depths | eco-bench | eco-bench-frozen | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | equiv | model | eco-drc-windows | ci | signoff [SIGNOFF_FLAGS=--record]"
+	@echo "make [OUTLINE=base|compact] [GRADE=standard|fast] [ECO=flush_order|none] bench | bench-four-state | bench-depths | eco-bench | eco-bench-frozen | eco-flush-cost | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | checks-bad | equiv | model | eco-drc-windows | ci | signoff [SIGNOFF_FLAGS=--record]"
 
 # $(call expect_misses,NAME,COMMAND,OUTPUT,MISSES) runs a bad case that must fail and report each listed miss.
 define expect_misses

@@ -571,3 +571,60 @@ Directed cases).
        response, then a flush. The marker must come and L2 must match.
      - Write-backs without a B response are replayed.
      - ``test=fabric_reset``
+
+Release 1.3.1 plan
+------------------
+
+The plan puts the 1.0 outline's marker wait flop on a scan chain, measures
+the cost of the flush order rule, states the reference model's limit on two
+pending flushes as a check, and traces the fast grade's 2.2 ps. Reading it
+against the release 1.3 records gave three faults in how it was to be
+checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 10 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P2
+     - The patched bench checks the marker order in every run and ends a run
+       soon after its first failure, so on the frozen RTL the cost run would
+       stop at the first overtaken marker and give no figure.
+     - medium
+     - The cost run alone turns the order check off with
+       ``+no_order_check``, which the bench refuses for any other run, and
+       the record says so.
+     - ``make eco-flush-cost``, its bad case on ``random``, and
+       ``runs/021-flush-order-cost.rst``
+   * - P3
+     - The plan took ``FLUSH``, a quad, ``FLUSH`` with both flushes pending
+       to be unreachable under the rule, and a case that sends it would pass
+       without reaching the state. Running it showed the state reachable on
+       the patched RTL too: the tag unit pops the ``FLUSH`` from S0 when its
+       marker issues, and the link takes the second ``FLUSH`` behind the
+       waiting quad before the first marker is offered.
+     - low
+     - The bench patch states the model's limit as a check of its own, which
+       fails a run that takes a ``FLUSH`` while another is pending and a
+       pixel has been written since. ``flush_quad_flush_held`` stops at it on
+       both RTLs and is kept as a listed miss, so the sequence stays
+       unjudged by the bench.
+     - ``make eco-bench-frozen`` and ``make eco-bench`` (listed miss), in
+       ``runs/021-flush-order-cost.rst``
+   * - P4
+     - Stitching the flop into a chain changes 16 nets, not 15: the chain
+       net that the stitch splits and the ``scan_en`` leaf that gains its SE,
+       beside the 14 of release 1.3.
+     - low
+     - ``nets_rerouted`` at most 16 in the 1.0 ECO configuration, with both
+       nets named there.
+     - the goals check of ``corinna_zc-eco`` and
+       ``runs/020-eco-scan-stitch.rst``
+
+The stitch first took the nearest pair on the chain, which sits on another
+gated clock's leaf and left 1.7 ps of hold at FF into the new flop's SI. The
+pair kept is on the flop's own leaf, 3.4 um away, with 33 ps.
