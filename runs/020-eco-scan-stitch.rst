@@ -86,3 +86,12 @@ Checks
   that the scan shift check reads against the final netlist.
 - Sign-off's equivalence and RTL checks and the project's own proof of the
   final netlist pass with ``scan_en`` at 0, as before.
+
+DRC windows
+-----------
+
+``make eco-drc-windows`` on the new DEF (3e95a7d2c5d9) listed the same 10
+windows of 150 as at release 1.3, with more shapes in (13, 4), (13, 5) and (14, 5),
+where the scan nets were routed again. Seeds 1 to 4 drew every one of them
+and all four runs passed (``runs/018-flush-order/drc_windows_corinna_zc-eco.txt``
+and ``drc_check_corinna_zc-eco.txt``, rewritten by this run).

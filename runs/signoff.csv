@@ -74,7 +74,7 @@ corinna_zc-eco,bench_load_end_ns,1453.5
 corinna_zc-eco,bench_load_start_ns,453.5
 corinna_zc-eco,bench_owner_hits_quads_per_kcycle,1000
 corinna_zc-eco,bench_persample_quads_per_kcycle,24
-corinna_zc-eco,cell_area_um2,5742.68
+corinna_zc-eco,cell_area_um2,5742.76
 corinna_zc-eco,core_area_um2,13359.7
 corinna_zc-eco,die_area_um2,13873.8
 corinna_zc-eco,excepted_endpoints,2722
@@ -85,8 +85,8 @@ corinna_zc-eco,period_ns,1
 corinna_zc-eco,power_mw,90.5881
 corinna_zc-eco,setup_slack_ns,0.026193
 corinna_zc-eco,synth_cells,34657
-corinna_zc-eco,timed_endpoints,43680
-corinna_zc-eco,wire_length_um,315133
+corinna_zc-eco,timed_endpoints,43683
+corinna_zc-eco,wire_length_um,315140
 corinna_zc-fast,bench_eight_tile_quads_per_kcycle,1000
 corinna_zc-fast,bench_hit_latency_cycles,5
 corinna_zc-fast,bench_hit_quads_per_kcycle,1000
