@@ -61,6 +61,12 @@ ECO DRC windows, seeds 1 to 6      018        drc                \-          \- 
 compact ECO, release 1.3           019        release sign-off   +11.2       0    +5.7       0         0    \-
 fast ECO, release 1.3              019        release sign-off   +37.0       0    +5.7       0         0    \-
 1.0 ECO, release 1.3               019        release sign-off   +26.2       0    +4.8       0         0    \-
+1.0 ECO, stitch at nearest pair    020        whole sign-off     +26.2       0    +1.7       0         0    \-
+1.0 ECO, stitch on own leaf        020        whole sign-off     +26.2       0    +4.8       0         0    \-
+1.0 ECO DRC windows, seeds 1 to 4  020        drc                \-          \-   \-         \-        0    \-
+compact ECO, release 1.3.1         023        release sign-off   +11.2       0    +5.7       0         0    \-
+fast ECO, release 1.3.1            023        release sign-off   +37.0       0    +5.7       0         0    \-
+1.0 ECO, release 1.3.1             023        release sign-off   +26.2       0    +4.8       0         0    \-
 =================================  =========  =================  ==========  ===  =========  ========  ===  ==========
 
 The route without the blockage shows its global-route figures, since the
@@ -75,7 +81,8 @@ the ``scan_en`` miss in scan shift at FF, and the DRC runs time nothing. The
 compact drop search reads the released compact layout in the same way. The
 grade's trial with hold repair off the port nets alone shows the flow's
 figures at the end of the ECO stage, and its first layout, with its own pin
-order, was not kept. The ECO rows route only the 14 changed nets, with no
+order, was not kept. The ECO rows route only the changed nets (14, and 16 on the 1.0 outline
+from 020 on), with no
 overflow and no router violation, and give no area, since the ECO stages do
 not report it. Their cells are those of the released layouts, with eight
 more on the 1.0 outline.
@@ -83,16 +90,18 @@ more on the 1.0 outline.
 Last whole runs
 ---------------
 
-The release runs of 1.3 (``019-release-1.3.rst``) gave SIGNOFF PASS with
-``--release`` on the three ECO configurations, each on a clean clone's
-build, and their record checks equal the figures in ``signoff.csv``. From a
-clean clone, ``make signoff SIGNOFF_FLAGS=--release`` took 23, 21 and 20
-minutes for the compact, fast and 1.0 ECOs, the released layout and the
-ECO stages included. Memory was not measured. ``release-1.3-eco/``,
-``release-1.3-compact-eco/`` and ``release-1.3-fast-eco/`` hold the table of
-every bench run, the report excerpts and the census of each release run,
-written by ``make release-records``, and ``release-1.2*/``, ``release-1.1*/``
-and ``release-1.0/`` those of the earlier releases.
+The release runs of 1.3.1 (``023-release-1.3.1.rst``) gave SIGNOFF PASS
+with ``--release`` on the three ECO configurations and the three released
+ones, each on a clean clone's build, and their record checks equal the
+figures in ``signoff.csv``. From a clean clone, ``make signoff
+SIGNOFF_FLAGS=--release`` took 33, 30 and 33 minutes for the compact, fast
+and 1.0 ECOs with two runs sharing the machine, the released layout and the
+ECO stages included. Memory was not measured. ``release-1.3.1-eco/``,
+``release-1.3.1-compact-eco/``, ``release-1.3.1-fast-eco/`` and the three
+released ones hold the table of every bench run, the report excerpts and
+the census of each release run, written by ``make release-records``, and
+``release-1.3*/``, ``release-1.2*/``, ``release-1.1*/`` and ``release-1.0/``
+those of the earlier releases.
 
 ==============================  ==============================  ==============================  ==============================  ==============
 figure                          1.0 ECO                         compact ECO                     fast ECO                        limit
