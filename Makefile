@@ -3,7 +3,8 @@ DESIGN := corinna_zc
 
 # CONFIGURATIONS
 # base is the outline of release 1.0 and compact the smaller derivative. Both lay out the same netlist. The fast
-# grade (GRADE=fast) closes the core clock at 909 ps on the base outline, from a synthesis of its own. Each
+# grade (GRADE=fast) closes the core clock at 909 ps on the base outline, from a synthesis of its own. The
+# low-power derivative (GRADE=lp) is laid out on the base outline at 1.0 GHz from RTL of its own (lp/lp.mk). Each
 # configuration has its own settings, build folders and sign-off configuration, so that none is judged on another's
 # layout.
 OUTLINE ?= base
@@ -12,24 +13,26 @@ ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE is $(OUTLINE), not one of $(OUTLINES))
 endif
 GRADE ?= standard
-GRADES := standard fast
+GRADES := standard fast lp
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE is $(GRADE), not one of $(GRADES))
 endif
-ifeq ($(GRADE),fast)
+ifneq ($(filter fast lp,$(GRADE)),)
 ifneq ($(OUTLINE),base)
-$(error the fast grade is laid out on the base outline only)
+$(error the $(GRADE) grade is laid out on the base outline only)
 endif
-VARIANT := fast
+VARIANT := $(GRADE)
 else
 VARIANT := $(OUTLINE)
 endif
 SUFFIX_base :=
 SUFFIX_compact := _compact
 SUFFIX_fast := _fast
+SUFFIX_lp := _lp
 SIGNOFF_NAME_base := corinna_zc
 SIGNOFF_NAME_compact := corinna_zc-compact
 SIGNOFF_NAME_fast := corinna_zc-fast
+SIGNOFF_NAME_lp := corinna_zc-lp
 
 # ECO
 # ECO names the change that is applied to the released database of each configuration, and ECO=none builds and
@@ -39,6 +42,15 @@ ECO ?= flush_order
 ECOS := none flush_order
 ifeq ($(filter $(ECO),$(ECOS)),)
 $(error ECO is $(ECO), not one of $(ECOS))
+endif
+# The lp derivative is a base of its own. Its RTL already carries the flush_order change, so no ECO runs on it.
+ifeq ($(GRADE),lp)
+ifneq ($(origin ECO),file)
+ifneq ($(ECO),none)
+$(error the lp grade carries the flush_order change in its RTL and takes no ECO: use ECO=none or leave ECO unset)
+endif
+endif
+ECO := none
 endif
 ECO_SUFFIX := $(if $(filter none,$(ECO)),,_eco)
 
@@ -52,7 +64,7 @@ FINAL_CHAINS := $(if $(filter none,$(ECO)),$(LAYOUT)/scan/scan_chains.txt,$(FINA
 
 # CLOCK OF THE GRADE
 # The constraints read the core period and the crossing bound from the environment.
-GRADE_SUFFIX := $(if $(filter fast,$(GRADE)),_fast)
+GRADE_SUFFIX := $(if $(filter fast lp,$(GRADE)),_$(GRADE))
 SYNTH_SUFFIX := $(GRADE_SUFFIX)$(ECO_SUFFIX)
 DESIGN_FILE := design$(SYNTH_SUFFIX).json
 LAYOUT_NETLIST := $(BUILD)/synth$(GRADE_SUFFIX)/corinna_zc.v
@@ -69,7 +81,7 @@ PYTHON ?= python3
 all: place
 
 help:
-	@echo "make [OUTLINE=base|compact] [GRADE=standard|fast] [ECO=flush_order|none] bench | bench-four-state | bench-depths | eco-bench | eco-bench-frozen | eco-flush-cost | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | checks-bad | equiv | model | eco-drc-windows | ci | signoff [SIGNOFF_FLAGS=--record]"
+	@echo "make [OUTLINE=base|compact] [GRADE=standard|fast|lp] [ECO=flush_order|none] bench | bench-four-state | bench-depths | eco-bench | eco-bench-frozen | eco-flush-cost | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | checks-bad | equiv | model | eco-drc-windows | ci | signoff [SIGNOFF_FLAGS=--record]"
 
 # $(call expect_misses,NAME,COMMAND,OUTPUT,MISSES) runs a bad case that must fail and report each listed miss.
 define expect_misses
@@ -90,8 +102,11 @@ include flow/views.mk
 include model/model.mk
 include tests/checks.mk
 include tests/records.mk
+include lp/lp.mk
 include eco/eco.mk
 include tests/eco_bench.mk
+include lp/lp_bench.mk
+include scripts/port_activity.mk
 include flow/eco_drc.mk
 
 # CONTINUOUS INTEGRATION

@@ -1209,6 +1209,285 @@ both RTLs: it is the third bad case of ``make eco-bench-frozen``, and a
 listed miss of ``make eco-bench`` on the patched RTL. The bench cannot judge
 that sequence, since the locked model would need one image a flush.
 
+Low-power derivative
+--------------------
+
+``corinna_zc-lp`` is a derivative on the 1.0 outline that clocks each port of
+a register file only in the cycles that use it. Its RTL is that of release
+1.3, the frozen RTL with the ``flush_order`` patch, with one more patch on
+top, which make applies to copies after the ECO's patch. No rule below
+stalls S1, so a hit still takes 5 cycles from E0 to ``blend_valid`` and S1
+still issues one quad a cycle.
+
+At full load the register files draw 76.2 mW of the block's 90.6 mW in the
+release 1.3 sign-off of ``corinna_zc-eco``: 32.0 mW stated for the macros,
+43.0 mW on their sixteen clock pins, 1.0 mW of leakage and 0.1 mW on their
+other pins (``runs/024-lp-power-baseline.rst``). Their Liberty view charges each clock pin 1.345 pJ a transition
+whatever the port enables, about 2.7 mW for a pin clocked in every cycle at
+1.0 GHz. In the release all four clock pins of a lane's two macros sit on the
+lane clock, which runs while any quad is in S1 to S4. With per-pixel depth
+almost no tile owns a block, and the sustained hit workload then clocks no
+overflow port at all, which saves about 21.5 mW at full load. This estimate
+comes from the typical-only view. No power analysis of the derivative has
+been run.
+
+Register-file clocks
+~~~~~~~~~~~~~~~~~~~~
+
+Each memory wrapper holds two ``clock_gate`` cells behind the lane's root
+gate, one for the read clock and one for the write clock:
+
+==============  =================================  ======================================  =================  ==========
+macro port      gate                               enable                                  register           edge
+==============  =================================  ======================================  =================  ==========
+record read     ``u_record_ram.u_read_gate``       ``OP_QUAD`` or ``OP_READ_RECORD``       issue register     E2
+overflow read   ``u_overflow_ram.u_read_gate``     ``OP_READ_OVERFLOW``, or ``OP_QUAD``    issue register     E2
+                                                   with ``issue_overflow_read``
+record write    ``u_record_ram.u_write_gate``      ``s3_record_write``                     S3 register        E4
+overflow write  ``u_overflow_ram.u_write_gate``    ``s3_overflow_write``                   S3 register        E4
+==============  =================================  ======================================  =================  ==========
+
+Each enable also drives the macro's ``ren_in`` or ``wen_in``, as in the
+release. It comes from a register that is loaded at the edge before the one
+it clocks: the read enables from the issue register in the tag unit, through
+a decode of the op and one bit, and the write enables straight from the
+lane's S3 register. Each therefore has the whole cycle less its route to the
+lane and the gate's setup. That setup is taken at the gate's clock pin,
+which sits on the macro clock branch ahead of the lane's registers (section
+Floorplan), where the read addresses are already timed.
+
+The test enable of every gate is ``scan_en``, as at the root gates. In scan
+shift the gates are open and the macros see every shift edge, with the
+enables that the chains hold, as they did on the lane clock. In capture the
+gates follow their enables.
+
+The clock tree step that hangs the macro clock pins on a branch of their own
+hangs the gates' clock pins there instead, so that no gate is bypassed, and
+the gate takes the place of the buffer that drove each macro, so that the
+branch gains no stage. Each of the sixteen macro clock pins must keep at
+least the lead over its lane's registers that it has on the 1.0 layout.
+
+Read data between reads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A stopped read clock leaves ``rdata_out`` holding the last word read. We take
+this from the kit's views of both macros:
+
+- The Liberty view gives ``rdata_out`` one arc, ``rising_edge`` from ``rclk``
+  (218 ps), with no arc from ``ren_in``, no function and no three-state
+  condition. The output changes only after a read clock edge.
+- The kit's Verilog model has other ports than the Liberty view and the LEF
+  (one ``clk``, with ``ce_in``, ``we_in`` and ``addr_in``). It assigns
+  ``rd_out`` only at a clock edge, the addressed word with ``ce_in`` high and
+  an unknown word with it low.
+- Our own models behind the wrappers do the same with ``ren_in``.
+
+With a running clock and the read enable low the models give an unknown
+word, and with a stopped clock they hold the last one. Neither view states
+that the output holds, and the production memories must confirm it. The
+design does not rely on it. S3 takes a record word only for ``OP_QUAD`` and
+``OP_READ_RECORD``, which always clock the record read port, and an overflow
+word only for an expanded pixel of a quad or for ``OP_READ_OVERFLOW``. The
+rules below make sure that the macro was read at the edge before, unless a
+bypass gives the word.
+
+An assertion in every lane, ``overflow_word_read``, stops a simulation when
+S3 takes the overflow macro's output for an expanded pixel or a write-back
+read and no overflow read was enabled at the last edge. It is left out of
+synthesis. With the S4 term of the rule below removed, ``test=expand`` stops
+at it (``make lp-bench-bad``).
+
+Overflow reads
+~~~~~~~~~~~~~~
+
+The issue register carries one more bit, ``issue_overflow_read``. S1 sets it
+for a quad when either of these holds, and clears it otherwise:
+
+- the quad's tile owns a block (``slot_owned``)
+- the quad in S4 is a quad of the same slot without a block that can expand a
+  pixel (``stage4_blockless``), which takes its block at the edge on which
+  this quad issues
+
+Bubbles and clear writes load the bit as 0, and it has no reset. The lanes
+read the overflow file on ``OP_READ_OVERFLOW`` and on ``OP_QUAD`` with the
+bit set. The two terms are those that already select ``issue_block``, so the
+bit is set exactly when the read address names a block.
+
+A quad uses a pixel's overflow word only when the record word in S3 has
+``expanded`` set, and then it uses it whether or not it covers the pixel,
+because an uncovered pixel is re-encoded too and its index bits give
+``expanded_after``, which the tag unit counts. When that record comes from the
+S3 or S4 bypass, the overflow word comes with it, because a quad that writes
+an expanded record writes its overflow word at the same edge, and both
+bypasses compare slot and quad. When the record comes from the macro, the
+write that expanded the pixel landed no later than the quad's issue edge E1,
+since a write at the read edge E2 returns the old word. That write was either
+a fill's, and the tile has owned its block since the end of the fill's record
+part, or a quad's. A quad of a tile that owns a block leaves it owned. A quad
+of a tile without one commits its block at its own E4, which the table places
+against Q's edges.
+
+In the table, P is a quad of tile T, which has no block, and P gives pixel
+p a third depth. Q is a later quad of T at the same quad position, so it
+holds p. The distance is the number of core edges from P's issue edge to
+Q's, and all edges are Q's.
+
+=========  ====================  ==========================  ==================
+distance   P takes the block at  Q's overflow word for p     bit of Q
+=========  ====================  ==========================  ==================
+1          E3                    S3 bypass                   0
+2          E2, Q's read edge     S4 bypass                   0
+3          E1, Q's issue edge    macro                       1, by the S4 term
+4 or more  before E1             macro                       1, by ownership
+=========  ====================  ==========================  ==================
+
+A tile without a block has no expanded pixel, so at distances 1 and 2 the
+pixels of Q that P did not expand are compressed and need no word. A tile
+keeps its block while it has an expanded pixel and while any of its quads is
+in flight or at the head of S0, so the owner that S1 sees still owns the
+block at E2. A set bit with a word that is not used costs a read and nothing
+else.
+
+Hazards
+~~~~~~~
+
+Each hazard has a name for its directed case. Edges are those of Q, the
+quad under test. The bit column gives the value that S1 loads. Where it says
+required, a 0 is a fault that the lanes' assertion reports and that can
+change Q's result. Elsewhere the other value would also be correct, and a 1
+only costs a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 10 30
+
+   * - hazard
+     - sequence and cycle
+     - bit of Q
+     - reason
+   * - ``take_distance_1``
+     - P, a quad of T without a block, gives pixel p a third depth. Q, at
+       P's quad position, issues one edge after P. P takes the block at
+       E3.
+     - 0
+     - Q reads before P's write. The S3 bypass gives p's record and
+       overflow word.
+   * - ``take_distance_2``
+     - As above, with Q two edges after P. P takes the block at E2, Q's
+       read edge, and the macro gives the old word.
+     - 0
+     - The S4 bypass gives both words.
+   * - ``take_distance_3``
+     - As above, with Q three edges after P. P is in S4 during Q's S1 cycle
+       and takes the block at E1.
+     - 1, required
+     - P's write has landed when Q reads at E2, and P has left S4 before Q
+       reaches S3, so only the macro holds the word. ``slot_owned`` is
+       still clear in Q's S1 cycle, and the S4 term sets the bit.
+   * - ``take_distance_4``
+     - As above, with Q four or more edges after P.
+     - 1, required
+     - T owns the block in Q's S1 cycle.
+   * - ``take_other_quad``
+     - As the first three, with Q at another quad position of T, whose
+       pixels P does not hold.
+     - as at the same distance
+     - Q's pixels are compressed, so no word is used. At distance 3 the
+       read is made for nothing.
+   * - ``take_without_expansion``
+     - P in S4 is a quad of T without a block that can expand and expands
+       nothing. Q issues at E1, three edges after P.
+     - 1
+     - The S4 term does not wait for P's result. T takes no block and Q's
+       pixels are compressed.
+   * - ``two_takers``
+     - P1 and P2, quads of T without a block, issue on consecutive edges
+       and expand pixels at different positions. P1 takes the block at its
+       E4, and P2 writes into it through the forwarded ``s3_block`` and takes
+       none. Q, at P2's quad position, issues three edges after P2.
+     - 1, required
+     - P2's write has landed before Q's read and no bypass holds it. The bit
+       comes from T's ownership, taken by P1, since P2 never counts as a
+       quad without a block in S4.
+   * - ``owner_cannot_expand``
+     - T owns a block and has an expanded pixel at Q's quad position, which
+       Q may leave uncovered. Q cannot
+       expand a pixel (depth writes off, or one depth on every fully covered
+       pixel).
+     - 1, required
+     - Q keeps or compresses the pixel and needs its depths c and d and its
+       index bits. The bit does not depend on the kind of quad.
+   * - ``return_under_quads``
+     - Quad M brings T's expanded count to zero, and quads of T follow M at
+       distances 1 to 3.
+     - 1
+     - The block stays while a quad of T is in flight or at the head of S0.
+       Every pixel is compressed once M has merged, and for M's pixel the
+       bypasses give M's compressed record.
+   * - ``return_edge``
+     - T's block returns at edge R, when T's count is zero, no quad of T is
+       in flight and the head of S0 is not a quad of T. No quad of T issues
+       at R. Q issues at R+1 or later.
+     - 0
+     - Every pixel of T is compressed and every write of T has landed.
+   * - ``retake_after_return``
+     - After ``return_edge``, a quad of T expands a pixel again and takes
+       the first free block, which may be another one. Q follows at
+       distances 1 to 4.
+     - as in the first four rows
+     - ``issue_block`` names the new block, through the S4 term at
+       distance 3 and through ``slot_block`` later.
+   * - ``writeback_read``
+     - The ``OP_READ_OVERFLOW`` bubbles of a 32-beat write-back of T read
+       its block at their E2, and again in a replay after a fabric reset.
+     - 0, not used
+     - The op alone enables the read. T is EVICTING and keeps its block
+       until the B response, and no quad of T is in flight or issues, so no
+       bypass or write meets the reads. A write-back that starts at the edge
+       on which T's block returns is 16 beats and reads no overflow word.
+   * - ``expanded_fill``
+     - A fill of T whose records hold an expanded pixel. T owns its block
+       from the end of the record part, the 16 ``OP_WRITE_OVERFLOW`` bubbles
+       follow, and T becomes VALID_CLEAN at the edge on which the last one
+       lands. Q, the first quad of T at an expanded pixel, issues one edge
+       later at the earliest.
+     - 1, required
+     - Only the macro holds the filled overflow words. The fill's bubbles
+       carry 0 and read nothing. A fill of a compressed tile gives its
+       promise back, and its quads carry 0.
+   * - ``clear_of_owner``
+     - ``CLEAR`` of T while T owns a block. The clear starts only with no
+       quad of T in flight, drops the block at its start edge and writes 16
+       compressed records. T is FILLING until the last one lands, and Q
+       issues after that.
+     - 0
+     - Every record of T is compressed. The clear writes carry 0 and read
+       nothing.
+   * - ``core_reset``
+     - The core reset is asserted with quads of owner tiles and of tiles
+       without a block in S1 to S4. At the first edge with the internal
+       reset, the op of the issue register, the lanes' S2 op, their S3 and
+       S4 write flags, the slot states and ``slot_owned`` clear. A write
+       enabled by the S3 register still lands at that edge, as in the
+       release. Q is the first quad of a tile after the release.
+     - by the rule
+     - Every slot is INVALID after the reset, so Q's tile was filled or
+       cleared first and holds an expanded record only with a kept block.
+       The bit has no reset and is read only with ``OP_QUAD``. The macros
+       keep their words and their last read word, which is unknown after
+       power-up and never used.
+   * - ``fabric_reset``
+     - The fabric reset is asserted with quads of owner tiles in flight, a
+       fill of an expanded tile in its record or overflow part, and a
+       32-beat write-back waiting for its B response.
+     - by the rule
+     - The tag state stays and hits go on, so the rows above hold
+       unchanged. A fill in its record part starts again and decides again
+       whether to keep a block. One in its overflow part asks for its
+       overflow beats again and writes them into the block that it kept.
+       T's quads wait while T is FILLING. The write-back is read again as
+       in ``writeback_read``.
+
 Protocol models
 ---------------
 

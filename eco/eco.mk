@@ -1,26 +1,31 @@
 # PATCHED SOURCES
 # An ECO keeps the frozen RTL and the locked bench as they are. make copies them, applies the ECO's patches to the
 # copies, and rewrites a copy only when its content changes, so that synthesis and the bench rerun only then.
-ECO_SOURCES := $(BUILD)/eco/$(ECO)
-ECO_RTL_PATCH := eco/$(ECO)/rtl.patch
-ECO_BENCH_PATCH := eco/$(ECO)/bench.patch
+# A derivative built on an ECO's RTL names that ECO in SOURCE_ECO, its own folder in SOURCE_DIR, and the patches
+# that go on after the ECO's in SOURCE_PATCHES (lp/lp.mk).
+SOURCE_ECO ?= $(ECO)
+ECO_SOURCES := $(or $(SOURCE_DIR),$(BUILD)/eco/$(SOURCE_ECO))
+ECO_RTL_PATCH := eco/$(SOURCE_ECO)/rtl.patch
+ECO_BENCH_PATCH := eco/$(SOURCE_ECO)/bench.patch
 
 .PHONY: eco-sources
 eco-sources:
-	@test -f $(ECO_RTL_PATCH) || { echo "eco-sources: no ECO named $(ECO)"; exit 1; }
+	@test -f $(ECO_RTL_PATCH) || { echo "eco-sources: no ECO named $(SOURCE_ECO)"; exit 1; }
 	@rm -rf $(ECO_SOURCES)/new && mkdir -p $(ECO_SOURCES)/new
 	@cp -r rtl tb $(ECO_SOURCES)/new/
 	@patch -s -d $(ECO_SOURCES)/new -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH)
 	@if [ -f $(ECO_BENCH_PATCH) ]; then patch -s -d $(ECO_SOURCES)/new -p1 --no-backup-if-mismatch < $(ECO_BENCH_PATCH); fi
+	$(if $(SOURCE_PATCHES),@for file in $(SOURCE_PATCHES); do \
+	  patch -s -d $(ECO_SOURCES)/new -p1 --no-backup-if-mismatch < $$file || exit 1; done)
 	@cd $(ECO_SOURCES)/new && find rtl tb -type f | while read -r file; do \
 	  mkdir -p ../$$(dirname $$file); cmp -s $$file ../$$file || cp $$file ../$$file; done
 	@rm -rf $(ECO_SOURCES)/new
-	@echo "eco-sources: $(ECO) patched into $(ECO_SOURCES)"
+	@echo "eco-sources: $(SOURCE_ECO)$(if $(SOURCE_PATCHES), and $(SOURCE_PATCHES)) patched into $(ECO_SOURCES)"
 
 # The synthesis of the patched RTL reads the copies, which eco-sources rewrites only where they change.
 ECO_RTL_FILES := $(filter $(ECO_SOURCES)/%,$(SYNTH_RTL))
 ifneq ($(ECO_RTL_FILES),)
-$(ECO_RTL_FILES) &: $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH)) $(wildcard rtl/*.sv rtl/sim/*.sv tb/*.sv)
+$(ECO_RTL_FILES) &: $(ECO_RTL_PATCH) $(wildcard $(ECO_BENCH_PATCH)) $(SOURCE_PATCHES) $(wildcard rtl/*.sv rtl/sim/*.sv tb/*.sv)
 	$(MAKE) eco-sources
 endif
 

@@ -25,8 +25,10 @@ CHECK_POWER_DIR ?= $(CHECK_DIR)/power
 
 # SOURCES AND CELL MODELS
 # The kit has models of its RVT cells only. The LVT and SLVT cells get modules that wrap the RVT model.
-CHECK_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CHECK_BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# The lp derivative's checks read its own RTL and bench, which no other configuration's netlist holds.
+CHECK_DESIGN_FILE := $(if $(filter lp,$(VARIANT)),$(DESIGN_FILE),design.json)
+CHECK_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN_FILE)"))["files"]))')
+CHECK_BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN_FILE)"))["bench"]["files"]))')
 CHECK_KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
                     asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                     asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
