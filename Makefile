@@ -130,15 +130,24 @@ ci:
 	$(MAKE) ECO=none GRADE=fast check-floorplan bench-reopen bench-reopen-bad views-same-slot-bad
 	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml --early $(BUILD)/layout_fast/spares/spares.def \
 	  --out $(BUILD)/signoff/early_fast
-	@echo "ci: 13 passed, 0 failed"
+	$(MAKE) lp-sources
+	$(SIGNOFF) run signoff/$(DESIGN)_lp.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci_lp
+	$(MAKE) lp-bench-bad macro-clocks-bad
+	$(MAKE) GRADE=lp check-floorplan
+	$(SIGNOFF) run signoff/$(DESIGN)_lp.toml --early $(BUILD)/layout_lp/spares/spares.def \
+	  --out $(BUILD)/signoff/early_lp
+	@echo "ci: 18 passed, 0 failed"
 
 # SIGN-OFF
 # From a clean checkout: synthesis and layout to the GDS, the whole sign-off run, then the project's own checks,
-# which read the parasitics that sign-off extracted.
+# which read the parasitics that sign-off extracted. Every own check runs, and the target fails if any of them does.
 SIGNOFF_FLAGS ?=
 
 signoff: layout
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
-	$(MAKE) views-compare VIEWS_SIGNOFF_PARASITICS=$(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
-	$(MAKE) equivalence-final
-	$(MAKE) -k checks POWER_SPEF=$(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
+	@status=0; \
+	  $(MAKE) views-compare VIEWS_SIGNOFF_PARASITICS=$(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics || status=1; \
+	  $(MAKE) equivalence-final || status=1; \
+	  $(MAKE) -k checks POWER_SPEF=$(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef || status=1; \
+	  if [ $$status -ne 0 ]; then echo "signoff: an own check failed, see above"; fi; \
+	  exit $$status

@@ -63,6 +63,31 @@ set_case_analysis 0 [get_ports scan_en]
 repair_setup -skip_cell_moves
 unset_case_analysis [get_ports scan_en]
 repair_hold -hold_margin 10 -skip_cell_moves
+
+# SCAN ENABLE FROM THE FABRIC CLOCK
+# In scan shift the two clocks are in phase, and scan_en launched at the fabric registers' mean arrival reaches the
+# core registers' SE pins, a path that functional timing leaves between unrelated clocks. Where a configuration's
+# core registers are clocked well after the fabric's (eco_scan_enable_hold_extra, in ps), scan_en's minimum delay is
+# taken that much earlier for one more hold repair, and the constraints' own values are then set again.
+if {[info exists eco_scan_enable_hold_extra]} {
+  set core_edge [at_mean_arrival core_clk]
+  set fabric_edge [at_mean_arrival fabric_clk]
+  set_input_delay {*}$core_edge -max 500 [get_ports scan_en]
+  set_input_delay {*}$core_edge -min [expr {-$eco_scan_enable_hold_extra}] [get_ports scan_en]
+  set_input_delay {*}$fabric_edge -max 500 -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric_edge -min [expr {-$eco_scan_enable_hold_extra}] -add_delay [get_ports scan_en]
+  repair_hold -hold_margin 10 -skip_cell_moves
+  set_input_delay {*}$core_edge -max 500 [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+  set_input_delay {*}$fabric_edge -max 500 -add_delay [get_ports scan_en]
+  set_input_delay {*}$fabric_edge -min 0 -add_delay [get_ports scan_en]
+}
+
+# A hold buffer on a long scan wire can leave its load's slew over the limit, so the slews are repaired once more
+# where a configuration asks for it.
+if {[info exists eco_slew_after_hold] && $eco_slew_after_hold} {
+  repair_design -slew_margin 3
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZE NEW AND RESIZED CELLS

@@ -1,7 +1,7 @@
 BUILD ?= build
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/corinna_zc.v
 # A configuration's settings may source the base outline's, which then count as its inputs too.
-LAYOUT_SETTINGS := $(if $(filter fast,$(VARIANT)),flow/outlines/base.tcl) flow/outlines/$(VARIANT).tcl
+LAYOUT_SETTINGS := $(if $(filter fast lp,$(VARIANT)),flow/outlines/base.tcl) flow/outlines/$(VARIANT).tcl
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_DONT_USE ?= $(BUILD)/cell_list/excluded.txt
 OPENROAD ?= openroad
@@ -40,8 +40,9 @@ $(LAYOUT)/floorplan/floorplan.odb $(LAYOUT)/floorplan/floorplan.def &: $(LAYOUT_
     $(call layout_stamp,flow/floorplan.tcl)
 	$(call layout_stage,floorplan,,$(LAYOUT)/floorplan/floorplan.odb)
 
-# The fast grade's pins are those of the 1.0 layout, which the base configuration's own pins stage writes.
-PINS_FROM := $(if $(filter fast,$(VARIANT)),$(BUILD)/layout/pins/pins.def)
+# The fast grade's pins and the lp derivative's are those of the 1.0 layout, which the base configuration's own
+# pins stage writes.
+PINS_FROM := $(if $(filter fast lp,$(VARIANT)),$(BUILD)/layout/pins/pins.def)
 ifneq ($(PINS_FROM),)
 $(PINS_FROM): FORCE
 	$(MAKE) GRADE=standard OUTLINE=base PINS_FROM= $@
@@ -76,9 +77,13 @@ $(LAYOUT)/spares/spares.odb $(LAYOUT)/spares/spares.def $(LAYOUT)/spares/spares.
 SPARE_PITCH := $(lastword $(shell sed -n 's/^set spare_pitch //p' $(LAYOUT_SETTINGS)))
 PLACED_STAGE := $(if $(filter {},$(SPARE_PITCH)),place/placed,spares/spares)
 
-$(LAYOUT)/cts/cts.odb $(LAYOUT)/cts/cts.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/cts.tcl) \
+# The lp derivative clocks each register-file pin through a clock gate of its wrapper, which a tree script of its
+# own places and sizes.
+CTS_SCRIPT := $(if $(filter lp,$(VARIANT)),cts_gated,cts)
+
+$(LAYOUT)/cts/cts.odb $(LAYOUT)/cts/cts.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/$(CTS_SCRIPT).tcl) \
     $(call layout_stamp,$(LAYOUT)/$(PLACED_STAGE).odb)
-	$(call layout_stage,cts,$(LAYOUT)/$(PLACED_STAGE).odb,$(LAYOUT)/cts/cts.odb)
+	$(call layout_stage,$(CTS_SCRIPT),$(LAYOUT)/$(PLACED_STAGE).odb,$(LAYOUT)/cts/cts.odb)
 
 $(LAYOUT)/route/route.odb $(LAYOUT)/route/route.def &: $(LAYOUT_COMMON) $(call layout_stamp,flow/route.tcl) \
     $(call layout_stamp,$(LAYOUT)/cts/cts.odb) $(call layout_stamp,$(LAYOUT)/pdn/feed_points_VDD.csv)
@@ -148,6 +153,39 @@ paths: $(LAYOUT)/$(PATHS_DB_$(PATHS_STAGE))
 	  $(PNR) flow/paths.tcl > $(LAYOUT)/paths/$(PATHS_STAGE).log 2>&1 || { tail -n 20 $(LAYOUT)/paths/$(PATHS_STAGE).log; exit 1; }
 	$(PYTHON) scripts/path_classes.py $(LAYOUT)/paths/$(PATHS_STAGE).txt --period $(CORE_PERIOD_PS)
 endif
+
+# REGISTER FILE CLOCK LEADS
+# make macro-clocks reports each register-file clock pin's lead over its lane's registers after the tree, at SS and
+# FF, beside the same figures of MACRO_CLOCKS_REFERENCE, a tree stage's database of the 1.0 layout, and fails where
+# a pin leads by less than it does there.
+MACRO_CLOCKS_REFERENCE ?= $(BUILD)/layout/cts/cts.odb
+MACRO_CLOCKS_CORNERS := SS FF
+MACRO_CLOCKS_DIR := $(LAYOUT)/macro_clocks
+
+# $(call macro_clocks,DATABASE,CORNER,NAME) writes the leads of one database at one corner into NAME.tsv.
+define macro_clocks
+	@mkdir -p $(MACRO_CLOCKS_DIR)
+	@LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) LAYOUT_INPUT_DB=$(abspath $(1)) \
+	  MACRO_CLOCKS_CORNER=$(2) MACRO_CLOCKS_OUT=$(abspath $(MACRO_CLOCKS_DIR))/$(3).tsv $(PNR) flow/macro_clocks.tcl \
+	  > $(MACRO_CLOCKS_DIR)/$(3).log 2>&1 || { tail -n 20 $(MACRO_CLOCKS_DIR)/$(3).log; exit 1; }
+
+endef
+
+.PHONY: macro-clocks macro-clocks-bad
+macro-clocks: $(LAYOUT)/cts/cts.odb
+	@test -f $(MACRO_CLOCKS_REFERENCE) || { echo "macro-clocks: no reference database $(MACRO_CLOCKS_REFERENCE)"; exit 1; }
+	$(foreach corner,$(MACRO_CLOCKS_CORNERS),$(call macro_clocks,$<,$(corner),leads_$(corner)))
+	$(foreach corner,$(MACRO_CLOCKS_CORNERS),$(call macro_clocks,$(MACRO_CLOCKS_REFERENCE),$(corner),reference_$(corner)))
+	@$(PYTHON) scripts/macro_clock_leads.py --leads $(MACRO_CLOCKS_CORNERS:%=$(MACRO_CLOCKS_DIR)/leads_%.tsv) \
+	  --reference $(MACRO_CLOCKS_CORNERS:%=$(MACRO_CLOCKS_DIR)/reference_%.tsv) > $(MACRO_CLOCKS_DIR)/leads.txt; \
+	  status=$$?; cat $(MACRO_CLOCKS_DIR)/leads.txt; exit $$status
+
+# Against the 1.0 leads, one pin leads by 2 ps less at FF and another is missing at SS.
+macro-clocks-bad:
+	$(call expect_misses,macro-clocks-bad,$(PYTHON) scripts/macro_clock_leads.py \
+	  --leads tests/cases/macro_clocks_bad/leads_SS.tsv tests/cases/macro_clocks_bad/leads_FF.tsv \
+	  --reference tests/cases/macro_clocks_bad/reference_SS.tsv tests/cases/macro_clocks_bad/reference_FF.tsv, \
+	  $(BUILD)/macro_clocks_bad.txt,tests/cases/macro_clocks_bad/expected_misses.txt)
 
 # DROP BY BUMP PHASE
 # The grid stage writes feed points on a 5 um step of bump phases. drop-phases writes them again by the same rule

@@ -124,8 +124,8 @@ views-compare-bad:
 	  $(VIEWS)/compare_straps_bad.txt,tests/cases/views_straps_bad/expected_misses.txt)
 
 # SAME SLOT
-# The fast grade takes the 1.0 outline's slot in a chip, so its LEF must give the 1.0 LEF's outline, pins and
-# supply pins. The 1.0 LEF comes from the base configuration's own build.
+# The fast grade and the lp derivative take the 1.0 outline's slot in a chip, so each LEF must give the 1.0 LEF's
+# outline, pins and supply pins. The 1.0 LEF comes from the base configuration's own build.
 BASE_LEF := $(BUILD)/views/corinna_zc.lef
 
 .PHONY: views-same-slot views-same-slot-bad

@@ -131,3 +131,25 @@ corinna_zc-fast-eco,setup_slack_ns,0.037018
 corinna_zc-fast-eco,synth_cells,35041
 corinna_zc-fast-eco,timed_endpoints,43872
 corinna_zc-fast-eco,wire_length_um,312039
+corinna_zc-lp,bench_eight_tile_quads_per_kcycle,1000
+corinna_zc-lp,bench_hit_latency_cycles,5
+corinna_zc-lp,bench_hit_quads_per_kcycle,1000
+corinna_zc-lp,bench_idle_end_ns,3736.5
+corinna_zc-lp,bench_idle_start_ns,1636.5
+corinna_zc-lp,bench_load_end_ns,1453.5
+corinna_zc-lp,bench_load_start_ns,453.5
+corinna_zc-lp,bench_owner_hits_quads_per_kcycle,1000
+corinna_zc-lp,bench_persample_quads_per_kcycle,24
+corinna_zc-lp,cell_area_um2,5819.81
+corinna_zc-lp,core_area_um2,13359.7
+corinna_zc-lp,die_area_um2,13873.8
+corinna_zc-lp,excepted_endpoints,2722
+corinna_zc-lp,exceptions,10
+corinna_zc-lp,hold_slack_ns,0.013661
+corinna_zc-lp,max_delays_ns,1
+corinna_zc-lp,period_ns,1
+corinna_zc-lp,power_mw,67.4938
+corinna_zc-lp,setup_slack_ns,0.032431
+corinna_zc-lp,synth_cells,34777
+corinna_zc-lp,timed_endpoints,43928
+corinna_zc-lp,wire_length_um,301490

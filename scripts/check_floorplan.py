@@ -15,6 +15,7 @@ OUTLINES = {                       # frozen die in um, and the band of placed ut
     "base": ((143.532, 96.660), (0.53, 0.62)),
     "compact": ((132.840, 88.560), (0.63, 0.75)),
     "fast": ((143.532, 96.660), (0.53, 0.66)),
+    "lp": ((143.532, 96.660), (0.53, 0.62)),
 }
 ASPECT = 1.5
 CHANNEL_MIN_UM = 14.0
