@@ -81,7 +81,7 @@ PYTHON ?= python3
 all: place
 
 help:
-	@echo "make [OUTLINE=base|compact] [GRADE=standard|fast|lp] [ECO=flush_order|none] bench | bench-four-state | bench-depths | eco-bench | eco-bench-frozen | eco-flush-cost | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | checks-bad | equiv | model | eco-drc-windows | ci | signoff [SIGNOFF_FLAGS=--record]"
+	@echo "make [OUTLINE=base|compact] [GRADE=standard|fast|lp] [ECO=flush_order|none] bench | bench-four-state | bench-depths | eco-bench | eco-bench-frozen | eco-flush-cost | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | checks-bad | equiv | model | eco-drc-windows | window-power | window-power-bad | ci | signoff [SIGNOFF_FLAGS=--record]"
 
 # $(call expect_misses,NAME,COMMAND,OUTPUT,MISSES) runs a bad case that must fail and report each listed miss.
 define expect_misses
@@ -107,6 +107,7 @@ include eco/eco.mk
 include tests/eco_bench.mk
 include lp/lp_bench.mk
 include scripts/port_activity.mk
+include scripts/full_load_power.mk
 include flow/eco_drc.mk
 
 # CONTINUOUS INTEGRATION
