@@ -132,9 +132,9 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml --early $(BUILD)/layout_fast/spares/spares.def \
 	  --out $(BUILD)/signoff/early_fast
 	$(MAKE) lp-sources
-	$(SIGNOFF) run signoff/$(DESIGN)_lp.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci_lp
-	$(MAKE) lp-bench-bad macro-clocks-bad
 	$(MAKE) GRADE=lp check-floorplan
+	$(SIGNOFF) run signoff/$(DESIGN)_lp.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci_lp
+	$(MAKE) lp-bench-bad lp-clock-gates-bad lp-cases-bad macro-clocks-bad
 	$(SIGNOFF) run signoff/$(DESIGN)_lp.toml --early $(BUILD)/layout_lp/spares/spares.def \
 	  --out $(BUILD)/signoff/early_lp
 	@echo "ci: 18 passed, 0 failed"

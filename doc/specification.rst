@@ -1227,9 +1227,10 @@ whatever the port enables, about 2.7 mW for a pin clocked in every cycle at
 1.0 GHz. In the release all four clock pins of a lane's two macros sit on the
 lane clock, which runs while any quad is in S1 to S4. With per-pixel depth
 almost no tile owns a block, and the sustained hit workload then clocks no
-overflow port at all, which saves about 21.5 mW at full load. This estimate
-comes from the typical-only view. No power analysis of the derivative has
-been run.
+overflow port at all, which saves about 21.5 mW at full load. The
+derivative's sign-off run gives 67.5 mW on the workload's load window, with
+19.9 mW on the clock pins (``runs/028-lp-signoff.rst``). Both figures rest
+on the typical-only view.
 
 Register-file clocks
 ~~~~~~~~~~~~~~~~~~~~
@@ -1259,13 +1260,24 @@ Floorplan), where the read addresses are already timed.
 The test enable of every gate is ``scan_en``, as at the root gates. In scan
 shift the gates are open and the macros see every shift edge, with the
 enables that the chains hold, as they did on the lane clock. In capture the
-gates follow their enables.
+gates follow their enables. An assertion in every clock gate of the
+derivative, ``clock_stopped``, stops a simulation when a gate passes a clock
+edge while its enable and its test enable are both low. It is left out of
+synthesis.
 
 The clock tree step that hangs the macro clock pins on a branch of their own
-hangs the gates' clock pins there instead, so that no gate is bypassed, and
-the gate takes the place of the buffer that drove each macro, so that the
-branch gains no stage. Each of the sixteen macro clock pins must keep at
-least the lead over its lane's registers that it has on the 1.0 layout.
+hangs the gates' clock pins there instead, so that no gate is bypassed. Each
+of the sixteen macro clock pins must keep at least the lead over its lane's
+registers that it has on the 1.0 layout. After the tree is built, each
+lane's root gate becomes an ``ICGx8DC``, a ``BUFx12f`` beside each register
+file drives its two gates (``ICGx8DC``, 2 um from the pins), and the lane's
+register tree moves behind a ``BUFx12f`` beside the root gate. The register
+files stay two stages below the root gate and the registers gain one, so
+every pin leads by more than on the 1.0 layout, by at least 23.1 ps at SS
+and 13.1 ps at FF after routing (``runs/025-lp-register-file-clocks.rst``).
+The lanes' registers are then clocked up to 12 ps later than on the 1.0
+layout, which the ECO stage allows for in the hold of ``scan_en`` in scan
+shift (``runs/028-lp-signoff.rst``).
 
 Read data between reads
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1462,7 +1474,9 @@ only costs a read.
        issues after that.
      - 0
      - Every record of T is compressed. The clear writes carry 0 and read
-       nothing.
+       nothing. If T takes its old block again, the block still holds T's
+       words at the pixels that the clear compressed, and Q's bit is set
+       for a word that it does not use.
    * - ``core_reset``
      - The core reset is asserted with quads of owner tiles and of tiles
        without a block in S1 to S4. At the first edge with the internal
@@ -1487,6 +1501,26 @@ only costs a read.
        overflow beats again and writes them into the block that it kept.
        T's quads wait while T is FILLING. The write-back is read again as
        in ``writeback_read``.
+
+Bench
+~~~~~
+
+The derivative's bench patch adds a directed case for each hazard above,
+under its name. The cases run at the end of ``test=expand``, which carries
+them into sign-off, and alone as ``+case=NAME`` (``make lp-cases``), because
+``core_reset`` and ``fabric_reset`` are also names of standard runs. Before
+Q each case reads an owner's block at Q's quad position, so that a read that
+Q skips leaves another tile's word on the macro outputs. Hits of a tile
+without a block that cannot expand a pixel issue one an edge and set the
+distance from P to Q. A wrong word then shows in Q's result, in a
+write-back or in L2 at the next flush.
+
+``make lp-cases-bad`` runs every case on eight copies of the derivative's
+RTL, each with one wrong rule, once with the lanes' assertion and once with
+``+no_assertions``, which leaves the bench's own checks to judge alone. Each
+run must fail or pass as ``tests/cases/lp_hazards_bad/expected_misses.txt``
+lists it, and every case must fail on some rule with the bench's checks
+alone.
 
 Protocol models
 ---------------
