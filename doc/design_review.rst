@@ -628,3 +628,85 @@ checked.
 The stitch first took the nearest pair on the chain, which sits on another
 gated clock's leaf and left 1.7 ps of hold at FF into the new flop's SI. The
 pair kept is on the flop's own leaf, 3.4 um away, with 33 ps.
+
+Release 1.4 plan
+----------------
+
+The plan derives ``corinna_zc-lp``, which gates each register file's read
+and write clock by that port's enable. Reading it against the release
+layouts gave one serious fault before any layout, and the derivative's
+runs gave four more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 10 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The released layouts close the S3 read path (+26.2 ps at SS on
+       ``corinna_zc-eco``) and the macros' input hold only because the
+       register files are clocked ahead of their lane's registers. A gate in
+       the wrapper as one more stage adds about 60 ps at SS at each clock
+       pin, which would turn that path negative and bring back the hold
+       buffers of the first layout.
+     - serious
+     - The port gates sit beside each register file, 2 um from its pins,
+       behind one buffer, and the lane's register tree moves behind a buffer
+       beside the lane gate, so the files stay two stages below the gate
+       and the registers gain one. Every one of the sixteen pins keeps at
+       least its 1.0 lead, at SS and FF, and the gate enables are timed
+       against the gates' own clock.
+     - ``make GRADE=lp macro-clocks`` and the lead table in
+       ``runs/025-lp-register-file-clocks.rst``, the derivative's setup at
+       SS by class (S3 read +32.4 ps) and hold at FF (+13.7 ps) in
+       ``runs/028-lp-signoff.rst``
+   * - P5
+     - The plan took the register files to lead their lane's registers by
+       28 to 50 ps in every lane. In the release tree lane 2's lead by 4.4 to
+       7.1 ps at SS, so "at least its 1.0 lead" asks little of that lane.
+     - low
+     - The derivative's lane 2 pins lead by 33.8 to 37.1 ps at SS. The
+       release layouts are unchanged, and the README lists the release's
+       small lane 2 lead.
+     - ``runs/025-lp-register-file-clocks.rst``
+   * - P6
+     - The derivative's lane registers sit one buffer lower in the tree, and
+       in scan shift ``scan_en`` launched from the fabric clock reached their
+       SE pins with 0.1 ps of hold at FF. Functional timing, which the flow
+       repairs, leaves that path between unrelated clocks, so no stage saw
+       it. The same run found one slew of 333 ps (limit 320) after an ECO
+       stage hold buffer.
+     - medium
+     - The derivative's ECO stage repairs ``scan_en``'s hold once more with
+       its minimum delay taken 20 ps early, and repairs slews after hold.
+       Hold is +13.7 ps in both modes.
+     - sign-off's slack and electrical checks on ``corinna_zc-lp``,
+       ``runs/028-lp-signoff.rst``
+   * - P7
+     - The simulator that traces the final netlist runs the expand test in
+       another order than the bench simulator of sign-off, and reads no
+       overflow file in the owner-hit window, so the derivative's power
+       there is measured about 6.5 mW low.
+     - low
+     - The README and the integration notes give the measured 69.3 mW and
+       the estimate of about 75.7 mW with the bench simulator's reads, each
+       named as what it is.
+     - ``runs/027-owner-hit-window-power.rst``
+   * - P8
+     - A clock gate whose test enable is inverted keeps its clock running
+       in every cycle of functional mode. No output changes, so sign-off's
+       mutant check leaves that mutant (``clock_gate.sv``, the SE pin of
+       lane 0's root gate) alive on the derivative, although stopping
+       clocks is the derivative's purpose.
+     - low
+     - An assertion in every clock gate of the derivative's RTL,
+       ``clock_stopped``, fails a run when a gate passes an edge with both
+       enables low. Sign-off does not let the bench reach inside the
+       design, so the check cannot stand in the bench.
+     - ``make lp-clock-gates-bad``. Sign-off's mutant check runs a netlist
+       without the assertions and still counts the mutant as surviving,
+       which the README lists.

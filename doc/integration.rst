@@ -517,6 +517,67 @@ placed cells                                42,598                43,170        
 The compact ECO's drop is read at the outline's worst bump phase, so its
 1.96% is the figure that the chip's drop budget must count.
 
+Low-power derivative
+--------------------
+
+``corinna_zc-lp`` stops each register file's read and write clock in the
+cycles that do not use that port. Its RTL is the ECO's with one more change
+(the specification, section Low-power derivative), so the order of the AXI
+port is that of section Flush order ECO, and hits keep their rate of one
+quad a cycle and their latency of 5 cycles. It is laid out as a new base on
+the 1.0 outline, with the 1.0 pins and supply pins and spare islands as on
+the fast grade. Its LEF equals the 1.0 LEF in outline, signal pins and
+supply pins (``make GRADE=lp views-same-slot``), so it takes the 1.0 slot.
+``make GRADE=lp signoff`` builds it and ``make GRADE=lp views`` writes its
+views into ``build/views_lp``. The figures below come from its sign-off run
+in ``runs/028-lp-signoff.rst``.
+
+==========================================  ==========================================
+item                                        ``corinna_zc-lp``
+==========================================  ==========================================
+``core_clk``, ``fabric_clk``, scan shift    1,000 ps, 1,250 ps, 10 ns
+port budgets                                as on 1.0: 400, 450 and 550 ps
+``core_clk`` insertion delay SS, TT, FF     195.3, 143.5, 114.9 ps
+``fabric_clk`` insertion delay SS, TT, FF   191.8, 138.7, 109.4 ps
+port register skew SS, core and fabric      15.4 and 7.0 ps
+setup slack, SS                             +32.4 ps
+hold slack, FF, both modes                  +13.7 ps
+placed cells                                43,502, with spare islands as on the fast grade
+full-load power at TT (workload)            67.5 mW
+full-load power at TT, expand owner hits    69.3 mW measured, about 75.7 mW with the
+                                            overflow reads of the RTL run (see below)
+leakage at TT                               1.05 mW
+static drop, VDD and VSS                    1.25% and 1.44% (limit 2%)
+feed points of the drop analysis            the 1.0 bump sites, 264 VDD and 216 VSS
+idle standard-cell power / full load        4.4%, at most 4.4% with unknown nets bounded
+==========================================  ==========================================
+
+The workload's load window reads no overflow file. The owner-hit window of
+the expand run reads each overflow file at 60% of its edges in the bench
+simulator's run, but the simulator that traces the final netlist runs that
+test in another order and reads none there, so the measured 69.3 mW leaves
+out about 6.5 mW of overflow read clocks (``runs/027-owner-hit-window-power.rst``).
+A chip's power budget should take about 76 mW for a slice whose tiles own
+overflow blocks.
+
+The hold margins that a chip timing the derivative with its models must
+keep, in ps, the larger of the two modes:
+
+=============================  ===============
+ports                          SS, FF
+=============================  ===============
+``rast_valid``, ``rast_data``  8.0, 5.5
+``blend_ready``                0.5, 0
+AXI4 inputs                    1.5, 1.0
+``scan_in``                    6.5, 5.0
+``scan_en`` (scan shift)       0, 0
+every output                   0.5, 0.5
+=============================  ===============
+
+The model gives ``blend_ready`` 3.5 ps less hold at SS than the block has,
+0.2 ps more than the views check allows, so that item of the check fails
+on the safe side.
+
 What the chip must provide
 --------------------------
 
@@ -539,6 +600,9 @@ What the chip must provide
 - for the fast grade, ``core_clk`` at 909 ps with the same rules, the
   reset bound of 0.9 ns, and the 1.0 outline's bump sites with a drop budget
   that counts the block's 1.77%
+- for the low-power derivative, the same as for ``corinna_zc-eco``, and
+  the 1.0 outline's bump sites with a drop budget that counts the block's
+  1.44%
 - production views of the register files
 
 Open

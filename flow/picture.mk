@@ -21,8 +21,8 @@ $(FINAL)/layout.png: $(call layout_stamp,$(FINAL)/corinna_zc.def) \
     $(call layout_stamp,scripts/layout_picture.py)
 	$(call layout_picture,$(FINAL)/corinna_zc.def,$@,1920,$(LAYOUT)/logs/final_picture.log)
 
-# The final layout at 960 pixels, committed as doc/layout.png for the 1.0 outline and doc/layout_compact.png
-# for the compact one.
+# The final layout at 960 pixels, committed as doc/layout.png for the 1.0 outline and as doc/layout_compact.png,
+# doc/layout_fast.png and doc/layout_lp.png for the other configurations.
 doc/layout$(SUFFIX).png: $(FINAL)/corinna_zc.def scripts/layout_picture.py
 	$(call layout_picture,$(FINAL)/corinna_zc.def,$@,960,$(LAYOUT)/logs/doc_picture.log)
 

@@ -66,7 +66,10 @@ clock tree 2.673 against 2.673, flops 6.821 against 6.822, other logic
 activity from the trace in all four windows.
 
 The derivative's sign-off figure is that of a sign-off run of the same
-final layout, whose netlist equals our copy. Its groups agree with ours
+final layout, whose netlist equals our copy. ``make GRADE=lp window-power``
+ran again on the derivative's layout of release 1.4 (commit 012f840, final
+DEF ``5578f8c8dfd8``) and gave the same totals, 67.371 and 69.276 mW. The
+ECO's layout in our build hashes as the release's (``3e95a7d2c5d9``). Its groups agree with ours
 within 0.13 mW: register files 53.059 against 53.059, clock tree 2.741
 against 2.741, flops 6.748 against 6.747, other logic 4.946 against 4.824.
 In both configurations other logic is the group that differs most, by 1%

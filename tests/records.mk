@@ -2,7 +2,7 @@ BUILD ?= build
 PYTHON ?= python3
 
 RECORDS_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
-RELEASE ?= 1.3.1
+RELEASE ?= 1.4
 RECORDS_DIR ?= runs/release-$(RELEASE)$(subst _,-,$(SUFFIX))
 RECORDS_COMMIT ?= $(shell git rev-parse --short HEAD)
 RECORDS_SYNTH ?= $(SYNTH_DIR)/corinna_zc.v
