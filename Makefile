@@ -111,33 +111,50 @@ include scripts/full_load_power.mk
 include flow/eco_drc.mk
 
 # CONTINUOUS INTEGRATION
-# Sign-off reads the feed points that the power grid stage writes, so the floorplan comes first. The bench,
-# coverage and mutants run on the patched RTL of the ECO, with its bench patch, and the patched bench must fail
-# on the frozen RTL. The placement checks run the released flow, which the ECO starts from.
+# Sign-off reads the feed points that the power grid stage writes, so the floorplan comes first, with the
+# patched sources. The five lanes then share only finished files and run side by side, each its own steps in
+# order (-j1). The ECO lane runs the bench, coverage and mutants on the patched RTL with its bench patch, and the
+# patched bench on the frozen RTL, which must fail. The placement checks run the released flow, which the ECO
+# starts from.
+CI_LANES := ci-eco ci-base ci-compact ci-fast ci-lp
+.PHONY: ci $(CI_LANES)
+
 ci:
 	$(MAKE) ECO=none floorplan
 	$(MAKE) eco-sources
+	$(MAKE) lp-sources
+	$(MAKE) -j5 --output-sync=recurse $(CI_LANES)
+	@echo "ci: 18 passed, 0 failed"
+
+ci-eco:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) eco-bench-frozen
-	$(MAKE) census-selftest cell-list-case check-floorplan-bad views-compare-bad release-records-bad \
+	$(MAKE) -j1 eco-bench-frozen
+	$(MAKE) -j1 census-selftest cell-list-case check-floorplan-bad views-compare-bad release-records-bad \
 	  eco-drc-windows-bad
-	$(MAKE) ECO=none place
-	$(MAKE) ECO=none check-floorplan
-	$(MAKE) ECO=none equivalence-placed
+
+ci-base:
+	$(MAKE) -j1 ECO=none place
+	$(MAKE) -j1 ECO=none check-floorplan
+	$(MAKE) -j1 ECO=none equivalence-placed
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(LAYOUT)/place/placed.def --out $(BUILD)/signoff/early
-	$(MAKE) ECO=none OUTLINE=compact check-floorplan check-floorplan-spares-bad
+
+ci-compact:
+	$(MAKE) -j1 ECO=none OUTLINE=compact check-floorplan check-floorplan-spares-bad
 	$(SIGNOFF) run signoff/$(DESIGN)_compact.toml --early $(BUILD)/layout_compact/spares/spares.def \
 	  --out $(BUILD)/signoff/early_compact
-	$(MAKE) ECO=none GRADE=fast check-floorplan bench-reopen bench-reopen-bad views-same-slot-bad
+
+ci-fast:
+	$(MAKE) -j1 ECO=none GRADE=fast check-floorplan bench-reopen bench-reopen-bad views-same-slot-bad
 	$(SIGNOFF) run signoff/$(DESIGN)_fast.toml --early $(BUILD)/layout_fast/spares/spares.def \
 	  --out $(BUILD)/signoff/early_fast
-	$(MAKE) lp-sources
-	$(MAKE) GRADE=lp check-floorplan
+
+# The derivative's bad cases each build a bench of their own, four at a time.
+ci-lp:
+	$(MAKE) -j1 GRADE=lp check-floorplan
 	$(SIGNOFF) run signoff/$(DESIGN)_lp.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci_lp
-	$(MAKE) lp-bench-bad lp-clock-gates-bad lp-cases-bad macro-clocks-bad
+	$(MAKE) -j4 --output-sync=target lp-bench-bad lp-clock-gates-bad lp-cases-bad macro-clocks-bad
 	$(SIGNOFF) run signoff/$(DESIGN)_lp.toml --early $(BUILD)/layout_lp/spares/spares.def \
 	  --out $(BUILD)/signoff/early_lp
-	@echo "ci: 18 passed, 0 failed"
 
 # SIGN-OFF
 # From a clean checkout: synthesis and layout to the GDS, the whole sign-off run, then the project's own checks,

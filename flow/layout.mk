@@ -11,6 +11,7 @@ PYTHON_EXE ?= python3
 # CONTENT STAMPS
 # A stage depends on the hash of each input, rewritten only when the content changes, so a touched file that did
 # not change reruns nothing. A path is turned into a stamp name by replacing each slash with two underscores.
+# Each make writes its own temporary copy, since CI checks the same stamps from several makes at once.
 .SECONDEXPANSION:
 .PHONY: FORCE
 FORCE:
@@ -19,8 +20,8 @@ layout_stamp = $(LAYOUT)/stamps/$(subst /,__,$(1)).sha
 
 $(LAYOUT)/stamps/%.sha: $$(subst __,/,$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum < $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum < $< > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 LAYOUT_COMMON := $(foreach file,flow/setup.tcl flow/libraries.tcl $(LAYOUT_SETTINGS) $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_DONT_USE),$(call layout_stamp,$(file)))
 

@@ -48,7 +48,7 @@ lp-bench-bad: lp-sources
 	mkdir -p $(LP_BAD_DIR)
 	cp -r $(LP_SOURCES)/rtl $(LP_BAD_DIR)/
 	patch --quiet -d $(LP_BAD_DIR) -p1 < $(LP_BAD_CASE)/no_take_forward.patch
-	$(call bench_build,$(LP_BAD_DIR),$(BENCH_TOP),+define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS))
+	$(call bench_build,$(LP_BAD_DIR),$(BENCH_TOP),+define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS) $(BENCH_UNOPTIMIZED))
 	$(call expect_misses,lp-bench-bad,$(LP_BAD_DIR)/obj/corinna_zc_tb +test=expand +seed=4 +period_ns=1,\
 	  $(LP_BAD_DIR)/logs/expand.log,$(LP_BAD_CASE)/expected_misses.txt)
 
@@ -68,7 +68,7 @@ lp-clock-gates-bad: lp-sources
 	mkdir -p $(LP_GATE_DIR)
 	cp -r $(LP_SOURCES)/rtl $(LP_GATE_DIR)/
 	patch --quiet -d $(LP_GATE_DIR) -p1 < $(LP_GATE_CASE)/test_enable_inverted.patch
-	$(call bench_build,$(LP_GATE_DIR),$(BENCH_TOP),+define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS))
+	$(call bench_build,$(LP_GATE_DIR),$(BENCH_TOP),+define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS) $(BENCH_UNOPTIMIZED))
 	$(call expect_misses,lp-clock-gates-bad,$(LP_GATE_DIR)/obj/corinna_zc_tb +test=workload +seed=1 +period_ns=1,\
 	  $(LP_GATE_DIR)/logs/workload.log,$(LP_GATE_CASE)/expected_misses.txt)
 
@@ -127,7 +127,7 @@ lp-cases-bad-%: lp-sources
 	mkdir -p $(LP_WRONG_DIR)/$*/logs
 	cp -r $(LP_SOURCES)/rtl $(LP_WRONG_DIR)/$*/
 	patch --quiet -d $(LP_WRONG_DIR)/$* -p1 < $(call lp_wrong_patch,$*)
-	$(call bench_build,$(LP_WRONG_DIR)/$*,$(BENCH_TOP),+define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS))
+	$(call bench_build,$(LP_WRONG_DIR)/$*,$(BENCH_TOP),+define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS) $(BENCH_UNOPTIMIZED))
 	@unexpected=""; \
 	for entry in $(LP_CASES); do case=$${entry%%:*}; seed=$${entry##*:}; \
 	  for checks in design bench; do log=$(LP_WRONG_DIR)/$*/logs/$$case.$$checks.log; \

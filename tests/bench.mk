@@ -12,6 +12,10 @@ BENCH_MODELS ?= $(wildcard rtl/sim/*.sv) \
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
                --top-module corinna_zc_tb -j 4
 
+# Bad cases stop within a few thousand cycles, so their benches are compiled without optimization. The C++
+# build then takes about 30 s in place of 4 minutes, and the short runs take a few seconds more.
+BENCH_UNOPTIMIZED := -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
 # RUNS
 # Each entry is test:seed, run as +test=NAME +seed=N +period_ns=1.
 BENCH_RUNS := workload:1 persample:2 miss:3 expand:4 stencil:5 command:6 pause:7 \

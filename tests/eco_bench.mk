@@ -44,7 +44,7 @@ ECO_FROZEN_RUN = $(ECO_BENCH_FROZEN_DIR)/obj/corinna_zc_tb +test=$(1) +seed=$(2)
 
 eco-bench-frozen: BENCH_FILES = $(ECO_BENCH_FILES)
 eco-bench-frozen: eco-sources
-	$(call bench_build,$(ECO_BENCH_FROZEN_DIR),$(BENCH_TOP),+define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS))
+	$(call bench_build,$(ECO_BENCH_FROZEN_DIR),$(BENCH_TOP),+define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS) $(BENCH_UNOPTIMIZED))
 	$(call expect_misses,eco-bench-frozen flush_held_then_miss,$(call ECO_FROZEN_RUN,flush_held_then_miss,13),\
 	  $(ECO_BENCH_FROZEN_DIR)/logs/flush_held_then_miss.log,$(ECO_FROZEN_CASE)/flush_held_then_miss.txt)
 	$(call expect_misses,eco-bench-frozen flush_held_then_clears,$(call ECO_FROZEN_RUN,flush_held_then_clears,14),\
