@@ -160,6 +160,19 @@ held, so no port can show it. The survivor ``tag_unit.sv:722`` loads
 four survivors lie in the crossing FIFOs, the fill slice and the fill unit's
 keep flag, outside the derivative's change. No bench change followed.
 
+Since a derivative that stops clocks must not leave one running, the
+derivative's RTL then gained an assertion in every clock gate,
+``clock_stopped``, that no gate passes an edge while its enable and its test
+enable are both low (``tb/README.rst``, Low-power derivative). ``make
+lp-clock-gates-bad`` shows it stopping ``test=workload`` with every test
+enable inverted. Sign-off's mutant check, in the release run of commit 012f840,
+still lists ``clock_gate.sv:9`` as a survivor with the same 26 of 30 and
+18 of 20, because its mutants run on a netlist without assertions. The
+synthesized netlist did not change, and CI's run of ``make lp-cases-bad``
+on 012f840 wrote the same ``wrong_rules.txt``. From commit 1c14f0a the
+benches of the wrong rules are compiled without optimization and built four
+at a time, and CI's run on that commit again wrote the same file.
+
 Not checked
 -----------
 

@@ -67,6 +67,19 @@ fast ECO, release 1.3              019        release sign-off   +37.0       0  
 compact ECO, release 1.3.1         023        release sign-off   +11.2       0    +5.7       0         0    \-
 fast ECO, release 1.3.1            023        release sign-off   +37.0       0    +5.7       0         0    \-
 1.0 ECO, release 1.3.1             023        release sign-off   +26.2       0    +4.8       0         0    \-
+lp, power by group, release 1.3    024        power              \-          \-   \-         \-        \-   \-
+lp, register-file clock hookups    025        detailed route     +23.2       0    +13.8      0         0    not taken
+lp, overflow read cases            026        bench              \-          \-   \-         \-        \-   \-
+lp and ECO, owner-hit window       027        power              \-          \-   \-         \-        \-   \-
+lp, first sign-off                 028        whole sign-off     +32.4       0    +0.1       0         0    not kept
+lp, scan_en hold and slews         028        whole sign-off     +32.4       0    +13.7      0         0    7,946
+lp, release 1.4                    029        release sign-off   +32.4       0    +13.7      0         0    7,946
+1.0 ECO, release 1.4               029        release sign-off   +26.2       0    +4.8       0         0    \-
+compact ECO, release 1.4           029        release sign-off   +11.2       0    +5.7       0         0    \-
+fast ECO, release 1.4              029        release sign-off   +37.0       0    +5.7       0         0    \-
+1.0 outline, release 1.4           029        release sign-off   +26.2       0    +4.8       0         0    7,802
+compact, release 1.4               029        release sign-off   +11.2       0    +5.7       0         0    7,872
+fast grade, release 1.4            029        release sign-off   +39.2       0    +5.7       0         0    7,899
 =================================  =========  =================  ==========  ===  =========  ========  ===  ==========
 
 The route without the blockage shows its global-route figures, since the
@@ -90,7 +103,13 @@ more on the 1.0 outline.
 Last whole runs
 ---------------
 
-The release runs of 1.3.1 (``023-release-1.3.1.rst``) gave SIGNOFF PASS
+The release runs of 1.4 (``029-release-1.4.rst``) gave SIGNOFF PASS with
+``--release`` on ``corinna_zc-lp`` from a clean clone of 012f840, and on
+the three ECO and three released configurations from a clean clone of
+9be7b39, one whole run at a time, 24 to 37 minutes each with other work on
+the machine, and their record checks equal the figures in
+``signoff.csv``. ``release-1.4-lp/`` holds the derivative's records. The
+release runs of 1.3.1 (``023-release-1.3.1.rst``) gave SIGNOFF PASS
 with ``--release`` on the three ECO configurations and the three released
 ones, each on a clean clone's build, and their record checks equal the
 figures in ``signoff.csv``. From a clean clone, ``make signoff
