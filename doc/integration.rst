@@ -576,7 +576,8 @@ every output                   0.5, 0.5
 
 The model gives ``blend_ready`` 3.5 ps less hold at SS than the block has,
 0.2 ps more than the views check allows, so that item of the check fails
-on the safe side.
+on the safe side. The model's table for that port is 3.5 ps high at every
+transition, not only between its points.
 
 What the chip must provide
 --------------------------

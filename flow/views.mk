@@ -123,6 +123,18 @@ views-compare-bad:
 	  --lef tests/cases/views_straps_bad/corinna_zc.lef --def tests/cases/views_straps_bad/corinna_zc.def, \
 	  $(VIEWS)/compare_straps_bad.txt,tests/cases/views_straps_bad/expected_misses.txt)
 
+# MODEL PROBE
+# The hold constraint of one input, timed in the block under the model's own constraints at a few input
+# transitions, to set beside the model's table where the views comparison finds a port outside its tolerance.
+PROBE_PORT ?= blend_ready
+PROBE_CLOCK ?= core_clk
+
+.PHONY: views-model-probe
+views-model-probe: $(VIEWS)/corinna_zc_func.sdc $(VIEWS)/corinna_zc_ss.spef $(VIEWS)/corinna_zc.v
+	VIEWS_DIR=$(abspath $(VIEWS)) PROBE_PORT=$(PROBE_PORT) PROBE_CLOCK=$(PROBE_CLOCK) \
+	  $(PNR) scripts/model_probe.tcl > $(VIEWS)/model_probe.log 2>&1 || { tail -n 20 $(VIEWS)/model_probe.log; exit 1; }
+	@grep "^model_probe:" $(VIEWS)/model_probe.log
+
 # SAME SLOT
 # The fast grade and the lp derivative take the 1.0 outline's slot in a chip, so each LEF must give the 1.0 LEF's
 # outline, pins and supply pins. The 1.0 LEF comes from the base configuration's own build.

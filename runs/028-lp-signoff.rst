@@ -138,6 +138,30 @@ On the second layout, after the sign-off run:
   ``blend_ready`` than the block has. At FF the same port is within its
   tolerance (-2.4 ps). The miss is listed in the README.
 
+  The error is not the port's wire or the table's interpolation. ``make
+  GRADE=lp views-model-probe`` (``scripts/model_probe.tcl``) times the
+  block at SS under the model's own constraints, with the clock
+  reconvergence credit off, at 0, 20 and 40 ps of transition on
+  ``blend_ready`` and ``core_clk``, and gives the hold constraint that the
+  model tabulates. On a rebuild of the release layout (final DEF
+  ``5578f8c8dfd8``, as released), whose views comparison gave the same
+  miss:
+
+  ==========  ==============  ===========  ==============  ===========
+  transition  falling, block  falling,     rising, block   rising,
+                              model                        model
+  ==========  ==============  ===========  ==============  ===========
+  0 ps        101.97          105.45       89.03           94.44
+  20 ps       102.41          105.89       89.63           89.04
+  40 ps       101.88          105.36       90.14           85.00
+  ==========  ==============  ===========  ==============  ===========
+
+  The falling arc, which binds, is 3.48 ps high at every point, so the
+  model writer times this port's path (``input270`` to
+  ``read_pointer[0]``) 3.5 ps more pessimistically than the timer does.
+  The rising arc, about 13 ps smaller, runs from 5.4 ps high to 5.1 ps low
+  across the table.
+
 Not checked
 -----------
 
