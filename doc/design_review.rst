@@ -692,10 +692,14 @@ runs gave four more.
        overflow file in the owner-hit window, so the derivative's power
        there is measured about 6.5 mW low.
      - low
-     - The README and the integration notes give the measured 69.3 mW and
-       the estimate of about 75.7 mW with the bench simulator's reads, each
-       named as what it is.
-     - ``runs/027-owner-hit-window-power.rst``
+     - The expand run of ``make window-power`` is now made in the bench
+       simulator on the final netlist, with cell models written from the
+       kit's Liberty functions. The owner-hit window then reads each
+       overflow file at 60% of its edges, and the derivative draws 76.4 mW
+       there against 91.6 mW for the ECO. The README and the integration
+       notes give these figures.
+     - ``runs/027-owner-hit-window-power.rst``, section Owner-hit window in
+       the bench simulator
    * - P8
      - A clock gate whose test enable is inverted keeps its clock running
        in every cycle of functional mode. No output changes, so sign-off's

@@ -544,8 +544,7 @@ setup slack, SS                             +32.4 ps
 hold slack, FF, both modes                  +13.7 ps
 placed cells                                43,502, with spare islands as on the fast grade
 full-load power at TT (workload)            67.5 mW
-full-load power at TT, expand owner hits    69.3 mW measured, about 75.7 mW with the
-                                            overflow reads of the RTL run (see below)
+full-load power at TT, expand owner hits    76.4 mW (see below)
 leakage at TT                               1.05 mW
 static drop, VDD and VSS                    1.25% and 1.44% (limit 2%)
 feed points of the drop analysis            the 1.0 bump sites, 264 VDD and 216 VSS
@@ -553,12 +552,10 @@ idle standard-cell power / full load        4.4%, at most 4.4% with unknown nets
 ==========================================  ==========================================
 
 The workload's load window reads no overflow file. The owner-hit window of
-the expand run reads each overflow file at 60% of its edges in the bench
-simulator's run, but the simulator that traces the final netlist runs that
-test in another order and reads none there, so the measured 69.3 mW leaves
-out about 6.5 mW of overflow read clocks (``runs/027-owner-hit-window-power.rst``).
-A chip's power budget should take about 76 mW for a slice whose tiles own
-overflow blocks.
+the expand run reads each overflow file at 60% of its edges, and the
+derivative draws 76.4 mW there, against 91.6 mW for ``corinna_zc-eco``
+(``runs/027-owner-hit-window-power.rst``). A chip's power budget should take
+76.4 mW for a slice whose tiles own overflow blocks.
 
 The hold margins that a chip timing the derivative with its models must
 keep, in ps, the larger of the two modes:

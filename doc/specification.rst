@@ -1229,8 +1229,11 @@ lane clock, which runs while any quad is in S1 to S4. With per-pixel depth
 almost no tile owns a block, and the sustained hit workload then clocks no
 overflow port at all, which saves about 21.5 mW at full load. The
 derivative's sign-off run gives 67.5 mW on the workload's load window, with
-19.9 mW on the clock pins (``runs/028-lp-signoff.rst``). Both figures rest
-on the typical-only view.
+19.9 mW on the clock pins (``runs/028-lp-signoff.rst``). Where the tiles
+own blocks, as in the expand run's owner-hit window, each overflow file is
+read at 60% of the edges and the derivative draws 76.4 mW against 91.6 mW
+(``runs/027-owner-hit-window-power.rst``). These figures rest on the
+typical-only view.
 
 Register-file clocks
 ~~~~~~~~~~~~~~~~~~~~

@@ -19,12 +19,16 @@ into ``build/window_power_eco`` or ``build/window_power_lp``:
 
 - The final DEF is extracted with ``flow/views_extract.tcl``, the views'
   script, in the extractor that sign-off runs.
-- The simulator runs the final netlist with the configuration's own bench
-  (the patched copies made by ``eco-sources``), ``test=workload`` seed 1 and
-  ``test=expand`` seed 4, at 1.0 ns, from random register states.
+- The final netlist runs the configuration's own bench (the patched copies
+  made by ``eco-sources``), ``test=workload`` seed 1 and ``test=expand``
+  seed 4, at 1.0 ns, from random register states.
   ``scripts/full_load_trace.sv`` dumps the design's nets and prints every
   core edge, so that a window that ends at a ``FIGURE`` line can be placed
-  in time.
+  in time. The workload runs in our simulator with the kit's cell models.
+  The expand run was first made there too, and is now made in the bench's
+  own simulator, which sign-off runs, with cell models that
+  ``scripts/cell_models.py`` writes from the kit's Liberty functions
+  (section Owner-hit window in the bench simulator).
 - ``scripts/full_load_power.py window`` finds each window in its run's log
   and checks that it holds exactly 1000 core edges and that the trace
   covers it. The load window runs after ``load_start_ns`` up to
@@ -75,8 +79,11 @@ against 2.741, flops 6.748 against 6.747, other logic 4.946 against 4.824.
 In both configurations other logic is the group that differs most, by 1%
 and 2.5%.
 
-Both windows
-------------
+First owner-hit runs
+--------------------
+
+These figures came from the first version of ``make window-power``, which
+made the expand run in our simulator:
 
 =================================  ==========  ==========  ==========  ==========
 group (mW)                         ECO, load   ECO, owner  lp, load    lp, owner
@@ -98,7 +105,7 @@ of the owner-hit window, against 84% to 86% in the load window, which
 adds 1.58 mW on the write clocks. Its overflow files were not clocked at
 all in either window of our runs, which the next section explains.
 
-The simulator's expand run
+Our simulator's expand run
 --------------------------
 
 The simulator does not run the expand test in the same order as the bench
@@ -126,6 +133,62 @@ A gate-level run in the bench simulator with the kit's cell models was
 tried and failed its own check at core cycle 292 (a write-back that was
 not canonical), so that simulator cannot stand in without cell models of
 its own. The bench is locked, so the order is not changed here.
+
+Owner-hit window in the bench simulator
+---------------------------------------
+
+``scripts/cell_models.py`` writes a model of each cell that the final
+netlist uses: an ``assign`` of each output's Liberty function, and, for the
+scan flops and clock gates, which have no function there, a flop on the
+scan mux and a latch that is open while the clock is low. It stops on any
+other sequential cell and on a cell without a Liberty view. The bench's
+simulator then builds the configuration's bench around the final netlist,
+with ``full_load_trace`` on top and every net traced (nets whose names
+begin with an underscore only on request, which the first build left out,
+so that the report failed with 48.3% of the pins without activity). The
+expand run takes the binary's own random start state.
+
+The gate-level runs end exactly as the RTL runs of the bench simulator. On
+the ECO's netlist: 5,383 quads, 5,426 results, 1,367 expansions and 281
+overflow reads. On the derivative's, whose bench also runs the 16 overflow
+read cases after the owner-hit figure: 6,211 quads, 6,375 results, 1,638
+expansions and 294 overflow reads, the same as ``make lp-bench``. Both
+place the owner-hit window at 57,861.5 to 58,861.5 ns. ``make
+window-power`` and ``make GRADE=lp window-power`` then gave, with the
+workload run in our simulator as before and every pin annotated from both
+traces:
+
+=================================  ==========  ==========  ==========  ==========
+group (mW)                         ECO, load   ECO, owner  lp, load    lp, owner
+                                               hits                    hits
+=================================  ==========  ==========  ==========  ==========
+register files, stated power       32.000      32.000      32.000      32.000
+register files, clock pins         43.040      43.040      19.941      27.976
+register files, other pins         0.136       0.268       0.087       0.189
+register files, leakage            1.031       1.031       1.031       1.031
+standard cells, clock tree         2.673       2.673       2.741       2.790
+standard cells, flops              6.821       6.952       6.747       6.869
+standard cells, other logic        4.845       5.634       4.824       5.555
+total                              90.546      91.597      67.371      76.410
+=================================  ==========  ==========  ==========  ==========
+
+Each overflow file's read clock switches at 1.2 transitions a nanosecond in
+the derivative's owner-hit window, so at 60% of its edges, as ``make
+port-activity`` counted on the RTL, and no overflow write clock switches.
+The record files' write clocks run at every edge. So the derivative saves
+15.2 mW (16.6%) where its saving is smallest, against 23.2 mW (25.6%) on
+the load window. The estimate of the section above, 75.7 mW, was 0.7 mW
+low, mostly in logic and the register files' data pins.
+
+As a check of the bench simulator's trace, its workload run on the
+derivative's netlist was read over the load window by the same steps
+(``scripts/full_load_power.py window`` and ``flow/full_load_power.tcl``,
+run by hand on the same binary): 67.495 mW against sign-off's 67.494 mW,
+where our simulator's trace gives 67.371 mW. Only other logic differs,
+4.948 against 4.824 mW.
+
+``make window-power-bad`` on the ECO again failed its three cases as
+listed, the scope case now on the bench simulator's trace.
 
 Runs and state
 --------------
@@ -157,11 +220,25 @@ bad case, with one power run              50 s         not run
 An expand trace takes 1.1 to 1.3 GB and a workload trace 0.14 GB. No sign-off run
 was made. ``make window-power-bad`` was run on the ECO alone.
 
+The runs in the bench simulator used commit 9421305 with the new rules and
+``scripts/cell_models.py`` as uncommitted changes, on layouts rebuilt in one
+build folder that hash as released (ECO final DEF ``3e95a7d2c5d9``, the
+derivative's ``5578f8c8dfd8``). The derivative's target wrote into a
+folder of its own (``WINDOW_POWER_DIR``), and both read sign-off's figures
+from ``signoff.csv``. Each gate-level bench took about 280 s to build,
+the two side by side. The expand run with its trace took 31 s on the ECO
+and 46 s on the derivative, and its trace 0.9 and 1.2 GB.
+
 Not checked
 -----------
 
-- The owner-hit figures follow the simulator's expand run, whose stream
-  reads no overflow file (section above).
+- The two windows come from two simulators: the load window from ours,
+  the owner-hit window from the bench's. On the load window they differ by
+  0.12 mW, all in other logic (section above).
+- The bench simulator's cell models are written here, not taken from the
+  kit. What holds them is that the gate-level runs end as the RTL runs do
+  and that the load window then equals sign-off's figure. The models are
+  not proven equal to the kit's cells.
 - Glitches are not counted, since the runs have no cell delays, as in
   sign-off.
 - The register files' power is what their Liberty and the limits state, as

@@ -71,6 +71,7 @@ lp, power by group, release 1.3    024        power              \-          \- 
 lp, register-file clock hookups    025        detailed route     +23.2       0    +13.8      0         0    not taken
 lp, overflow read cases            026        bench              \-          \-   \-         \-        \-   \-
 lp and ECO, owner-hit window       027        power              \-          \-   \-         \-        \-   \-
+lp and ECO, owner hits, gate bench 027        power              \-          \-   \-         \-        \-   \-
 lp, first sign-off                 028        whole sign-off     +32.4       0    +0.1       0         0    not kept
 lp, scan_en hold and slews         028        whole sign-off     +32.4       0    +13.7      0         0    7,946
 lp, release 1.4                    029        release sign-off   +32.4       0    +13.7      0         0    7,946

@@ -49,8 +49,35 @@ WINDOW_POWER_RUN_INPUTS := $(WINDOW_POWER_NETLIST) $(WINDOW_POWER_BENCH) scripts
 $(WINDOW_POWER_DIR)/workload/run.log: $(WINDOW_POWER_RUN_INPUTS)
 	$(call window_power_run,workload,1,$(@D))
 
-$(WINDOW_POWER_DIR)/expand/run.log: $(WINDOW_POWER_RUN_INPUTS)
-	$(call window_power_run,expand,4,$(@D))
+# OWNER-HIT RUN
+# Our simulator runs the expand test in another order than the bench's own simulator, which sign-off runs, and
+# its stream reads no overflow file in the owner-hit window. So the expand run is made in the bench's simulator,
+# on the final netlist with cell models written from the kit's Liberty functions. That simulator leaves the nets
+# whose names begin with an underscore out of its trace unless told.
+WINDOW_POWER_GATE_DIR := $(WINDOW_POWER_DIR)/gate_bench
+WINDOW_POWER_CELL_MODELS := $(WINDOW_POWER_GATE_DIR)/cell_models.v
+WINDOW_POWER_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach family,INVBUF SIMPLE AO OA,\
+  $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib.gz)) $(wildcard $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_*.lib))
+WINDOW_POWER_GATE_BENCH := $(WINDOW_POWER_GATE_DIR)/obj/full_load_trace
+
+$(WINDOW_POWER_CELL_MODELS): $(WINDOW_POWER_NETLIST) scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py $< --liberty $(WINDOW_POWER_LIBERTY) --out $@
+
+$(WINDOW_POWER_GATE_BENCH): $(WINDOW_POWER_CELL_MODELS) $(WINDOW_POWER_NETLIST) $(WINDOW_POWER_BENCH) \
+    scripts/full_load_trace.sv $(CHECK_MACRO_MODELS)
+	$(VERILATOR) $(filter-out --top-module corinna_zc_tb,$(BENCH_FLAGS)) --top-module full_load_trace --trace --trace-underscore \
+	  +define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS) --Mdir $(@D) -o $(@F) $(CHECK_MACRO_MODELS) \
+	  $(WINDOW_POWER_CELL_MODELS) $(WINDOW_POWER_NETLIST) $(WINDOW_POWER_BENCH) scripts/full_load_trace.sv \
+	  > $(WINDOW_POWER_GATE_DIR)/build.log 2>&1 || { tail -n 30 $(WINDOW_POWER_GATE_DIR)/build.log; exit 1; }
+
+$(WINDOW_POWER_DIR)/expand/run.log: $(WINDOW_POWER_GATE_BENCH)
+	@mkdir -p $(@D)
+	@rm -f $(@D)/trace.vcd
+	$< +test=expand +seed=4 +period_ns=$(CORE_PERIOD_NS) +verilator+rand+reset+2 +dump_file=$(@D)/trace.vcd \
+	  > $@.new 2>&1 || { tail -n 30 $@.new; exit 1; }
+	@grep -v '^- ' $@.new | tail -n 1 | grep -qx "BENCH PASS" || { tail -n 30 $@.new; echo "window-power: the expand run did not pass"; exit 1; }
+	@mv $@.new $@
 
 # WINDOWS
 WINDOW_POWER_WINDOWS := load owner_hits
