@@ -227,7 +227,10 @@ derivative's ``5578f8c8dfd8``). The derivative's target wrote into a
 folder of its own (``WINDOW_POWER_DIR``), and both read sign-off's figures
 from ``signoff.csv``. Each gate-level bench took about 280 s to build,
 the two side by side. The expand run with its trace took 31 s on the ECO
-and 46 s on the derivative, and its trace 0.9 and 1.2 GB.
+and 46 s on the derivative, and its trace 0.9 and 1.2 GB. On commit
+a070943, ``make GRADE=lp window-power`` ran again into its own empty folder
+(``build/window_power_lp``) and gave the same totals, 67.371 and 76.410 mW,
+in 8.6 minutes.
 
 Not checked
 -----------
