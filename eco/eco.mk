@@ -1,6 +1,8 @@
 # PATCHED SOURCES
 # An ECO keeps the frozen RTL and the locked bench as they are. make copies them, applies the ECO's patches to the
 # copies, and rewrites a copy only when its content changes, so that synthesis and the bench rerun only then.
+# Each call patches in a folder of its own and replaces a copy by renaming, so that two calls at once can't
+# meet halfway.
 # A derivative built on an ECO's RTL names that ECO in SOURCE_ECO, its own folder in SOURCE_DIR, and the patches
 # that go on after the ECO's in SOURCE_PATCHES (lp/lp.mk).
 SOURCE_ECO ?= $(ECO)
@@ -11,15 +13,14 @@ ECO_BENCH_PATCH := eco/$(SOURCE_ECO)/bench.patch
 .PHONY: eco-sources
 eco-sources:
 	@test -f $(ECO_RTL_PATCH) || { echo "eco-sources: no ECO named $(SOURCE_ECO)"; exit 1; }
-	@rm -rf $(ECO_SOURCES)/new && mkdir -p $(ECO_SOURCES)/new
-	@cp -r rtl tb $(ECO_SOURCES)/new/
-	@patch -s -d $(ECO_SOURCES)/new -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH)
-	@if [ -f $(ECO_BENCH_PATCH) ]; then patch -s -d $(ECO_SOURCES)/new -p1 --no-backup-if-mismatch < $(ECO_BENCH_PATCH); fi
-	$(if $(SOURCE_PATCHES),@for file in $(SOURCE_PATCHES); do \
-	  patch -s -d $(ECO_SOURCES)/new -p1 --no-backup-if-mismatch < $$file || exit 1; done)
-	@cd $(ECO_SOURCES)/new && find rtl tb -type f | while read -r file; do \
-	  mkdir -p ../$$(dirname $$file); cmp -s $$file ../$$file || cp $$file ../$$file; done
-	@rm -rf $(ECO_SOURCES)/new
+	@mkdir -p $(ECO_SOURCES) && new=$$(mktemp -d $(abspath $(ECO_SOURCES))/new.XXXXXX) && \
+	  cp -r rtl tb $$new/ && \
+	  patch -s -d $$new -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH) && \
+	  if [ -f $(ECO_BENCH_PATCH) ]; then patch -s -d $$new -p1 --no-backup-if-mismatch < $(ECO_BENCH_PATCH); fi && \
+	  for file in $(SOURCE_PATCHES); do patch -s -d $$new -p1 --no-backup-if-mismatch < $$file || exit 1; done && \
+	  ( cd $$new && find rtl tb -type f | while read -r file; do mkdir -p ../$$(dirname $$file); \
+	    cmp -s $$file ../$$file || { cp $$file ../$$file.$$$$ && mv ../$$file.$$$$ ../$$file; } || exit 1; done ) && \
+	  rm -rf $$new
 	@echo "eco-sources: $(SOURCE_ECO)$(if $(SOURCE_PATCHES), and $(SOURCE_PATCHES)) patched into $(ECO_SOURCES)"
 
 # The synthesis of the patched RTL reads the copies, which eco-sources rewrites only where they change.
