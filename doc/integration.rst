@@ -157,7 +157,9 @@ Clocks
 
 The two clocks are asynchronous and need no phase or frequency relation.
 Every crossing is inside the block, bounded at 1.0 ns. Both clocks must run
-while either reset is asserted.
+while either reset is asserted. ``fabric_clk`` may be stopped low only while
+the AXI port is idle and neither reset is asserted. Hits then go on, and
+packets that need L2 wait until it runs again.
 
 ==============  ========  ==========  =======================  ===============================  =============================
 clock           func      scan_shift  outline                  insertion delay SS, TT, FF (ps)  port register skew SS (ps)
@@ -206,7 +208,7 @@ either order. The block works once both are released, and ``rast_ready``
 rises within four ``core_clk`` edges of the core release.
 
 Either reset may also be asserted alone in mid-traffic, and the outcome at
-the ports and in L2 is given in the interface document. Two rules follow for
+the ports and in L2 is given in the interface document. Three rules follow for
 the chip:
 
 - The L2 port that the block talks to must be reset by ``fabric_rst_n``,
@@ -216,6 +218,10 @@ the chip:
 - A core reset alone drops every dirty tile, and a tile whose write-back was
   in flight is undefined in L2. Software that needs the depth buffer must
   send ``FLUSH`` and wait for its marker before it resets the core domain.
+- The rasterizer's and blending's ends of the two links must be reset by the
+  same ``core_rst_n`` assertion, or must take the fall of ``rast_ready`` and
+  ``blend_valid`` as asynchronous. Both outputs fall with ``core_rst_n``
+  itself, at any point of the ``core_clk`` period.
 
 AXI4 master
 -----------
@@ -236,7 +242,9 @@ ordering                       the block orders reads after writes of the same t
                                return out of order and interleaved across IDs
 responses                      ``axi_rresp`` and ``axi_bresp`` are not examined
 attributes                     lock 0, cache ``0011``, prot ``000``, qos 0
-strobes                        all ones, except beats sent during a core reset (all zero)
+strobes                        all ones, except beats of a write-back cut by a core reset
+                               that are loaded after the reset reaches the fabric domain,
+                               during the reset or after its release (all zero)
 =============================  =============================================================
 
 L2 must keep the surface in the layout of the interface document and hold
@@ -582,8 +590,10 @@ What the chip must provide
 - ``core_clk`` and ``fabric_clk`` at the rates above, running during reset,
   balanced against the insertion delays above
 - ``core_rst_n`` and ``fabric_rst_n`` held for at least 10 ns together at
-  power-up and 5 ns alone, constrained as asynchronous, and the reset of the
-  L2 port by ``fabric_rst_n``
+  power-up and 5 ns alone, constrained as asynchronous, the reset of the L2
+  port by ``fabric_rst_n``, and link ends in the rasterizer and blending that
+  are reset with the block's core domain or take the fall of ``rast_ready``
+  and ``blend_valid`` as asynchronous
 - an AXI4 slave port with the properties above, whose memory holds the
   surface in the layout of the interface document
 - a rasterizer and a blending port that follow the valid/ready rule within

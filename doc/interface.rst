@@ -257,13 +257,14 @@ hit latency                 A quad taken at edge E0 that hits, with nothing ahea
                             later. The limit is 8.
 hit throughput              One quad per ``core_clk`` cycle, 1,000 quads in 1,000 cycles of all-hit
                             traffic with ``blend_ready`` high, for every ``BUFFER_BEATS``.
-``rast_ready``              Comes from a flop. It falls only when the block cannot take the next
-                            packet, which any stall can cause (a miss, a block wait, a full result
-                            FIFO, a clear, flush or surface change, fill or write-back bubbles).
+``rast_ready``              From a flop, ANDed with ``core_rst_n``. It falls only when the block
+                            cannot take the next packet, which any stall can cause (a miss, a block
+                            wait, a full result FIFO, a clear, flush or surface change, fill or
+                            write-back bubbles).
 configuration packets       Taken one per cycle like quads. Only ``FLUSH`` gives a result.
-``blend_valid``             Comes from a flop. A result stays on ``blend_data`` until it is taken. A
-                            pause of ``blend_ready`` of any length loses nothing, and full rate
-                            returns as soon as it rises.
+``blend_valid``             From a flop, ANDed with ``core_rst_n``. A result stays on ``blend_data``
+                            until it is taken. A pause of ``blend_ready`` of any length loses
+                            nothing, and full rate returns as soon as it rises.
 AXI valid outputs           Come from flops and are held with their payload until taken.
 ``axi_rready``              Low only while the fill buffer is full, in fabric reset, and after either
                             reset is released until the edge that Reopening the crossings gives.
@@ -341,10 +342,13 @@ registers              Back to their reset values.
 cache                  Every slot is INVALID and every block free. Dirty tiles are not written back, so
                        L2 keeps the tile it held before.
 AXI                    No new AR or AW until the core is out of reset and every transaction begun before
-                       the reset is complete. A write burst in flight is finished with ``axi_wstrb`` at
-                       zero for the beats loaded after the reset reaches the fabric domain. Beats loaded
-                       in the two or three fabric cycles before it carry real data and all strobes. R beats and B responses of earlier
-                       transactions are taken and dropped.
+                       the reset is complete. An AR or AW whose command crossed before the reset
+                       reached the fabric domain can still appear in the two or three fabric cycles
+                       before it does, and it counts as begun before the reset. A write burst in flight
+                       is finished with ``axi_wstrb`` at zero for the beats loaded after the reset
+                       reaches the fabric domain. Beats loaded in those two or three cycles carry real
+                       data and all strobes. R beats and B responses of earlier transactions are taken
+                       and dropped.
 L2                     A tile whose write-back was in flight is undefined (the beats that reached L2
                        before the reset, and the old content elsewhere). Every other tile is as last
                        written back.
@@ -366,9 +370,11 @@ core side              Tag state and slots are kept. Hits go on and give results
                        transfer, so it goes ahead when it finds a slot that needs no write-back.
 replay                 Once both domains are out of reset, every fill burst without its last beat is
                        sent again from its first beat with its own ARID and address (a fill whose
-                       record burst had finished sends only its overflow burst), and every write-back without a B response is sent
-                       again in full, re-read from the macros. A tile can so be written twice with the
-                       same data.
+                       record burst had finished sends only its overflow burst), and every write-back
+                       without a B response is sent again in full, re-read from the macros. A last beat
+                       and a B response count once they have crossed into the core, so a burst that
+                       ended at the port in the few cycles before the reset is also sent again. A tile
+                       can so be written twice with the same data.
 L2                     After the replay, every tile holds what the block last wrote to it.
 =====================  ==================================================================================
 
@@ -381,8 +387,10 @@ Either reset closes both ends of each of the four crossing FIFOs (commands,
 write-back beats, fill beats and B completions). Each end reopens on its own
 clock once it has seen the release through a two-flop synchronizer and the
 other end's handshake state through a second one. The table gives the latest
-edge for a reset of one domain, counted in rising edges from the first one
-after the release.
+edge after a reset of one domain at 1.0 GHz and 800 MHz, with edge 1 the
+first rising edge of each clock after the release. The 5 ns row holds for any
+reset held from 5 to 8 ns and, counted from the last release, after resets of
+both domains that overlap or follow each other.
 
 ==================  ===========================  ==========================  =======================
 reset held          every end open by            ``axi_rready`` and          AR of a waiting fill

@@ -581,7 +581,7 @@ stream at the fabric's full rate of 0.8 beats/ns therefore needs about 6.4
 entries.
 
 ================  =================  ======================  =================  =====================
-``BUFFER_BEATS``  fills outstanding  stream rate (beats/ns)  16-beat part (ns)  flops in both buffers
+``BUFFER_BEATS``  cap on fills       stream rate (beats/ns)  16-beat part (ns)  flops in both buffers
 ================  =================  ======================  =================  =====================
 2                 1                  0.25                    64                 1,024
 4                 2                  0.5                     32                 2,048
@@ -589,8 +589,11 @@ entries.
 ================  =================  ======================  =================  =====================
 
 The evict buffer behaves the same way toward ``axi_wdata``. The depth sets
-how fast a miss is served and how many misses overlap, but not the hit
-throughput, because hits never touch the crossing. Each beat of depth costs
+how fast a miss is served, but not the hit throughput, because hits never
+touch the crossing. The crossing caps fills as the table gives, but only the
+head of S0 and the look-ahead quad start them, so no more than two are in
+flight at any depth. A depth of 6 therefore raises the stream rate and lets a
+third write-back overlap, but adds no third fill. Each beat of depth costs
 512 scan flops and their read multiplexers, about 230 um2 of cells or 3% of
 the outline at 54%. The stream rates and areas are estimates.
 
