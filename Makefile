@@ -37,17 +37,19 @@ SIGNOFF_NAME_lp := corinna_zc-lp
 # ECO
 # ECO names the change that is applied to the released database of each configuration, and ECO=none builds and
 # signs off the released configuration itself. The released layout is built as before, from the released
-# synthesis, and the ECO writes its final views into a folder of its own beside it.
-ECO ?= flush_order
-ECOS := none flush_order
+# synthesis, and the ECO writes its final views into a folder of its own beside it. slot_writeback carries the
+# flush_order change too, and is the ECO that the ECO configurations sign off. ECO=flush_order builds the
+# flush_order change alone, which the bench of slot_writeback must fail on.
+ECO ?= slot_writeback
+ECOS := none flush_order slot_writeback
 ifeq ($(filter $(ECO),$(ECOS)),)
 $(error ECO is $(ECO), not one of $(ECOS))
 endif
-# The lp derivative is a base of its own. Its RTL already carries the flush_order change, so no ECO runs on it.
+# The lp derivative is a base of its own. Its RTL already carries the ECO's changes, so no ECO runs on it.
 ifeq ($(GRADE),lp)
 ifneq ($(origin ECO),file)
 ifneq ($(ECO),none)
-$(error the lp grade carries the flush_order change in its RTL and takes no ECO: use ECO=none or leave ECO unset)
+$(error the lp grade carries the ECO's changes in its RTL and takes no ECO: use ECO=none or leave ECO unset)
 endif
 endif
 ECO := none
@@ -81,7 +83,7 @@ PYTHON ?= python3
 all: place
 
 help:
-	@echo "make [OUTLINE=base|compact] [GRADE=standard|fast|lp] [ECO=flush_order|none] bench | bench-four-state | bench-depths | eco-bench | eco-bench-frozen | eco-flush-cost | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | checks-bad | equiv | model | eco-drc-windows | window-power | window-power-bad | ci | signoff [SIGNOFF_FLAGS=--record]"
+	@echo "make [OUTLINE=base|compact] [GRADE=standard|fast|lp] [ECO=slot_writeback|flush_order|none] bench | bench-four-state | bench-depths | eco-bench | eco-bench-frozen | eco-bench-unmended | eco-hot-set | eco-flush-cost | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | checks-bad | equiv | model | eco-drc-windows | window-power | window-power-bad | ci | signoff [SIGNOFF_FLAGS=--record]"
 
 # $(call expect_misses,NAME,COMMAND,OUTPUT,MISSES) runs a bad case that must fail and report each listed miss.
 define expect_misses
@@ -113,9 +115,9 @@ include flow/eco_drc.mk
 # CONTINUOUS INTEGRATION
 # Sign-off reads the feed points that the power grid stage writes, so the floorplan comes first, with the
 # patched sources. The five lanes then share only finished files and run side by side, each its own steps in
-# order (-j1). The ECO lane runs the bench, coverage and mutants on the patched RTL with its bench patch, and the
-# patched bench on the frozen RTL, which must fail. The placement checks run the released flow, which the ECO
-# starts from.
+# order (-j1). The ECO lane runs the bench, coverage and mutants on the patched RTL with its bench patches, the
+# flush_order bench on the frozen RTL and the slot_writeback bench on the flush_order RTL, both of which must
+# fail. The placement checks run the released flow, which the ECO starts from.
 CI_LANES := ci-eco ci-base ci-compact ci-fast ci-lp
 .PHONY: ci $(CI_LANES)
 
@@ -124,11 +126,12 @@ ci:
 	$(MAKE) eco-sources
 	$(MAKE) lp-sources
 	$(MAKE) -j5 --output-sync=recurse $(CI_LANES)
-	@echo "ci: 18 passed, 0 failed"
+	@echo "ci: 19 passed, 0 failed"
 
 ci-eco:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) -j1 eco-bench-frozen
+	$(MAKE) -j1 ECO=flush_order eco-bench-frozen
+	$(MAKE) -j1 eco-bench-unmended
 	$(MAKE) -j1 census-selftest cell-list-case check-floorplan-bad views-compare-bad release-records-bad \
 	  eco-drc-windows-bad
 

@@ -714,3 +714,38 @@ runs gave four more.
      - ``make lp-clock-gates-bad``. Sign-off's mutant check runs a netlist
        without the assertions and still counts the mutant as surviving,
        which the README lists.
+
+Release review of 1.4
+---------------------
+
+A probe of the write-back rule at the ports found one fault, which holds for
+the frozen RTL and every configuration built from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 10 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R26
+     - Eight dirty tiles with nothing in flight, then one quad or ``CLEAR``
+       of an uncached tile: three AW bursts, for the three least recently
+       used tiles, where section Write-backs asks for one. A slot that is
+       already EVICTING for the waiting packet is neither INVALID nor
+       VALID_CLEAN, so ``slot_wanted`` stays true and each free credit
+       starts another write-back. On a hot set with one quad in 40 to a
+       new tile, L2 traffic rose by about half. No bench run counted the
+       write-backs of one miss.
+     - serious
+     - Release 1.5, the ECO ``slot_writeback`` on the ECO configurations
+       and in the derivative's RTL: a write-back for waiting packets starts
+       only while fewer are open than packets wait (the specification,
+       section Slot write-back ECO).
+     - the directed cases ``one_miss_one_writeback``,
+       ``one_clear_one_writeback``, ``two_misses_two_writebacks`` and
+       ``same_tile_one_writeback`` (in ``test=command``), which fail on the
+       RTL before the change (``make eco-bench-unmended``); the hot-set run
+       (``make eco-hot-set``); ``runs/030-slot-writeback.rst``

@@ -197,12 +197,17 @@ responses included.
 Write-backs
 ~~~~~~~~~~~
 
-A write-back is started for a packet that waits for a slot. When the quad at
-the head of S0 misses, or the look-ahead quad behind it misses, or a
-``CLEAR`` of an uncached tile arrives, and no slot is INVALID or VALID_CLEAN
-without quads in flight, the tag unit starts the write-back of the least
-recently used VALID_DIRTY slot with no quad in flight and outside the tiles
-of the two packets in S0. Hits never start one. An early write-back of the
+A write-back is started for a packet that waits for a slot, one for each such
+packet. When the quad at the head of S0 misses, or the look-ahead quad behind
+it misses, or a ``CLEAR`` of an uncached tile arrives, and no slot is INVALID
+or VALID_CLEAN without quads in flight, the tag unit starts the write-back of
+the least recently used VALID_DIRTY slot with no quad in flight and outside
+the tiles of the two packets in S0, as long as fewer write-backs are open
+than packets wait. A write-back is open from its start until the tag unit has
+seen its B response, which is exactly the time its slot is EVICTING, and the
+write-back credit counts these already. Every open write-back frees a slot,
+so the waiting packets need no more. The head and the look-ahead wait for
+one slot when they name the same tile. Hits never start one. An early write-back of the
 least recently used dirty tile would pick the tile that a stream visiting
 all eight tiles in turn needs next, so every hit would become a miss. The
 look-ahead lets the write-back start a cycle or more before the head needs
@@ -1212,13 +1217,109 @@ both RTLs: it is the third bad case of ``make eco-bench-frozen``, and a
 listed miss of ``make eco-bench`` on the patched RTL. The bench cannot judge
 that sequence, since the locked model would need one image a flush.
 
+Slot write-back ECO
+-------------------
+
+Release 1.5 makes the write-backs for waiting packets follow section
+Write-backs, one for each packet, as the ECO ``slot_writeback``. It carries
+the ``flush_order`` change too, and make applies both patches in
+``eco/flush_order`` and ``eco/slot_writeback`` to copies of the frozen RTL.
+The ECO configurations and the low-power derivative carry it. In the frozen
+RTL the wish for a slot stays true while the first write-back is open, so one
+waiting packet starts a write-back in every cycle with a credit, up to
+``max(1, BUFFER_BEATS/2)``, and the extra tiles are lost from the cache with
+no packet needing their slots.
+
+Rule
+~~~~
+
+``slot_wanted`` counts the head's miss or clear of an uncached tile and the
+look-ahead's miss, one packet each, or one for both when they name the same
+tile (``entries_same`` of the lookup). It holds only while fewer write-backs
+are open than that count: with one waiting packet only when none is open,
+and with two while at most one is. The open write-backs are the fill and
+evict unit's sum for its credit, the active write-backs, the registered
+start and the registered B response, brought out as ``writebacks_open``. No
+new state is added.
+
+- Every open write-back ends with its slot INVALID, so a packet that waits
+  behind one takes that slot or starts its own write-back once the count
+  falls. The start can come later than before, but it always comes.
+- A flush, a surface change and a waiting block start write-backs as
+  before, and those count against the waiting packets too, since each frees
+  a slot.
+- A head and a look-ahead of different tiles still start their two
+  write-backs back to back, without waiting for the first B response.
+- Hit throughput (1,000 quads in 1,000 cycles) and hit latency (5 cycles)
+  are unchanged, since the rule acts only on a cycle in which no slot is
+  free.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The released netlists hold the credit's sum as the parities and majorities
+of three groups of three bits and the start, and ``slot_wanted`` as one net
+on the 1.0 and compact outlines. The change takes those nets, decides "none
+open" and "at most one open" from them, and cuts the term of the write-back
+that a flush or a waiting packet starts, so that the misses and the free
+slot reach it through no more gates than before, or one or two more on the
+fast grade.
+
+==========================  ==========================  ==========================  ==========================
+item                        1.0 outline                 compact outline             fast grade
+==========================  ==========================  ==========================  ==========================
+cells                       13 new, on fill and decap   13 spares in islands x6y3,  15 new, on fill and decap
+                                                        x6y2, x6y1 and x5y3
+cut                         ``_41406_`` input A2        ``_41406_`` input A2        ``_41277_`` A1 and A2,
+                                                                                    ``_41279_`` A1
+nets with changed pins      29                          32                          29
+layers rerouted             M2 to M5                    M2 to M5                    M2 to M5
+==========================  ==========================  ==========================  ==========================
+
+- The compact change is metal-only, like its ``flush_order`` change. On the
+  1.0 outline and the fast grade the new cells take the nearest sites that
+  held only fill or decap, in LVT, and every other cell keeps its place.
+- The fast grade's credit parities arrive late in its own synthesis, and
+  the islands beside the cut hold too few free spares: mapped onto them, the
+  change missed 909 ps by about 150 ps before routing. Its new cells sit
+  beside the credit and the cut, and the grade's spares stay free.
+- The inverter in front of ``_41406_`` on the 1.0 and compact outlines now
+  gives the head's kind with another tile, so no cell is left without a
+  load.
+
+Bench
+~~~~~
+
+The ECO's bench patch adds four directed cases, which run at the end of
+``test=command`` and alone as ``+test=NAME`` (``make eco-bench``). Each
+starts from eight dirty tiles with nothing in flight and counts the AW
+bursts and the tiles they write back, at B latencies of 0 to 105 fabric
+cycles, and then checks that the other tiles are still cached.
+
+=============================  ================================================  ==========
+case                           waiting packets                                   AW
+=============================  ================================================  ==========
+``one_miss_one_writeback``     one quad to an uncached tile                      1, T0
+``one_clear_one_writeback``    ``CLEAR`` of an uncached tile                     1, T0
+``two_misses_two_writebacks``  quads to two uncached tiles, head and look-ahead  2, T0, T1
+``same_tile_one_writeback``    two quads to one uncached tile                    1, T0
+=============================  ================================================  ==========
+
+On the RTL before the change every case fails, with three AW bursts for one
+waiting packet and four for two (``make eco-bench-unmended``). The run
+``test=hot_set_traffic`` (``make eco-hot-set``) streams 3,000 quads over
+eight dirty tiles, one in 40 to a new tile, and compares the write-backs
+with those of an eight-slot cache that writes back one tile for each miss.
+The ECO's RTL matches it, 231 fills and 231 write-backs against 231, and the
+RTL before the change makes 349 of each.
+
 Low-power derivative
 --------------------
 
 ``corinna_zc-lp`` is a derivative on the 1.0 outline that clocks each port of
-a register file only in the cycles that use it. Its RTL is that of release
-1.3, the frozen RTL with the ``flush_order`` patch, with one more patch on
-top, which make applies to copies after the ECO's patch. No rule below
+a register file only in the cycles that use it. Its RTL is the ECO's, the
+frozen RTL with the ``flush_order`` and ``slot_writeback`` patches, with one
+more patch on top, which make applies to copies after the ECO's patches. No rule below
 stalls S1, so a hit still takes 5 cycles from E0 to ``blend_valid`` and S1
 still issues one quad a cycle.
 

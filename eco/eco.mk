@@ -3,25 +3,29 @@
 # copies, and rewrites a copy only when its content changes, so that synthesis and the bench rerun only then.
 # Each call patches in a folder of its own and replaces a copy by renaming, so that two calls at once can't
 # meet halfway.
+# An ECO carries the changes of the ECOs before it, so ECO_PARTS_name lists every change that it applies, oldest
+# first, each with its RTL patch and its bench patch where one exists.
 # A derivative built on an ECO's RTL names that ECO in SOURCE_ECO, its own folder in SOURCE_DIR, and the patches
 # that go on after the ECO's in SOURCE_PATCHES (lp/lp.mk).
+ECO_PARTS_flush_order := flush_order
+ECO_PARTS_slot_writeback := flush_order slot_writeback
 SOURCE_ECO ?= $(ECO)
+ECO_PARTS := $(ECO_PARTS_$(SOURCE_ECO))
 ECO_SOURCES := $(or $(SOURCE_DIR),$(BUILD)/eco/$(SOURCE_ECO))
-ECO_RTL_PATCH := eco/$(SOURCE_ECO)/rtl.patch
-ECO_BENCH_PATCH := eco/$(SOURCE_ECO)/bench.patch
+ECO_RTL_PATCH := $(foreach part,$(ECO_PARTS),eco/$(part)/rtl.patch)
+ECO_BENCH_PATCH := $(wildcard $(foreach part,$(ECO_PARTS),eco/$(part)/bench.patch))
+ECO_PATCHES := $(foreach part,$(ECO_PARTS),eco/$(part)/rtl.patch $(wildcard eco/$(part)/bench.patch))
 
 .PHONY: eco-sources
 eco-sources:
-	@test -f $(ECO_RTL_PATCH) || { echo "eco-sources: no ECO named $(SOURCE_ECO)"; exit 1; }
+	@test -n "$(ECO_PARTS)" || { echo "eco-sources: no ECO named $(SOURCE_ECO)"; exit 1; }
 	@mkdir -p $(ECO_SOURCES) && new=$$(mktemp -d $(abspath $(ECO_SOURCES))/new.XXXXXX) && \
 	  cp -r rtl tb $$new/ && \
-	  patch -s -d $$new -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH) && \
-	  if [ -f $(ECO_BENCH_PATCH) ]; then patch -s -d $$new -p1 --no-backup-if-mismatch < $(ECO_BENCH_PATCH); fi && \
-	  for file in $(SOURCE_PATCHES); do patch -s -d $$new -p1 --no-backup-if-mismatch < $$file || exit 1; done && \
+	  for file in $(ECO_PATCHES) $(SOURCE_PATCHES); do patch -s -d $$new -p1 --no-backup-if-mismatch < $$file || exit 1; done && \
 	  ( cd $$new && find rtl tb -type f | while read -r file; do mkdir -p ../$$(dirname $$file); \
 	    cmp -s $$file ../$$file || { cp $$file ../$$file.$$$$ && mv ../$$file.$$$$ ../$$file; } || exit 1; done ) && \
 	  rm -rf $$new
-	@echo "eco-sources: $(SOURCE_ECO)$(if $(SOURCE_PATCHES), and $(SOURCE_PATCHES)) patched into $(ECO_SOURCES)"
+	@echo "eco-sources: $(strip $(ECO_PATCHES))$(if $(SOURCE_PATCHES), and $(SOURCE_PATCHES)) patched into $(ECO_SOURCES)"
 
 # The synthesis of the patched RTL reads the copies, which eco-sources rewrites only where they change.
 ECO_RTL_FILES := $(filter $(ECO_SOURCES)/%,$(SYNTH_RTL))
@@ -39,25 +43,27 @@ $(LAYOUT_NETLIST): FORCE
 # ECO STAGES
 # edit connects the ECO's cells on a copy of the released database, route draws the nets whose pins changed
 # while every other wire is held, and finish writes the views from the released DEF with those nets spliced in.
-ECO_SETTINGS := eco/$(ECO)/$(VARIANT).tcl
+# The stage scripts are those of the first ECO, and each change of the ECO adds the edits of its settings file.
+ECO_STAGE_DIR := eco/flush_order
+ECO_SETTINGS := $(foreach part,$(ECO_PARTS),eco/$(part)/$(VARIANT).tcl)
 ECO_STAMPS := $(foreach file,flow/setup.tcl flow/libraries.tcl $(LAYOUT_SETTINGS) $(ECO_SETTINGS) $(LAYOUT_SDC) \
   $(LAYOUT_DONT_USE) $(LAYOUT)/final/corinna_zc.gds,$(call layout_stamp,$(file)))
 
 define eco_stage
 	@mkdir -p $(FINAL)/logs
 	@echo "eco: $(1)"
-	@FLOW_DIR=$(abspath flow) ECO_DIR=$(abspath $(FINAL)) ECO_SETTINGS=$(abspath $(ECO_SETTINGS)) \
+	@FLOW_DIR=$(abspath flow) ECO_DIR=$(abspath $(FINAL)) ECO_SETTINGS="$(abspath $(ECO_SETTINGS))" \
 	  LAYOUT_DIR=$(abspath $(LAYOUT)) LAYOUT_OUTLINE=$(VARIANT) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
 	  LAYOUT_DONT_USE=$(abspath $(LAYOUT_DONT_USE)) LAYOUT_INPUT_DB=$(abspath $(LAYOUT)/final/corinna_zc.odb) \
-	  PYTHON_EXE=$(PYTHON_EXE) $(PNR) eco/$(ECO)/$(1).tcl > $(FINAL)/logs/$(1).log 2>&1 \
+	  PYTHON_EXE=$(PYTHON_EXE) $(PNR) $(ECO_STAGE_DIR)/$(1).tcl > $(FINAL)/logs/$(1).log 2>&1 \
 	  || { tail -n 20 $(FINAL)/logs/$(1).log; rm -f $(2); exit 1; }
 endef
 
 $(FINAL)/edited.def $(FINAL)/changed_nets.txt $(FINAL)/slack_estimate.txt $(FINAL)/scan_chains.txt &: $(ECO_STAMPS) \
-    $(call layout_stamp,eco/$(ECO)/edit.tcl) $(call layout_stamp,$(LAYOUT)/scan/scan_chains.txt)
+    $(call layout_stamp,$(ECO_STAGE_DIR)/edit.tcl) $(call layout_stamp,$(LAYOUT)/scan/scan_chains.txt)
 	$(call eco_stage,edit,$(FINAL)/edited.def)
 
-$(FINAL)/routed.def: $(ECO_STAMPS) $(call layout_stamp,eco/$(ECO)/route.tcl) $(call layout_stamp,$(FINAL)/edited.def)
+$(FINAL)/routed.def: $(ECO_STAMPS) $(call layout_stamp,$(ECO_STAGE_DIR)/route.tcl) $(call layout_stamp,$(FINAL)/edited.def)
 	$(call eco_stage,route,$@)
 
 $(FINAL)/spliced.def: $(call layout_stamp,$(FINAL)/routed.def) $(call layout_stamp,scripts/def_splice.py)
@@ -65,7 +71,7 @@ $(FINAL)/spliced.def: $(call layout_stamp,$(FINAL)/routed.def) $(call layout_sta
 	  --nets $(FINAL)/changed_nets.txt --out $@
 
 $(FINAL)/corinna_zc.def $(FINAL)/corinna_zc.v $(FINAL)/corinna_zc.gds &: $(call layout_stamp,$(FINAL)/spliced.def) \
-    $(call layout_stamp,eco/$(ECO)/finish.tcl) $(call layout_stamp,scripts/gds_merge.py)
+    $(call layout_stamp,$(ECO_STAGE_DIR)/finish.tcl) $(call layout_stamp,scripts/gds_merge.py)
 	$(call eco_stage,finish,$(FINAL)/corinna_zc.gds)
 
 .PHONY: layout
@@ -80,16 +86,19 @@ EQUIV_RENAME := '$(ECO_REGISTER_$(VARIANT))=u_tag.marker_wait$$_DFF_P_'
 
 # PICTURE
 # The wires that the ECO added, over the cells around them, with the ECO's cells in red.
-ECO_CELLS_base := ^flush_order_
-ECO_CELLS_compact := ^spare_x6y2_(flop_0|nor2|aoi22|nand2|inv)
-ECO_CELLS_fast := $(ECO_CELLS_compact)
+ECO_CELLS_flush_order_base := ^flush_order_
+ECO_CELLS_flush_order_compact := ^spare_x6y2_(flop_0|nor2|aoi22|nand2|inv)
+ECO_CELLS_flush_order_fast := $(ECO_CELLS_flush_order_compact)
+ECO_CELLS_slot_writeback_base := ^(flush_order|slot_writeback)_
+ECO_CELLS_slot_writeback_compact := $(ECO_CELLS_flush_order_compact)|^spare_x6y2_oai22_0|^spare_x6y3_(aoi22|nor2|nand2|inv_0|oai22)|^spare_x6y1_(nor2|inv_0|aoi22)|^spare_x5y3_nor2_0
+ECO_CELLS_slot_writeback_fast := $(ECO_CELLS_flush_order_compact)|^slot_writeback_
 ECO_PICTURE := doc/eco_$(ECO)$(SUFFIX_$(VARIANT)).png
 
 .PHONY: eco-picture
 eco-picture: $(ECO_PICTURE)
 $(ECO_PICTURE): $(FINAL)/corinna_zc.def scripts/eco_picture.py
 	$(PYTHON_EXE) scripts/eco_picture.py --def $< --start $(LAYOUT)/final/corinna_zc.def \
-	  $(addprefix --lef ,$(ECO_DRC_LEF)) --cells '$(ECO_CELLS_$(VARIANT))' --out $@
+	  $(addprefix --lef ,$(ECO_DRC_LEF)) --cells '$(ECO_CELLS_$(ECO)_$(VARIANT))' --out $@
 
 # SIGN-OFF INPUTS
 # The ECO's configuration reads the patched copies and their synthesis. The compact outline's is fed at the

@@ -9,7 +9,7 @@ lp-sources:
 	@$(MAKE) --no-print-directory GRADE=lp ECO=none eco-sources
 
 # BENCH
-# The ECO's bench on the derivative: the twelve standard runs and the ECO's six cases, also in four states, and
+# The ECO's bench on the derivative: the twelve standard runs and the ECO's ten cases, also in four states, and
 # the standard runs at the other buffer depths and the reset reopen sweep.
 LP_BENCH_DIR := $(BENCH_DIR)/lp
 LP_BENCH_FILES := $(patsubst tb/%,$(LP_SOURCES)/tb/%,$(BENCH_FILES))

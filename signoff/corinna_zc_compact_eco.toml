@@ -3,13 +3,13 @@ include = ["signoff/corinna_zc.limits.toml", "signoff/corinna_zc.common.toml",
 name = "corinna_zc-compact-eco"
 design = "design_eco.json"
 
-# The flush_order ECO on the compact outline's released database. Its drop check is fed at the outline's worst
+# The ECO on the compact outline's released database: the flush_order change and the slot_writeback change. Its drop check is fed at the outline's worst
 # bump phase, the first VDD bump at (1.2, 28.6) um from the die's corner, which make OUTLINE=compact drop-phases
 # writes.
 [files]
 synth = "build/synth_eco/corinna_zc.v"
-def = "build/layout_compact/flush_order/corinna_zc.def"
-gds = "build/layout_compact/flush_order/corinna_zc.gds"
+def = "build/layout_compact/slot_writeback/corinna_zc.def"
+gds = "build/layout_compact/slot_writeback/corinna_zc.gds"
 
 # ECO
 # A metal-only change: spare cells are reconnected, and only the nets whose pins change are routed again, on
@@ -28,8 +28,8 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"                # the nets whose pins the ECO changes
-max = 14
+figure = "nets_rerouted"                # the nets whose pins the ECO changes: 14 for flush_order, 32 for
+max = 46                                # slot_writeback
 
 # OUTLINE
 [[goal]]

@@ -2,16 +2,17 @@ include = ["signoff/corinna_zc.limits.toml", "signoff/corinna_zc.common.toml", "
 name = "corinna_zc-eco"
 design = "design_eco.json"
 
-# The flush_order ECO on the 1.0 outline's released database.
+# The ECO on the 1.0 outline's released database: the flush_order change and the slot_writeback change.
 [files]
 synth = "build/synth_eco/corinna_zc.v"
-def = "build/layout/flush_order/corinna_zc.def"
-gds = "build/layout/flush_order/corinna_zc.gds"
+def = "build/layout/slot_writeback/corinna_zc.def"
+gds = "build/layout/slot_writeback/corinna_zc.gds"
 
 # ECO
-# The outline has no spare cells, so eight cells are added on sites that held fill or decap alone, and only the
-# nets whose pins change are routed again, on M2 to M5. The marker wait flop is a scan flop on chain 8, which
-# splits the chain net _00228_ and adds its SE to the scan_en leaf net1549.
+# The outline has no spare cells, so the flush_order change adds eight cells and the slot_writeback change 13,
+# each on sites that held fill or decap alone, and only the nets whose pins change are routed again, on M2 to
+# M5. The marker wait flop is a scan flop on chain 8, which splits the chain net _00228_ and adds its SE to the
+# scan_en leaf net1549.
 [frozen]
 start = "build/layout/final/corinna_zc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -20,8 +21,8 @@ except = ["flush_order_wait_reg"]
 reason = "the marker wait flop is a new sink on a leaf of the tag unit's gated clock; the ECO's other seven cells and the fill and decap that their sites held count as no change of placement"
 
 [[goal]]
-figure = "nets_rerouted"                # the nets whose pins the ECO changes: 14, the split chain net and the scan_en leaf
-max = 16
+figure = "nets_rerouted"                # the nets whose pins the ECO changes: 14 and the split chain net and the
+max = 45                                # scan_en leaf for flush_order, 29 for slot_writeback
 
 # MODES
 [[mode]]

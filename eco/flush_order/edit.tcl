@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
 
-source $::env(ECO_SETTINGS)
+foreach settings $::env(ECO_SETTINGS) { source $settings }
 
 # SLACK BEFORE
 # The consumers' slack is estimated from placement both before and after the edit, so the difference is the

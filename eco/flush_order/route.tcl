@@ -2,7 +2,7 @@ set_thread_count 4
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set eco_dir $::env(ECO_DIR)
 source $::env(FLOW_DIR)/libraries.tcl
-source $::env(ECO_SETTINGS)
+foreach settings $::env(ECO_SETTINGS) { source $settings }
 
 # DESIGN
 # This scratch session starts from the DEF, because held nets are turned special here, which fails on a
