@@ -265,7 +265,8 @@ configuration packets       Taken one per cycle like quads. Only ``FLUSH`` gives
 ``blend_valid``             From a flop, ANDed with ``core_rst_n``. A result stays on ``blend_data``
                             until it is taken. A pause of ``blend_ready`` of any length loses
                             nothing, and full rate returns as soon as it rises.
-AXI valid outputs           Come from flops and are held with their payload until taken.
+AXI valid outputs           From flops, ANDed with ``fabric_rst_n``, and held with their payload until
+                            taken.
 ``axi_rready``              Low only while the fill buffer is full, in fabric reset, and after either
                             reset is released until the edge that Reopening the crossings gives.
 ``axi_bready``              High outside fabric reset, from the edge after either reset's release
@@ -298,8 +299,9 @@ write-back of a tile                      Sent only for a tile written since its
                                           it does while it has an expanded pixel and may still do for a short
                                           time after. Overflow words of compressed pixels are undefined in L2.
 order of write-backs and fills            Free across tiles and IDs. A write-back starts only for a miss or
-                                          clear that needs a slot, a quad or fill that needs a block, a
-                                          flush or a surface change. Hits alone never start one.
+                                          clear that needs a slot, one for each such packet, a quad or fill
+                                          that needs a block, a flush or a surface change. Hits alone never
+                                          start one.
 ``CLEAR`` with quads of its tile          Quads before it see the old records and quads after it the cleared
                                           ones. L2 is not read for the cleared tile, which reaches L2 at its
                                           next write-back.
