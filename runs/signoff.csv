@@ -60,11 +60,11 @@ corinna_zc-compact-eco,exceptions,10
 corinna_zc-compact-eco,hold_slack_ns,0.005676
 corinna_zc-compact-eco,max_delays_ns,1
 corinna_zc-compact-eco,period_ns,1
-corinna_zc-compact-eco,power_mw,90.3299
-corinna_zc-compact-eco,setup_slack_ns,0.01117
-corinna_zc-compact-eco,synth_cells,34657
+corinna_zc-compact-eco,power_mw,90.3319
+corinna_zc-compact-eco,setup_slack_ns,0.011086
+corinna_zc-compact-eco,synth_cells,34735
 corinna_zc-compact-eco,timed_endpoints,43830
-corinna_zc-compact-eco,wire_length_um,301690
+corinna_zc-compact-eco,wire_length_um,302081
 corinna_zc-eco,bench_eight_tile_quads_per_kcycle,1000
 corinna_zc-eco,bench_hit_latency_cycles,5
 corinna_zc-eco,bench_hit_quads_per_kcycle,1000
@@ -74,7 +74,7 @@ corinna_zc-eco,bench_load_end_ns,1453.5
 corinna_zc-eco,bench_load_start_ns,453.5
 corinna_zc-eco,bench_owner_hits_quads_per_kcycle,1000
 corinna_zc-eco,bench_persample_quads_per_kcycle,24
-corinna_zc-eco,cell_area_um2,5742.76
+corinna_zc-eco,cell_area_um2,5743.92
 corinna_zc-eco,core_area_um2,13359.7
 corinna_zc-eco,die_area_um2,13873.8
 corinna_zc-eco,excepted_endpoints,2722
@@ -82,11 +82,11 @@ corinna_zc-eco,exceptions,10
 corinna_zc-eco,hold_slack_ns,0.004831
 corinna_zc-eco,max_delays_ns,1
 corinna_zc-eco,period_ns,1
-corinna_zc-eco,power_mw,90.5881
+corinna_zc-eco,power_mw,90.5888
 corinna_zc-eco,setup_slack_ns,0.026193
-corinna_zc-eco,synth_cells,34657
+corinna_zc-eco,synth_cells,34735
 corinna_zc-eco,timed_endpoints,43683
-corinna_zc-eco,wire_length_um,315140
+corinna_zc-eco,wire_length_um,315244
 corinna_zc-fast,bench_eight_tile_quads_per_kcycle,1000
 corinna_zc-fast,bench_hit_latency_cycles,5
 corinna_zc-fast,bench_hit_quads_per_kcycle,1000
@@ -118,7 +118,7 @@ corinna_zc-fast-eco,bench_load_end_ns,1333.61
 corinna_zc-fast-eco,bench_load_start_ns,423.605
 corinna_zc-fast-eco,bench_owner_hits_quads_per_kcycle,1000
 corinna_zc-fast-eco,bench_persample_quads_per_kcycle,18
-corinna_zc-fast-eco,cell_area_um2,5772.62
+corinna_zc-fast-eco,cell_area_um2,5774.04
 corinna_zc-fast-eco,core_area_um2,13359.7
 corinna_zc-fast-eco,die_area_um2,13873.8
 corinna_zc-fast-eco,excepted_endpoints,2722
@@ -126,11 +126,11 @@ corinna_zc-fast-eco,exceptions,10
 corinna_zc-fast-eco,hold_slack_ns,0.005744
 corinna_zc-fast-eco,max_delays_ns,0.9
 corinna_zc-fast-eco,period_ns,0.909
-corinna_zc-fast-eco,power_mw,96.4725
-corinna_zc-fast-eco,setup_slack_ns,0.037018
-corinna_zc-fast-eco,synth_cells,35041
+corinna_zc-fast-eco,power_mw,96.4737
+corinna_zc-fast-eco,setup_slack_ns,0.038452
+corinna_zc-fast-eco,synth_cells,35024
 corinna_zc-fast-eco,timed_endpoints,43872
-corinna_zc-fast-eco,wire_length_um,312039
+corinna_zc-fast-eco,wire_length_um,312149
 corinna_zc-lp,bench_eight_tile_quads_per_kcycle,1000
 corinna_zc-lp,bench_hit_latency_cycles,5
 corinna_zc-lp,bench_hit_quads_per_kcycle,1000
@@ -140,16 +140,16 @@ corinna_zc-lp,bench_load_end_ns,1453.5
 corinna_zc-lp,bench_load_start_ns,453.5
 corinna_zc-lp,bench_owner_hits_quads_per_kcycle,1000
 corinna_zc-lp,bench_persample_quads_per_kcycle,24
-corinna_zc-lp,cell_area_um2,5819.81
+corinna_zc-lp,cell_area_um2,5809.59
 corinna_zc-lp,core_area_um2,13359.7
 corinna_zc-lp,die_area_um2,13873.8
 corinna_zc-lp,excepted_endpoints,2722
 corinna_zc-lp,exceptions,10
-corinna_zc-lp,hold_slack_ns,0.013661
+corinna_zc-lp,hold_slack_ns,0.012683
 corinna_zc-lp,max_delays_ns,1
 corinna_zc-lp,period_ns,1
-corinna_zc-lp,power_mw,67.4938
-corinna_zc-lp,setup_slack_ns,0.032431
-corinna_zc-lp,synth_cells,34777
+corinna_zc-lp,power_mw,67.6563
+corinna_zc-lp,setup_slack_ns,0.028116
+corinna_zc-lp,synth_cells,34758
 corinna_zc-lp,timed_endpoints,43928
-corinna_zc-lp,wire_length_um,301490
+corinna_zc-lp,wire_length_um,322605

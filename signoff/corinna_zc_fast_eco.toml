@@ -23,6 +23,10 @@ figure = "cells_added"                  # the slot_writeback change's gates
 max = 15
 
 [[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
 figure = "nets_rerouted"                # the nets whose pins the ECO changes: 14 for flush_order, 29 for
 max = 43                                # slot_writeback
 
