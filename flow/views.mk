@@ -142,7 +142,7 @@ BASE_LEF := $(BUILD)/views/corinna_zc.lef
 
 .PHONY: views-same-slot views-same-slot-bad
 views-same-slot: $(VIEWS)/corinna_zc.lef
-	$(MAKE) GRADE=standard OUTLINE=base $(BASE_LEF)
+	$(MAKE) GRADE=standard OUTLINE=base ECO=none $(BASE_LEF)
 	$(PYTHON) scripts/compare_lef.py $(BASE_LEF) $(VIEWS)/corinna_zc.lef > $(VIEWS)/same_slot.txt \
 	  || { cat $(VIEWS)/same_slot.txt; exit 1; }
 	@cat $(VIEWS)/same_slot.txt
