@@ -7,9 +7,10 @@ reading of the plan once the design was built, and for four of them the
 design already held, which its directed case shows. R19 to R21 came from a
 review of the layout for hand-off. C1 to C4 came from the plan for release
 1.1 and its compact outline, and R22 to R24 from a review of the release
-that holds for both outlines. Every fix is carried by the Corinna-ZC
-specification, except those of R22 to R24, which lie in the sign-off runs,
-the constraints, the ECO stage and the integration notes.
+that holds for both outlines. R25 came from a reading of release 1.2 and R26
+from a probe of release 1.4 at the ports. Every fix is carried by the
+Corinna-ZC specification, except those of R22 to R24, which lie in the
+sign-off runs, the constraints, the ECO stage and the integration notes.
 
 Findings
 --------

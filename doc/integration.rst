@@ -16,9 +16,9 @@ Corinna-ZC interface document.
 Unless a line says otherwise, every figure below comes from the release
 sign-off runs of Release 1.2 on each configuration, recorded in
 ``runs/017-release-1.2.rst``, and the views that ``make views`` built from
-the same layouts. Release 1.3 changes these layouts only by the ECO of
-section Flush order ECO, whose views are the ones to take, and that section
-gives the figures of its own release runs. The two outlines' layouts and figures are those of Release
+the same layouts. Releases 1.3 and 1.5 change these layouts only by the ECO
+of section ECO configurations, whose views are the ones to take, and that
+section gives the figures of its own release runs. The two outlines' layouts and figures are those of Release
 1.1. Where the outlines differ, the figures are given for both, and the fast
 grade has a section of its own.
 
@@ -474,52 +474,55 @@ The largest lie on ``axi_bvalid`` and ``scan_in[8]`` at SS. The grade's
 spare cells follow the rules of the compact outline's (section Compact
 outline).
 
-Flush order ECO
----------------
+ECO configurations
+------------------
 
-Release 1.3 applies the ECO ``flush_order`` to the released database of each
-configuration, and chip integration should take the views of the ECO
-configurations: ``corinna_zc-eco``, ``corinna_zc-compact-eco`` and
-``corinna_zc-fast-eco`` (``make signoff`` builds them, and ``make views``
-writes them into ``build/views_eco``, ``build/views_compact_eco`` and
-``build/views_fast_eco``). The blocks built from releases 1.0 to 1.2 carry
-the fault R25 of the design review: with ``blend_ready`` low, a packet after
-a ``FLUSH`` could send its AR or AW before the flush's marker was offered,
-and L2 could then hold a later packet's data at the offer.
+The ECO configurations ``corinna_zc-eco``, ``corinna_zc-compact-eco`` and
+``corinna_zc-fast-eco`` are the released databases of each configuration with
+two changes, ``flush_order`` from release 1.3 and ``slot_writeback`` from
+release 1.5, and chip integration should take their views (``make signoff``
+builds them, and ``make views`` writes them into ``build/views_eco``,
+``build/views_compact_eco`` and ``build/views_fast_eco``). The blocks built
+from releases 1.0 to 1.2 carry two faults of the design review, R25 and R26,
+and those of releases 1.3 to 1.4 carry R26.
 
-The change that a chip sees is in the order of the AXI port alone:
+The change that a chip sees is at the AXI port alone:
 
 - After a ``FLUSH``, no AR or AW of a later packet appears until blending
-  has taken the marker.
-- A miss right after a flush waits until the results ahead of it, the
-  marker included, have been taken, so a stall of ``blend_ready`` now holds
-  such misses too. Hits, settings and clears that need no transfer go on,
-  and the hit rate and latency are as before.
+  has taken the marker. A miss right after a flush waits until the results
+  ahead of it, the marker included, have been taken, so a stall of
+  ``blend_ready`` now holds such misses too.
+- A packet that waits for a slot writes back one dirty tile, and two
+  waiting packets of different tiles two, where the earlier blocks wrote
+  back up to ``max(1, BUFFER_BEATS/2)`` tiles for one. L2 sees fewer write-backs
+  and fewer refills on a hot set of tiles.
+- Hits, settings and clears that need no transfer go on, and the hit rate
+  and latency are as before.
 
 Ports, pins, the outline, the supply pins and the clock tree are those of
-the release. The compact outline and the fast grade changed no cell and no
-mask above M5, and the 1.0 outline gained eight cells on sites that held
-fill and decap. Since release 1.3.1 the 1.0 outline's new flop is a scan
-flop on chain 8 (section Scan). Each ECO configuration was signed off with the released
-configuration's limits and goals (the specification, section Flush order
-ECO, and ``runs/018-flush-order.rst``).
+the release, and every change routes its nets on M2 to M5. The compact
+outline changed no cell, and the 1.0 outline gained 21 cells and the fast
+grade 15, on sites that held fill and decap. The 1.0 outline's
+``flush_order`` flop is a scan flop on chain 8 (section Scan). Each ECO
+configuration was signed off with the released configuration's limits and
+goals (the specification, sections Flush order ECO and Slot write-back ECO).
 
-The figures below come from the release runs of 1.3 on each ECO
-configuration (``runs/019-release-1.3.rst``). Insertion delays, port budgets
+The figures below come from the release runs of 1.5 on each ECO
+configuration (``runs/031-release-1.5.rst``). Insertion delays, port budgets
 and the hold margins to keep with the models, to the 0.5 ps step, are those
 of the released configuration, given above and in section Fast grade.
 
 ==========================================  ====================  ====================  ====================
 item                                        ``corinna_zc-eco``    compact ECO           fast ECO
 ==========================================  ====================  ====================  ====================
-setup slack, SS                             +26.2 ps              +11.2 ps              +37.0 ps
+setup slack, SS                             +26.2 ps              +11.1 ps              +38.5 ps
 hold slack, worst (``scan_en``, FF)         +4.8 ps               +5.7 ps               +5.7 ps
 hold slack, FF, functional                  +13.8 ps              +12.1 ps              +13.2 ps
 port register skew, ``core_clk``, SS        10.7 ps               10.3 ps               10.8 ps
 full-load power at TT (workload)            90.6 mW               90.3 mW               96.5 mW
 static drop, VDD and VSS                    1.27% and 1.66%       1.06% and 1.96% at    1.24% and 1.77%
                                                                   (1.2, 28.6)
-placed cells                                42,598                43,170                42,521
+placed cells                                42,611                43,170                42,536
 ==========================================  ====================  ====================  ====================
 
 The compact ECO's drop is read at the outline's worst bump phase, so its
@@ -531,38 +534,38 @@ Low-power derivative
 ``corinna_zc-lp`` stops each register file's read and write clock in the
 cycles that do not use that port. Its RTL is the ECO's with one more change
 (the specification, section Low-power derivative), so the order of the AXI
-port is that of section Flush order ECO, and hits keep their rate of one
+port is that of section ECO configurations, and hits keep their rate of one
 quad a cycle and their latency of 5 cycles. It is laid out as a new base on
 the 1.0 outline, with the 1.0 pins and supply pins and spare islands as on
 the fast grade. Its LEF equals the 1.0 LEF in outline, signal pins and
 supply pins (``make GRADE=lp views-same-slot``), so it takes the 1.0 slot.
 ``make GRADE=lp signoff`` builds it and ``make GRADE=lp views`` writes its
-views into ``build/views_lp``. The figures below come from its sign-off run
-in ``runs/028-lp-signoff.rst``.
+views into ``build/views_lp``. The figures below come from its release run
+of 1.5 (``runs/031-release-1.5.rst``).
 
 ==========================================  ==========================================
 item                                        ``corinna_zc-lp``
 ==========================================  ==========================================
 ``core_clk``, ``fabric_clk``, scan shift    1,000 ps, 1,250 ps, 10 ns
 port budgets                                as on 1.0: 400, 450 and 550 ps
-``core_clk`` insertion delay SS, TT, FF     195.3, 143.5, 114.9 ps
-``fabric_clk`` insertion delay SS, TT, FF   191.8, 138.7, 109.4 ps
-port register skew SS, core and fabric      15.4 and 7.0 ps
-setup slack, SS                             +32.4 ps
-hold slack, FF, both modes                  +13.7 ps
-placed cells                                43,502, with spare islands as on the fast grade
-full-load power at TT (workload)            67.5 mW
-full-load power at TT, expand owner hits    76.4 mW (see below)
-leakage at TT                               1.05 mW
-static drop, VDD and VSS                    1.25% and 1.44% (limit 2%)
+``core_clk`` insertion delay SS, TT, FF     203.5, 149.1, 119.2 ps
+``fabric_clk`` insertion delay SS, TT, FF   183.1, 131.1, 102.3 ps
+port register skew SS, core and fabric      23.5 and 3.8 ps
+setup slack, SS                             +28.1 ps
+hold slack, FF, both modes                  +12.7 ps
+placed cells                                42,925, with spare islands as on the fast grade
+full-load power at TT (workload)            67.7 mW
+full-load power at TT, expand owner hits    76.4 mW on the layout of release 1.4 (see below)
+leakage at TT                               1.04 mW
+static drop, VDD and VSS                    1.16% and 1.45% (limit 2%)
 feed points of the drop analysis            the 1.0 bump sites, 264 VDD and 216 VSS
-idle standard-cell power / full load        4.4%, at most 4.4% with unknown nets bounded
+idle standard-cell power / full load        5.1%, at most 5.1% with unknown nets bounded
 ==========================================  ==========================================
 
 The workload's load window reads no overflow file. The owner-hit window of
 the expand run reads each overflow file at 60% of its edges, and the
-derivative draws 76.4 mW there, against 91.6 mW for ``corinna_zc-eco``
-(``runs/027-owner-hit-window-power.rst``). A chip's power budget should take
+derivative drew 76.4 mW there on its layout of release 1.4, against
+91.6 mW for ``corinna_zc-eco`` (``runs/027-owner-hit-window-power.rst``). A chip's power budget should take
 76.4 mW for a slice whose tiles own overflow blocks.
 
 The hold margins that a chip timing the derivative with its models must
@@ -571,18 +574,13 @@ keep, in ps, the larger of the two modes:
 =============================  ===============
 ports                          SS, FF
 =============================  ===============
-``rast_valid``, ``rast_data``  8.0, 5.5
-``blend_ready``                0.5, 0
-AXI4 inputs                    1.5, 1.0
-``scan_in``                    6.5, 5.0
+``rast_valid``, ``rast_data``  8.5, 5.0
+``blend_ready``                0, 0
+AXI4 inputs                    6.5, 4.0
+``scan_in``                    5.5, 3.5
 ``scan_en`` (scan shift)       0, 0
 every output                   0.5, 0.5
 =============================  ===============
-
-The model gives ``blend_ready`` 3.5 ps less hold at SS than the block has,
-0.2 ps more than the views check allows, so that item of the check fails
-on the safe side. The model's table for that port is 3.5 ps high at every
-transition, not only between its points.
 
 What the chip must provide
 --------------------------
@@ -610,7 +608,7 @@ What the chip must provide
   that counts the block's 1.77%
 - for the low-power derivative, the same as for ``corinna_zc-eco``, and
   the 1.0 outline's bump sites with a drop budget that counts the block's
-  1.44%
+  1.45%
 - production views of the register files
 
 Open

@@ -71,7 +71,7 @@ lp, power by group, release 1.3    024        power              \-          \- 
 lp, register-file clock hookups    025        detailed route     +23.2       0    +13.8      0         0    not taken
 lp, overflow read cases            026        bench              \-          \-   \-         \-        \-   \-
 lp and ECO, owner-hit window       027        power              \-          \-   \-         \-        \-   \-
-lp and ECO, owner hits, gate bench 027        power              \-          \-   \-         \-        \-   \-
+lp and ECO, owner hits, gate run   027        power              \-          \-   \-         \-        \-   \-
 lp, first sign-off                 028        whole sign-off     +32.4       0    +0.1       0         0    not kept
 lp, scan_en hold and slews         028        whole sign-off     +32.4       0    +13.7      0         0    7,946
 lp, release 1.4                    029        release sign-off   +32.4       0    +13.7      0         0    7,946
@@ -81,6 +81,18 @@ fast ECO, release 1.4              029        release sign-off   +37.0       0  
 1.0 outline, release 1.4           029        release sign-off   +26.2       0    +4.8       0         0    7,802
 compact, release 1.4               029        release sign-off   +11.2       0    +5.7       0         0    7,872
 fast grade, release 1.4            029        release sign-off   +39.2       0    +5.7       0         0    7,899
+compact ECO, count on spares       030        ECO edit           -339 est    \-   \-         \-        \-   \-
+compact ECO, late signals at cut   030        ECO edit           +21.5 est   \-   \-         \-        \-   \-
+fast ECO, best mapping on spares   030        ECO edit           -150 est    \-   \-         \-        \-   \-
+fast ECO, new LVT cells            030        ECO edit           +43.4 est   \-   \-         \-        \-   \-
+1.0 ECO, slot_writeback            030        whole sign-off     +26.2       0    +4.8       0         0    \-
+compact ECO, slot_writeback        030        whole sign-off     +11.1       0    +5.7       0         0    \-
+fast ECO, slot_writeback           030        whole sign-off     +38.5       0    +5.7       0         0    \-
+lp, slot_writeback                 030        whole sign-off     +28.1       0    +12.7      0         0    7,936
+1.0 ECO, release 1.5               031        release sign-off   +26.2       0    +4.8       0         0    \-
+compact ECO, release 1.5           031        release sign-off   +11.1       0    +5.7       0         0    \-
+fast ECO, release 1.5              031        release sign-off   +38.5       0    +5.7       0         0    \-
+lp, release 1.5                    031        release sign-off   +28.1       0    +12.7      0         0    7,936
 =================================  =========  =================  ==========  ===  =========  ========  ===  ==========
 
 The route without the blockage shows its global-route figures, since the
@@ -99,10 +111,21 @@ order, was not kept. The ECO rows route only the changed nets (14, and 16 on the
 from 020 on), with no
 overflow and no router violation, and give no area, since the ECO stages do
 not report it. Their cells are those of the released layouts, with eight
-more on the 1.0 outline.
+more on the 1.0 outline, and from 030 on 21 more there and 15 on the fast
+grade. The ECO edit rows of 030 give the slack at the change's cut from
+the edit stage's placement estimate, and the ECO stages route 45, 46 and
+43 nets from 030 on.
 
 Last whole runs
 ---------------
+
+The release runs of 1.5 (``031-release-1.5.rst``) gave SIGNOFF PASS with
+``--release`` on the three ECO configurations and ``corinna_zc-lp`` from a
+clean clone of 4253617, one whole run at a time, 20 to 26 minutes each, and
+their record checks equal the figures in ``signoff.csv``.
+``release-1.5-eco/``, ``release-1.5-compact-eco/``,
+``release-1.5-fast-eco/`` and ``release-1.5-lp/`` hold their records. The
+three released configurations hash as at release 1.4.
 
 The release runs of 1.4 (``029-release-1.4.rst``) gave SIGNOFF PASS with
 ``--release`` on ``corinna_zc-lp`` from a clean clone of 012f840, and on

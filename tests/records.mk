@@ -2,7 +2,7 @@ BUILD ?= build
 PYTHON ?= python3
 
 RECORDS_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 RECORDS_DIR ?= runs/release-$(RELEASE)$(subst _,-,$(SUFFIX))
 RECORDS_COMMIT ?= $(shell git rev-parse --short HEAD)
 RECORDS_SYNTH ?= $(SYNTH_DIR)/corinna_zc.v
