@@ -40,6 +40,8 @@ synth-sweep: $(CELL_LIST)
 simulate = $(SIM) sim --top $(2) --threads 4 $(1) $(3) > $(4) 2>&1 || { tail -n 30 $(4); exit 1; }
 # $(call simulate_run,SOURCES,TOP,PLUSARGS,LOG) is the same run, leaving the verdict to the caller.
 simulate_run = $(SIM) sim --top $(2) --threads 4 $(1) $(3) > $(4) 2>&1
+# $(call simulate_command,SOURCES,TOP,PLUSARGS) is the same run's command, for a caller that redirects it.
+simulate_command = $(SIM) sim --top $(2) --threads 4 $(1) $(3)
 
 # EQUIVALENCE
 # The checker refuses paths through a link and inputs in its working folder, so it runs in the real build
