@@ -83,7 +83,7 @@ PYTHON ?= python3
 all: place
 
 help:
-	@echo "make [OUTLINE=base|compact] [GRADE=standard|fast|lp] [ECO=slot_writeback|flush_order|none] bench | bench-four-state | bench-depths | eco-bench | eco-bench-frozen | eco-bench-unmended | eco-hot-set | eco-flush-cost | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | checks-bad | equiv | model | eco-drc-windows | window-power | window-power-bad | ci | signoff [SIGNOFF_FLAGS=--record]"
+	@echo "make [OUTLINE=base|compact] [GRADE=standard|fast|lp] [ECO=slot_writeback|flush_order|none] bench | bench-four-state | bench-depths | bench-surface-reset | eco-bench | eco-bench-frozen | eco-bench-unmended | eco-hot-set | eco-flush-cost | synth | place | spares | layout | views | views-compare | views-hold-margins | unit-area | checks | checks-bad | equiv | model | eco-drc-windows | window-power | window-power-bad | ci | signoff [SIGNOFF_FLAGS=--record]"
 
 # $(call expect_misses,NAME,COMMAND,OUTPUT,MISSES) runs a bad case that must fail and report each listed miss.
 define expect_misses
@@ -117,7 +117,8 @@ include flow/eco_drc.mk
 # patched sources. The five lanes then share only finished files and run side by side, each its own steps in
 # order (-j1). The ECO lane runs the bench, coverage and mutants on the patched RTL with its bench patches, the
 # flush_order bench on the frozen RTL and the slot_writeback bench on the flush_order RTL, both of which must
-# fail. The placement checks run the released flow, which the ECO starts from.
+# fail, and the surface base reset bench on the frozen and the ECO's RTL, with its bad case. The derivative's
+# lane runs that bench on its RTL too. The placement checks run the released flow, which the ECO starts from.
 CI_LANES := ci-eco ci-base ci-compact ci-fast ci-lp
 .PHONY: ci $(CI_LANES)
 
@@ -126,12 +127,13 @@ ci:
 	$(MAKE) eco-sources
 	$(MAKE) lp-sources
 	$(MAKE) -j5 --output-sync=recurse $(CI_LANES)
-	@echo "ci: 19 passed, 0 failed"
+	@echo "ci: 21 passed, 0 failed"
 
 ci-eco:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) -j1 ECO=flush_order eco-bench-frozen
 	$(MAKE) -j1 eco-bench-unmended
+	$(MAKE) -j1 bench-surface-reset eco-bench-surface-reset bench-surface-reset-bad
 	$(MAKE) -j1 census-selftest cell-list-case check-floorplan-bad views-compare-bad release-records-bad \
 	  eco-drc-windows-bad
 
@@ -155,6 +157,7 @@ ci-fast:
 ci-lp:
 	$(MAKE) -j1 GRADE=lp check-floorplan
 	$(SIGNOFF) run signoff/$(DESIGN)_lp.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci_lp
+	$(MAKE) -j1 lp-bench-surface-reset
 	$(MAKE) -j4 --output-sync=target lp-bench-bad lp-clock-gates-bad lp-cases-bad macro-clocks-bad
 	$(SIGNOFF) run signoff/$(DESIGN)_lp.toml --early $(BUILD)/layout_lp/spares/spares.def \
 	  --out $(BUILD)/signoff/early_lp

@@ -1875,3 +1875,11 @@ the Corinna-ZC design review. Placed timing at SS covers the S3 loop and the rea
 path, and sign-off timing covers the reset-to-output paths. Gate-level
 simulation from random starts and the four-state simulation after reset
 cover the root clock gates.
+
+No run above asserts a core reset while the surface base is other than 0,
+so a bench top of its own checks the surface base's reset at the AXI
+address ports: 0 after power-up and after each core reset, and kept through
+a fabric reset. ``make bench-surface-reset``, ``eco-bench-surface-reset``
+and ``lp-bench-surface-reset`` run it on the frozen RTL, the ECO's and the
+derivative's, from zeros, from random initial values and in four states
+(the testbench notes, section Surface base reset).

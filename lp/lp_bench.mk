@@ -3,14 +3,14 @@
 # for its bench. The file is read after the ECO's bench rules, whose cases it runs too.
 LP_SOURCES := $(BUILD)/lp
 
-.PHONY: lp-sources lp-bench lp-bench-four-state lp-bench-depths lp-bench-reopen lp-bench-bad
+.PHONY: lp-sources lp-bench lp-bench-four-state lp-bench-depths lp-bench-reopen lp-bench-surface-reset lp-bench-bad
 
 lp-sources:
 	@$(MAKE) --no-print-directory GRADE=lp ECO=none eco-sources
 
 # BENCH
 # The ECO's bench on the derivative: the twelve standard runs and the ECO's ten cases, also in four states, and
-# the standard runs at the other buffer depths and the reset reopen sweep.
+# the standard runs at the other buffer depths, the reset reopen sweep and the surface base reset bench.
 LP_BENCH_DIR := $(BENCH_DIR)/lp
 LP_BENCH_FILES := $(patsubst tb/%,$(LP_SOURCES)/tb/%,$(BENCH_FILES))
 LP_BENCH_RTL := $(patsubst rtl/%,$(LP_SOURCES)/rtl/%,$(BENCH_RTL))
@@ -32,6 +32,10 @@ lp-bench-depths: lp-sources
 
 lp-bench-reopen: lp-sources
 	@$(MAKE) --no-print-directory bench-reopen REOPEN_DIR=$(LP_BENCH_DIR)/reopen BENCH_RTL="$(LP_BENCH_RTL)"
+
+lp-bench-surface-reset: lp-sources
+	@$(MAKE) --no-print-directory bench-surface-reset SURFACE_DIR=$(LP_BENCH_DIR)/surface_reset \
+	  BENCH_RTL="$(LP_BENCH_RTL)" BENCH_FILES="$(LP_BENCH_FILES)"
 
 # BAD CASE
 # With the S4 take left out of the overflow read bit, a quad three edges behind the quad that gives its tile
@@ -84,7 +88,7 @@ LP_CASE_NAMES := $(foreach entry,$(LP_CASES),$(firstword $(subst :, ,$(entry))))
 # $(call lp_case_run,BENCH,CASE,SEED,FLAGS,LOG) runs one case and leaves its verdict in $$verdict.
 define lp_case_run
 $(1) +case=$(2) +seed=$(3) +period_ns=1 $(4) > $(5) 2>&1; \
-if [ "$$(grep -v '^- ' $(5) | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(5); then verdict=pass; \
+if $(call bench_passed,$(5)); then verdict=pass; \
 else verdict=fail; fi
 endef
 

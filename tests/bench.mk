@@ -24,6 +24,10 @@ BENCH_DEPTHS := 2 3 4 5
 
 .PHONY: bench bench-depths
 
+# $(call bench_passed,LOG) is true for a run whose last line, beside the simulator's own, is BENCH PASS and
+# which printed no BENCH FAIL.
+bench_passed = [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1)
+
 # Builds the bench in $(1) from the top file $(2) with extra flags $(3).
 define bench_build
 	mkdir -p $(1)/logs
@@ -39,7 +43,7 @@ define bench_build_and_run
 	for run in $(BENCH_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(1)/logs/test=$$test,seed=$$seed.log; \
 	  $(1)/obj/corinna_zc_tb +test=$$test +seed=$$seed +period_ns=1 > $$log 2>&1; \
-	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  if $(call bench_passed,$$log); then \
 	    echo "pass  test=$$test seed=$$seed  $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	  else \
 	    echo "FAIL  test=$$test seed=$$seed  ($$log)"; grep -m 3 "BENCH FAIL" $$log; failed="$$failed $$test:$$seed"; \
@@ -64,7 +68,7 @@ bench-case:
 	$(call bench_build,$(BENCH_DIR)/case,$(BENCH_TOP),+define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS))
 	@log=$(BENCH_DIR)/case/logs/case=$(CASE),seed=$(SEED).log; \
 	$(BENCH_DIR)/case/obj/corinna_zc_tb +case=$(CASE) +seed=$(SEED) +period_ns=1 > $$log 2>&1; \
-	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	if $(call bench_passed,$$log); then \
 	  echo "pass  case=$(CASE) seed=$(SEED)"; \
 	else \
 	  echo "FAIL  case=$(CASE) seed=$(SEED)  ($$log)"; grep -m 3 "BENCH FAIL" $$log; exit 1; \
@@ -134,7 +138,7 @@ bench-reopen:
 	for kind in core fabric; do \
 	  log=$(REOPEN_DIR)/logs/reset=$$kind,period=$(CORE_PERIOD_NS).log; \
 	  $(REOPEN_DIR)/obj/reset_reopen_tb +reset=$$kind $(REOPEN_ARGS) > $$log 2>&1; \
-	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  if $(call bench_passed,$$log); then \
 	    echo "pass  reset=$$kind period=$(CORE_PERIOD_NS)"; \
 	  else \
 	    echo "FAIL  reset=$$kind period=$(CORE_PERIOD_NS)  ($$log)"; grep -m 3 "BENCH FAIL" $$log; failed="$$failed $$kind"; \
@@ -159,3 +163,66 @@ bench-reopen-bad:
 	  $(REOPEN_BAD_DIR)/logs/reset_core.log,$(REOPEN_BAD_CASE)/core_$(CORE_PERIOD_NS).txt)
 	$(call expect_misses,bench-reopen-bad fabric,$(REOPEN_BAD_DIR)/obj/reset_reopen_tb +reset=fabric $(REOPEN_ARGS),\
 	  $(REOPEN_BAD_DIR)/logs/reset_fabric.log,$(REOPEN_BAD_CASE)/fabric_$(CORE_PERIOD_NS).txt)
+
+# SURFACE BASE RESET
+# A bench top of its own checks the surface base register's reset at the AXI address ports: base 0 from
+# power-up and after each core reset, the set base kept through a fabric reset. It is built with
+# --x-initial unique and runs three times: from zeros, from random initial values (the simulator's own
+# random reset), and in the four-state simulator, where a register that no reset sets is unknown.
+# It runs on BENCH_RTL with BENCH_FILES, which the ECO and the derivative set to their patched copies
+# (eco-bench-surface-reset, lp-bench-surface-reset).
+SURFACE_DIR := $(BENCH_DIR)/surface_reset
+SURFACE_BAD_DIR := $(BENCH_DIR)/surface_reset_bad
+SURFACE_BAD_CASE := tests/cases/surface_reset_bad
+SURFACE_FILES = $(filter-out %/corinna_zc_tb.sv tb/corinna_zc_tb.sv,$(BENCH_FILES)) tests/surface_reset_tb.sv
+SURFACE_FLAGS := $(filter-out --top-module corinna_zc_tb,$(BENCH_FLAGS)) --top-module surface_reset_tb \
+                 --x-initial unique +define+BENCH_BUFFER_BEATS=$(TOP_BUFFER_BEATS)
+SURFACE_SEED ?= 1
+SURFACE_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+$(SURFACE_SEED)
+SURFACE_ARGS := +seed=$(SURFACE_SEED) +period_ns=1
+
+.PHONY: bench-surface-reset bench-surface-reset-bad
+
+# $(call surface_build,FOLDER,RTL FILES) builds the bench in FOLDER. The runs' logs are named start=zeros,
+# start=random and start=four_state.
+define surface_build
+	mkdir -p $(1)/logs
+	$(VERILATOR) $(SURFACE_FLAGS) $(BENCH_UNOPTIMIZED) --Mdir $(1)/obj -o surface_reset_tb $(BENCH_MODELS) $(2) \
+	  $(SURFACE_FILES) > $(1)/build.log 2>&1 || (tail -30 $(1)/build.log; exit 1)
+endef
+
+bench-surface-reset:
+	$(call surface_build,$(SURFACE_DIR),$(BENCH_RTL))
+	@failed=""; \
+	for start in zeros random four_state; do \
+	  log=$(SURFACE_DIR)/logs/start=$$start.log; \
+	  case $$start in \
+	    zeros) $(SURFACE_DIR)/obj/surface_reset_tb $(SURFACE_ARGS) > $$log 2>&1 ;; \
+	    random) $(SURFACE_DIR)/obj/surface_reset_tb $(SURFACE_ARGS) $(SURFACE_RANDOM_START) > $$log 2>&1 ;; \
+	    four_state) $(call simulate_run,$(CHECK_SIM_FLAGS) $(BENCH_MODELS) $(BENCH_RTL) $(SURFACE_FILES),surface_reset_tb,$(SURFACE_ARGS),$$log) ;; \
+	  esac; \
+	  if $(call bench_passed,$$log); then \
+	    echo "pass  surface base reset, start=$$start"; \
+	  else \
+	    echo "FAIL  surface base reset, start=$$start  ($$log)"; grep -m 3 "BENCH FAIL" $$log; failed="$$failed $$start"; \
+	  fi; \
+	  grep -E "^[a-z_]+: [0-9]+ fills" $$log | sed 's/^/      /'; \
+	done; \
+	test -z "$$failed" || (echo "failed runs:$$failed"; exit 1)
+
+# The copy of the RTL in which the surface base has no reset (the register keeps its value through a core
+# reset) must fail each of the three runs. From zeros the power-up phase passes and the first core reset
+# fails; from random values and in four states the power-up phase fails. The expected lines are kept per start.
+bench-surface-reset-bad:
+	rm -rf $(SURFACE_BAD_DIR)/rtl
+	mkdir -p $(SURFACE_BAD_DIR)/rtl
+	cp rtl/*.sv $(SURFACE_BAD_DIR)/rtl/
+	patch --quiet -d $(SURFACE_BAD_DIR) -p0 < $(SURFACE_BAD_CASE)/surface_base_no_reset.patch
+	$(call surface_build,$(SURFACE_BAD_DIR),$(patsubst rtl/%,$(SURFACE_BAD_DIR)/rtl/%,$(BENCH_RTL)))
+	$(call expect_misses,bench-surface-reset-bad start=zeros,$(SURFACE_BAD_DIR)/obj/surface_reset_tb $(SURFACE_ARGS),\
+	  $(SURFACE_BAD_DIR)/logs/start=zeros.log,$(SURFACE_BAD_CASE)/zeros.txt)
+	$(call expect_misses,bench-surface-reset-bad start=random,$(SURFACE_BAD_DIR)/obj/surface_reset_tb $(SURFACE_ARGS) \
+	  $(SURFACE_RANDOM_START),$(SURFACE_BAD_DIR)/logs/start=random.log,$(SURFACE_BAD_CASE)/random.txt)
+	$(call expect_misses,bench-surface-reset-bad start=four_state,$(call simulate_command,$(CHECK_SIM_FLAGS) \
+	  $(BENCH_MODELS) $(patsubst rtl/%,$(SURFACE_BAD_DIR)/rtl/%,$(BENCH_RTL)) $(SURFACE_FILES),surface_reset_tb,\
+	  $(SURFACE_ARGS)),$(SURFACE_BAD_DIR)/logs/start=four_state.log,$(SURFACE_BAD_CASE)/four_state.txt)

@@ -152,7 +152,7 @@ ECO_COST_BAD_CASE := tests/cases/flush_cost_bad
 define flush_cost_run
 	@log=$(1)/logs/flush_cost.log; \
 	$(1)/obj/corinna_zc_tb +test=flush_cost +seed=$(ECO_COST_SEED) $(2) +period_ns=1 > $$log 2>&1; \
-	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	if $(call bench_passed,$$log); then \
 	  echo "pass  test=flush_cost seed=$(ECO_COST_SEED) $(2) $$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	else \
 	  echo "FAIL  test=flush_cost seed=$(ECO_COST_SEED) $(2)  ($$log)"; grep -m 3 "BENCH FAIL" $$log; exit 1; \
@@ -183,3 +183,10 @@ eco-flush-cost:
 	   echo; echo "frozen RTL, +no_order_check"; grep "^FIGURE" $(ECO_BENCH_FROZEN_DIR)/logs/flush_cost.log; \
 	 } > $(ECO_COST_RECORD)
 	@echo "eco-flush-cost: figures in $(ECO_COST_RECORD)"
+
+# SURFACE BASE RESET
+# The surface base reset bench (tests/bench.mk) on the ECO's RTL, with the ECO's bench copies.
+.PHONY: eco-bench-surface-reset
+eco-bench-surface-reset: eco-sources
+	@$(MAKE) --no-print-directory bench-surface-reset SURFACE_DIR=$(ECO_BENCH_DIR)/surface_reset \
+	  BENCH_RTL="$(ECO_BENCH_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)"
