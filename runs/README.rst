@@ -93,6 +93,7 @@ lp, slot_writeback                 030        whole sign-off     +28.1       0  
 compact ECO, release 1.5           031        release sign-off   +11.1       0    +5.7       0         0    \-
 fast ECO, release 1.5              031        release sign-off   +38.5       0    +5.7       0         0    \-
 lp, release 1.5                    031        release sign-off   +28.1       0    +12.7      0         0    7,936
+surface base reset bench           032        bench              \-          \-   \-         \-        \-   \-
 =================================  =========  =================  ==========  ===  =========  ========  ===  ==========
 
 The route without the blockage shows its global-route figures, since the
